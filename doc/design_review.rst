@@ -1,0 +1,208 @@
+Sibuyan-HRQ design review
+=========================
+
+The plan of Sibuyan-HRQ was reviewed before design work began, by reviewers who
+had no part in it and who were given only the requirements and the plan. They
+worked concrete cases through it and reported only the faults that they could
+show with a failing case. The plan was then fixed. The fixed plan was reviewed
+again in the same way, which gave R12 to R17. None of the fixes eases a
+requirement.
+
+The last column names the testbench run (``+test=NAME``) or the flow run that
+shows the fix works.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back events to one exchange fill its bank's write buffer.
+       Events to exchange 5 in cycles 1 to 8 read bank 5 in every cycle from
+       cycle 3. Reads win, nothing drains, and a four-entry buffer is full in
+       cycle 9. A registered ``xc_ready`` falls too late for the seven events
+       already accepted.
+     - Serious
+     - An event that matches one in flight skips its read. A write-back to a
+       buffered row replaces its entry. Each buffer holds eight entries.
+       ``xc_ready`` falls when the free entries come down to the events that
+       can still arrive.
+     - ``workload`` (runs of 16 or more events to one exchange, and two
+       exchanges alternating on one bank), ``b2b_spacing``, pipeline model
+   * - R2
+     - Forwarding chosen by where a context sits loses an update. Event A is
+       captured in cycle 1 and event B, to the same exchange, in cycle 4. B
+       reads in cycle 6, ahead of A's write-back, and gets the old word. A
+       drains in cycle 7, so in cycle 8 B's loop finds A neither in the
+       pipeline nor in the buffer. A's SEQ_CNT update is lost, and if A ended
+       the exchange, the number is freed twice.
+     - Serious
+     - History registers at the centre keep the loop results of the last
+       cycles with their OX_IDs. Flags set at capture select the youngest
+       match by age.
+     - ``b2b_spacing`` (spacing 1 to 8 cycles under bank contention, every
+       SEQ_CNT checked), pipeline model
+   * - R3
+     - A reset of one domain alone breaks the toggle bridge. With ``rst_n``
+       alone during a pending APB write, the core's acknowledge toggle resets
+       to the request's value, so the write is lost but ends without an error.
+       Other cases replay the last transfer, or, with ``presetn`` alone, run a
+       transfer to address 0 that was never issued.
+     - Serious
+     - Each reset is also synchronized into the other domain. Both toggles are
+       held clear while either domain is in reset, and a core register access
+       ends with ``apb_pslverr`` meanwhile. The minimum reset length covers the
+       synchronizers of both domains.
+     - ``reset_core``, ``reset_apb``, ``reset_both`` (an access pending after
+       an odd and an even number of transfers, and an access in the first
+       cycle after release)
+   * - R4
+     - ``rst_n`` alone in mid-traffic leaves the neighbours' handshakes half
+       done. An AXI burst whose beat 0 was taken never sends beat 1, so the
+       next entry's beat 0 completes it. A registered ``xc_ready`` is still
+       high at the first edge after the asynchronous assertion, so one event is
+       taken and then lost.
+     - Serious
+     - ``rst_n`` resets the whole core clock domain and is shared with the
+       core-clock port logic of both neighbours. The ready outputs are gated by
+       the asynchronously asserted reset.
+     - ``reset_core`` (in mid-burst and mid-event-stream, with the neighbour
+       models reset too, and no transfer accepted during reset)
+   * - R5
+     - Contexts stay open across ``rst_n``. Exchange 5 is open when ``rst_n``
+       pulses, and the free list restarts with every number. A late frame for
+       exchange 5 passes the ID compare, ends the exchange and pushes 5 onto a
+       list that already holds it, so two requests share exchange 5.
+     - Serious
+     - After release the context banks are swept free and the free list is
+       rebuilt, with ``hreq_ready`` and ``xc_ready`` low until the sweep ends.
+       Only a transition from OPEN to FINISHED frees a number. An event to a
+       free context is dropped and counted. OX_ID carries a 5-bit reuse count.
+     - ``reset_core`` (late events to exchanges that were open at the reset,
+       then more than 2,048 allocations with no number held twice)
+   * - R6
+     - A request rejected for a reserved field has no path into the reorder
+       slots. If it takes submission 1, queue 3's head waits at slot 1 for
+       ever, and the shared request stream stalls every queue. If it takes
+       none, its error response overtakes earlier completions.
+     - Serious
+     - Every request that takes a submission number completes through its
+       slot. Request intake writes the error record into the slot through the
+       write port that it shares with the reply path, with a one-entry holding
+       register for a clash on one bank.
+     - ``reserved_fields`` (rejected requests among good ones on one queue,
+       response order checked)
+   * - R7
+     - Registering every input halves the posting rate. With ``post_wready``
+       only in a flip-flop, the block cannot know at the next edge whether its
+       beat was taken. ``post_wvalid`` then drops every other cycle and
+       response entries move at one every four cycles.
+     - Serious
+     - The ready inputs of the outgoing streams (``xs_ready``,
+       ``post_awready``, ``post_wready``, ``msix_ready``) drive the load
+       enables of their output registers directly.
+     - ``workload`` (``response_entries_per_cycle`` at least 0.5), placed
+       timing report (``post_wready`` at SS, in the base and after the ECO)
+   * - R8
+     - Registers behind a clock gate miss their synchronous reset. A moderation
+       vector that is idle when ``rst_n`` arrives keeps its gate closed, so its
+       rate estimate survives the reset and holds off its first interrupt.
+     - Moderate
+     - The clock gate wrapper ORs the synchronized reset into the enable, and
+       the minimum reset length includes the gate latch.
+     - ``reset_core`` (an idle vector with a high estimate at the reset, then
+       its first interrupt)
+   * - R9
+     - If posting reads the two halves of an entry in alternate cycles, the
+       coalescing RAMs have no free cycle for a whole-entry write at full
+       rate.
+     - Moderate
+     - Posting reads both halves in one cycle and holds beat 1 in a register.
+     - ``workload`` (``response_entries_per_cycle`` at least 0.5)
+   * - R10
+     - Once all of OX_ID is stored, the 128-bit context word has no room for a
+       16-bit host tag.
+     - Moderate
+     - Only the 5-bit reuse count of OX_ID is stored, because the rest is the
+       bank and row.
+     - Context word table of the specification, ``random_order`` (full 16-bit
+       host tags checked in every response)
+   * - R11
+     - About 3,600 kit RAM inputs need 50 ps of hold at every corner. At about
+       five buffers each, hold fixing adds about 18,000 cells to the 50,000
+       planned.
+     - Moderate
+     - The macros are clocked 30 to 40 ps early from the register tree, and the
+       rest of the hold is fixed with delay cells. Synthesized and placed cell
+       counts are reported apart.
+     - Clock tree record (macro clock offsets, hold buffer count, hold slack at
+       FF)
+   * - R12
+     - A request to a disabled queue was answered with an error response,
+       which posting then wrote into the queue's ring. While software sets up
+       or changes the ring, its base in queue state 1 is unset or half written,
+       so the entry lands at an arbitrary host address.
+     - Serious
+     - The enable is checked before queue state is read. A request to a
+       disabled queue is discarded with no submission number and no response,
+       and is counted in DISCARDED_REQUESTS and ERRORS. Posting discards an
+       entry of a disabled queue.
+     - ``apb_config``
+   * - R13
+     - Nothing tied an interrupt to the write responses of the entries that it
+       announces. If moderation counts an entry when its burst is sent and the
+       write response is slow, the MSI-X message can reach the host before the
+       entry is in memory. The host finds no new record, and no later interrupt
+       announces it.
+     - Serious
+     - An entry counts toward its vector only after its write response.
+     - ``moderation`` (with delayed write responses)
+   * - R14
+     - After ``rst_n``, events of old exchanges can complete new requests. The
+       exchange engine and the remote port keep their exchanges across the
+       reset. If the next use of exchange 5 was started while its initial
+       context was still in a write buffer, the RAM holds the previous count.
+       A free list rebuilt without regard to that count, or with it advanced by
+       one, hands out again the OX_ID that the engine still holds, and a late
+       event of the old exchange passes every check of the new request.
+     - Serious
+     - The sweep reads each context's reuse count and rebuilds the free list
+       with the count advanced by two.
+     - ``reset_core`` (late events after the reset, also with the new request
+       on the same exchange number and target)
+   * - R15
+     - Forwarding by the 11-bit exchange number hides the initial context of a
+       reused exchange. A late frame of the previous use of exchange 9 arrives
+       just before the first event of the new use. The new event then takes the
+       context that the late frame read, and a dropped late frame that writes
+       its word back replaces the new initial context in the write buffer.
+       Either way the new event finds the old FINISHED context and is dropped,
+       and its request never completes.
+     - Serious
+     - The forwarding flags compare all 16 OX_ID bits. A dropped event writes
+       nothing back.
+     - ``reuse_reject`` (the engine rejects the new exchange at once), pipeline
+       model
+   * - R16
+     - Initial context writes share the write buffers, but the reserve behind
+       ``xc_ready`` counts only events. With a bank's free entries at the
+       reserve plus two, an initial write taken in that cycle leaves one entry
+       too few, and the last write-back of the events already accepted
+       overflows the buffer.
+     - Serious
+     - An initial write is admitted only if the entries left after it still
+       cover every event in flight to that buffer.
+     - ``b2b_spacing``, RTL assertion that no write meets a full buffer
+   * - R17
+     - Nothing prevents posting from overwriting response entries that the host
+       has not read. A queue with a 4-entry ring has 32 requests outstanding
+       and its host reads late. Posting writes entries 0 to 3, wraps, and
+       overwrites entry 0 before the host has read it.
+     - Serious
+     - A rule for software: per queue, the requests submitted minus the
+       response records consumed never exceed the ring's entry count.
+     - ``ring_limit``

@@ -1,0 +1,110 @@
+// Coalescing buffer
+
+module hrq_cqe_buffer
+  import hrq_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               cqe_valid,
+  output logic               cqe_ready,
+  input  logic [QUEUE_W-1:0] cqe_queue,
+  input  logic [2:0]         cqe_count,
+  input  logic [511:0]       cqe_data,
+
+  output logic               write_done,
+  output logic [QUEUE_W-1:0] write_queue,
+
+  output logic               head_valid,
+  output logic [QUEUE_W-1:0] head_queue,
+  output logic [2:0]         head_count,
+  input  logic               head_take,
+
+  input  logic               read_request,
+  output logic [511:0]       read_data,
+  input  logic               release_entry
+);
+
+  localparam int PTR_W = $clog2(CQE_ENTRIES);
+
+  logic [PTR_W:0]       write_pointer;
+  logic [PTR_W:0]       head_pointer;
+  logic [PTR_W:0]       free_pointer;
+  logic                 full;
+  logic [QUEUE_W-1:0]   entry_queue [CQE_ENTRIES];
+  logic [2:0]           entry_count [CQE_ENTRIES];
+  logic                 ram_ce;
+  logic                 ram_we;
+  logic [PTR_W-1:0]     ram_addr;
+
+  // Occupancy from the pointers
+  assign full = (write_pointer[PTR_W] != free_pointer[PTR_W]) & (write_pointer[PTR_W-1:0] == free_pointer[PTR_W-1:0]);
+  assign head_valid = head_pointer != write_pointer;
+
+  // Give the posting read the RAM cycle, so the coalescer writes in the cycles between
+  assign cqe_ready = !full & !read_request;
+  assign write_done = cqe_valid & cqe_ready;
+  assign write_queue = cqe_queue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      head_pointer <= '0;
+      free_pointer <= '0;
+    end else begin
+      if (write_done) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (head_take) begin
+        head_pointer <= head_pointer + 1'b1;
+      end
+      if (release_entry) begin
+        free_pointer <= free_pointer + 1'b1;
+      end
+    end
+  end
+
+  // Queue and record count of each entry
+  always_ff @(posedge clk) begin
+    if (write_done) begin
+      entry_queue[write_pointer[PTR_W-1:0]] <= cqe_queue;
+      entry_count[write_pointer[PTR_W-1:0]] <= cqe_count;
+    end
+  end
+
+  assign head_queue = entry_queue[head_pointer[PTR_W-1:0]];
+  assign head_count = entry_count[head_pointer[PTR_W-1:0]];
+
+  // Entry RAMs, beat 0 and beat 1
+  assign ram_ce = read_request | write_done;
+  assign ram_we = !read_request;
+  assign ram_addr = read_request ? free_pointer[PTR_W-1:0] : write_pointer[PTR_W-1:0];
+
+  hrq_sram_64x256 u_entry0 (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (cqe_data[255:0]),
+    .rdata (read_data[255:0])
+  );
+
+  hrq_sram_64x256 u_entry1 (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (cqe_data[511:256]),
+    .rdata (read_data[511:256])
+  );
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(head_take & !head_valid)) else $error("coalescing buffer head taken while empty");
+      assert (!(read_request & (free_pointer == head_pointer))) else $error("coalescing buffer read of an entry not yet taken");
+      assert (!(release_entry & (free_pointer == head_pointer))) else $error("coalescing buffer release of an entry not yet taken");
+    end
+  end
+
+endmodule

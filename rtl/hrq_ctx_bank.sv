@@ -1,0 +1,316 @@
+// Context bank
+
+module hrq_ctx_bank
+  import hrq_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  input  logic               read_valid,
+  input  logic [ROW_W-1:0]   read_row,
+  output logic [127:0]       read_data,
+
+  input  logic               wb_valid,
+  input  logic [ROW_W-1:0]   wb_row,
+  input  logic [127:0]       wb_data,
+
+  input  logic               init_valid,
+  input  logic [ROW_W-1:0]   init_row,
+  input  logic [127:0]       init_data,
+
+  input  logic               sweep_read,
+  input  logic               sweep_write,
+  input  logic [ROW_W-1:0]   sweep_row,
+  output logic [REUSE_W-1:0] sweep_reuse,
+
+  output logic [3:0]         wb_free,
+  output logic [1:0]         init_free
+);
+
+  localparam int ENTRIES = WBUF_ENTRIES + INIT_ENTRIES;
+
+  // Entries 0 to 7 take write-backs and entries 8 and 9 take initial contexts,
+  // so both writes can land in one cycle without a data mux in front of every entry.
+  logic [ENTRIES-1:0]      entry_valid;
+  logic [ROW_W-1:0]        entry_row [ENTRIES];
+  logic [127:0]            entry_data [ENTRIES];
+  logic [WBUF_ENTRIES-1:0] recent1;
+  logic [WBUF_ENTRIES-1:0] recent2;
+
+  logic                    ram_ce;
+  logic                    ram_we;
+  logic [ROW_W-1:0]        ram_addr;
+  logic [127:0]            ram_wdata;
+  logic [127:0]            ram_rdata;
+  logic                    reading;
+  logic                    sweep_writing;
+  logic                    sweep_fetch;
+  logic                    sweep_capture;
+  logic [ENTRIES-1:0]      drain_select;
+  logic                    data_phase;
+  logic                    hit;
+  logic [127:0]            hit_data;
+
+  logic [ENTRIES-1:0]      read_match;
+  logic [ENTRIES-1:0]      wb_match;
+  logic [ENTRIES-1:0]      init_match;
+  logic [ENTRIES-1:0]      wb_alloc;
+  logic [ENTRIES-1:0]      init_alloc;
+  logic [ENTRIES-1:0]      entry_write;
+  logic [ENTRIES-1:0]      entry_kill;
+  logic [ENTRIES-1:0]      eligible;
+  logic [ENTRIES-1:0]      launch;
+  logic                    drain;
+  logic [ENTRIES-1:0]      valid_next;
+  logic [ENTRIES-1:0]      data_select;
+  logic [127:0]            buffer_data;
+  logic                    wb_hit;
+  logic                    init_hit;
+  logic [ROW_W-1:0]        drain_row;
+
+  // compare rows
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      read_match[i] = entry_valid[i] && entry_row[i] == ram_addr;
+      wb_match[i] = wb_valid && entry_valid[i] && entry_row[i] == wb_row;
+      init_match[i] = init_valid && entry_valid[i] && entry_row[i] == init_row;
+    end
+  end
+
+  assign wb_hit = |wb_match[WBUF_ENTRIES-1:0];
+  assign init_hit = |init_match[ENTRIES-1:WBUF_ENTRIES];
+
+  // allocate the lowest free entry of each group
+  always_comb begin
+    wb_alloc = '0;
+    init_alloc = '0;
+    if (wb_valid && !wb_hit) begin
+      for (int i = WBUF_ENTRIES - 1; i >= 0; i--) begin
+        if (!entry_valid[i]) begin
+          wb_alloc = ENTRIES'(1) << i;
+        end
+      end
+    end
+    if (init_valid && !init_hit) begin
+      for (int i = ENTRIES - 1; i >= WBUF_ENTRIES; i--) begin
+        if (!entry_valid[i]) begin
+          init_alloc = ENTRIES'(1) << i;
+        end
+      end
+    end
+  end
+
+  // A write replaces its own group's entry for the row and retires the other group's copy.
+  always_comb begin
+    entry_write = '0;
+    entry_kill = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (i < WBUF_ENTRIES) begin
+        entry_write[i] = wb_match[i] || wb_alloc[i];
+        entry_kill[i] = init_match[i];
+      end else begin
+        entry_write[i] = init_match[i] || init_alloc[i];
+        entry_kill[i] = wb_match[i];
+      end
+    end
+  end
+
+  // An entry written in the last two cycles is not drained, because a forwarded
+  // event three cycles behind its writer must still find it and replace it.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      eligible[i] = entry_valid[i] && !entry_write[i] && !entry_kill[i];
+      if (i < WBUF_ENTRIES) begin
+        eligible[i] = eligible[i] && !recent1[i] && !recent2[i];
+      end
+    end
+  end
+
+  // pick the entry to drain, initial contexts first
+  always_comb begin
+    launch = '0;
+    for (int i = WBUF_ENTRIES - 1; i >= 0; i--) begin
+      if (eligible[i]) begin
+        launch = ENTRIES'(1) << i;
+      end
+    end
+    for (int i = ENTRIES - 1; i >= WBUF_ENTRIES; i--) begin
+      if (eligible[i]) begin
+        launch = ENTRIES'(1) << i;
+      end
+    end
+    if (sweep_read || sweep_write || read_valid) begin
+      launch = '0;
+    end
+  end
+
+  assign drain = |launch;
+
+  always_comb begin
+    drain_row = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (launch[i]) begin
+        drain_row = entry_row[i];
+      end
+    end
+  end
+
+  assign valid_next = (entry_valid | wb_alloc | init_alloc) & ~launch & ~entry_kill;
+
+  // track recent writes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      recent1 <= '0;
+      recent2 <= '0;
+    end else begin
+      entry_valid <= valid_next;
+      recent1 <= entry_write[WBUF_ENTRIES-1:0];
+      recent2 <= recent1;
+    end
+  end
+
+  // count free entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_free <= 4'(WBUF_ENTRIES);
+      init_free <= 2'(INIT_ENTRIES);
+    end else begin
+      wb_free <= 4'(WBUF_ENTRIES - $countones(valid_next[WBUF_ENTRIES-1:0]));
+      init_free <= 2'(INIT_ENTRIES - $countones(valid_next[ENTRIES-1:WBUF_ENTRIES]));
+    end
+  end
+
+  // Store entry rows and data behind a clock gate per entry.
+  for (genvar i = 0; i < ENTRIES; i++) begin : entry
+    logic             entry_clk;
+    logic [ROW_W-1:0] stored_row;
+    logic [127:0]     stored_data;
+
+    hrq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_write[i]),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    if (i < WBUF_ENTRIES) begin : from_wb
+      always_ff @(posedge entry_clk) begin
+        stored_row <= wb_row;
+        stored_data <= wb_data;
+      end
+    end else begin : from_init
+      always_ff @(posedge entry_clk) begin
+        stored_row <= init_row;
+        stored_data <= init_data;
+      end
+    end
+
+    assign entry_row[i] = stored_row;
+    assign entry_data[i] = stored_data;
+  end
+
+  // Share one data mux between the read compare and the drain.
+  assign data_select = reading ? read_match : drain_select;
+
+  always_comb begin
+    buffer_data = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      buffer_data = buffer_data | ({128{data_select[i]}} & entry_data[i]);
+    end
+  end
+
+  always_comb begin
+    ram_wdata = buffer_data;
+    if (sweep_writing) begin
+      ram_wdata[CX_REUSE_LO +: REUSE_W] = sweep_reuse;
+    end
+  end
+
+  // load the RAM port registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_ce <= 1'b0;
+      ram_we <= 1'b0;
+      ram_addr <= '0;
+      reading <= 1'b0;
+      sweep_writing <= 1'b0;
+      sweep_fetch <= 1'b0;
+      drain_select <= '0;
+    end else begin
+      ram_ce <= sweep_read || sweep_write || read_valid || drain;
+      ram_we <= sweep_write || drain;
+      reading <= read_valid && !sweep_read && !sweep_write;
+      sweep_writing <= sweep_write;
+      sweep_fetch <= sweep_read;
+      drain_select <= launch;
+      if (sweep_read || sweep_write) begin
+        ram_addr <= sweep_row;
+      end else if (read_valid) begin
+        ram_addr <= read_row;
+      end else if (drain) begin
+        ram_addr <= drain_row;
+      end
+    end
+  end
+
+  hrq_sram_256x128 u_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
+
+  // register the buffer hit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_phase <= 1'b0;
+      hit <= 1'b0;
+      sweep_capture <= 1'b0;
+    end else begin
+      data_phase <= reading;
+      hit <= reading && |read_match;
+      sweep_capture <= sweep_fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_data <= buffer_data;
+  end
+
+  // Drive zero outside the data cycle so the centre can OR the eight banks.
+  always_comb begin
+    read_data = '0;
+    if (data_phase) begin
+      read_data = hit ? hit_data : ram_rdata;
+    end
+  end
+
+  // capture the swept reuse count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_reuse <= '0;
+    end else if (sweep_capture) begin
+      sweep_reuse <= ram_rdata[CX_REUSE_LO +: REUSE_W] + REUSE_W'(SWEEP_REUSE_STEP);
+    end
+  end
+
+  // check buffer limits
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(wb_valid && !wb_hit && &entry_valid[WBUF_ENTRIES-1:0]))
+        else $error("write-back arrived at a full write buffer");
+      assert (!(init_valid && !init_hit && &entry_valid[ENTRIES-1:WBUF_ENTRIES]))
+        else $error("initial context arrived at full initial-context entries");
+      assert (!(wb_valid && init_valid && wb_row == init_row))
+        else $error("write-back and initial context to one row in one cycle");
+      assert ($countones(read_match) <= 1)
+        else $error("read matched more than one buffer entry");
+    end
+  end
+
+endmodule
