@@ -57,8 +57,8 @@
    "tb/hrq_tb_pkg.sv",
    "tb/hrq_ref_model.sv",
    "tb/hrq_tb_request_driver.sv",
-   "tb/hrq_tb_engine.sv",
    "tb/hrq_tb_axi_slave.sv",
+   "tb/hrq_tb_engine.sv",
    "tb/hrq_tb_apb_driver.sv",
    "tb/hrq_tb_msix_sink.sv",
    "tb/hrq_tb.sv"
@@ -77,7 +77,8 @@
    "+test=queues +seed=8",
    "+test=interrupts +seed=9",
    "+test=errors +seed=10",
-   "+test=ring_limit +seed=11"
+   "+test=ring_limit +seed=11",
+   "+test=random_order +seed=12"
   ]
  },
  "spec": "doc/specification.rst",

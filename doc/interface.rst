@@ -283,7 +283,7 @@ default values:
 
 Every burst carries one response entry to a 64-byte aligned address, so no
 burst crosses a 4 KB boundary. The W beats of a burst go out with its AW or
-after it, never before. Up to eight bursts are outstanding. ``post_bready`` is
+after it, never before. Up to 32 bursts are outstanding. ``post_bready`` is
 high from the cycle after the core leaves reset.
 
 APB

@@ -1,0 +1,122 @@
+# Sibuyan-HRQ build
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_CONFIG := $(CURDIR)/flow/config.mk
+HRQ_ROOT := $(CURDIR)
+include $(DESIGN_CONFIG)
+
+# threads
+# Flow runs use eight threads, pinned to a fixed set of cores.
+NUM_CORES ?= 8
+FLOW_CPUS ?= 0-7
+
+# work areas
+FLOW_VARIANT ?= base
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/hrq/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/asap7/hrq/$(FLOW_VARIANT)
+STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+# don't-use lists by stage
+# The platform overwrites DONT_USE_CELLS, so each stage passes its list on the command line.
+# DFFHQx4 has no scan twin, and synthesis leaves SLVT to timing repair.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
+PLACE_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_*
+
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES)
+
+# stage keys
+# A stage reruns when the content of its inputs or its settings change, never on file dates.
+content = $(shell cat $(1) /dev/null | sha1sum | cut -c1-16)
+SYNTH_KEY := $(call content,$(VERILOG_FILES) $(SDC_FILE) $(DESIGN_CONFIG) $(QST_DIR)/*.lib $(QST_DIR)/*.lef)-$(word 1,$(shell echo '$(SYNTH_DONT_USE)' | sha1sum))
+FLOORPLAN_KEY := $(word 1,$(shell echo $(SYNTH_KEY) $(call content,flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/place.tcl) '$(PLACE_DONT_USE)' | sha1sum))
+PLACE_KEY := $(word 1,$(shell echo $(FLOORPLAN_KEY) | sha1sum))
+
+# Drop a stamp whose database is gone
+ifeq ($(wildcard $(RESULTS)/1_synth.odb),)
+  $(shell rm -f $(STAMPS)/synth.*)
+endif
+ifeq ($(wildcard $(RESULTS)/2_floorplan.odb),)
+  $(shell rm -f $(STAMPS)/floorplan.*)
+endif
+ifeq ($(wildcard $(RESULTS)/3_3_place_gp.odb),)
+  $(shell rm -f $(STAMPS)/place_gp.*)
+endif
+
+.PHONY: synth floorplan place-gp ci-flow early check-floorplan report-placed flow-checks layout-image cell-count clean-flow
+
+synth: $(STAMPS)/synth.$(SYNTH_KEY)
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+place-gp: $(STAMPS)/place_gp.$(PLACE_KEY)
+
+# synthesis
+$(STAMPS)/synth.$(SYNTH_KEY):
+	@mkdir -p $(STAMPS)
+	@echo "synth: inputs changed, running synthesis"
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	@rm -f $(STAMPS)/synth.*
+	@touch $@
+
+# floorplan, taps and power grid
+$(STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(STAMPS)/synth.$(SYNTH_KEY)
+	@echo "floorplan: inputs changed, running floorplan"
+	$(ORFS) DONT_USE_CELLS='$(PLACE_DONT_USE)' do-floorplan
+	@rm -f $(STAMPS)/floorplan.*
+	@touch $@
+
+# global placement
+$(STAMPS)/place_gp.$(PLACE_KEY): | $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	@echo "place-gp: inputs changed, running global placement"
+	$(ORFS) DONT_USE_CELLS='$(PLACE_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@rm -f $(STAMPS)/place_gp.*
+	@touch $@
+
+# checks on the placed design
+PLACED := $(RESULTS)/3_3_place_gp.odb
+CHECK = $(ORFS) DONT_USE_CELLS='$(PLACE_DONT_USE)' HRQ_ODB=$(PLACED) run
+
+flow-checks: place-gp
+	$(CHECK) HRQ_SDC=$(CURDIR)/constraints/hrq_func.sdc RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func
+	$(CHECK) HRQ_SDC=$(CURDIR)/constraints/hrq_shift.sdc RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift
+
+report-placed: place-gp
+	$(CHECK) RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+
+check-floorplan: place-gp
+	$(CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+layout-image: place-gp
+	$(CHECK) RUN_SCRIPT=$(CURDIR)/scripts/save_layout.tcl RUN_LOG_NAME_STEM=save_layout
+
+cell-count: synth
+	$(CHECK) HRQ_ODB=$(RESULTS)/1_synth.odb RUN_SCRIPT=$(CURDIR)/scripts/count_cells.tcl RUN_LOG_NAME_STEM=count_cells
+
+ci-flow: flow-checks report-placed check-floorplan
+
+# early sign-off on the placed database
+SIGNOFF_CONFIG ?= signoff/hrq.toml
+early: place-gp
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/early
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results/asap7/hrq/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/hrq/$(FLOW_VARIANT) \
+	  $(WORK_HOME)/reports/asap7/hrq/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/hrq/$(FLOW_VARIANT) $(STAMPS)
+
+# clock tree, routing and hand-off views
+include flow/backend_targets.mk
+
+# protocol models, outside CI
+.PHONY: model model-broken
+model:
+	$(MAKE) -C model
+
+model-broken:
+	$(MAKE) -C model broken
+
+# four-state reset simulation
+.PHONY: reset-xcheck
+reset-xcheck:
+	scripts/reset_xcheck
