@@ -79,8 +79,8 @@ PLACED := $(RESULTS)/3_3_place_gp.odb
 CHECK = $(ORFS) DONT_USE_CELLS='$(PLACE_DONT_USE)' HRQ_ODB=$(PLACED) run
 
 flow-checks: place-gp
-	$(CHECK) HRQ_SDC=$(CURDIR)/constraints/hrq_func.sdc RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func
-	$(CHECK) HRQ_SDC=$(CURDIR)/constraints/hrq_shift.sdc RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift
+	$(CHECK) HRQ_MODE=func HRQ_SDC=$(CURDIR)/constraints/hrq_func.sdc RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func
+	$(CHECK) HRQ_MODE=shift HRQ_SDC=$(CURDIR)/constraints/hrq_shift.sdc RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift
 
 report-placed: place-gp
 	$(CHECK) RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
@@ -99,7 +99,7 @@ ci-flow: flow-checks report-placed check-floorplan
 # early sign-off on the placed database
 SIGNOFF_CONFIG ?= signoff/hrq.toml
 early: place-gp
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/early
+	taskset -c $(FLOW_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED) --out build/signoff/early
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results/asap7/hrq/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/hrq/$(FLOW_VARIANT) \

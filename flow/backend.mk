@@ -1,0 +1,28 @@
+# Sibuyan-HRQ settings after global placement
+
+# cells
+# Hold is fixed with the HB delay cells, which the platform bars along with every other *xp* cell.
+# This list bars the other *xp* cells by initial letter and leaves HB free.
+BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export HRQ_HOLD_CELL = HB4xp67_ASAP7_75t_R
+
+# clock tree
+export PRE_CTS_TCL = $(HRQ_ROOT)/flow/clock.tcl
+export POST_CTS_TCL = $(HRQ_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HRQ_FUNC_SDC = $(HRQ_ROOT)/constraints/hrq_func.sdc
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 30 -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export HRQ_MACRO_OFFSET_PS = 30 40
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(HRQ_ROOT)/flow/route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# reports
+export SKIP_REPORT_METRICS = 0
