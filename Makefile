@@ -120,3 +120,11 @@ model-broken:
 .PHONY: reset-xcheck
 reset-xcheck:
 	scripts/reset_xcheck
+
+# landing checks, as the README gives them
+.PHONY: ci bench
+ci:
+	scripts/ci
+
+bench:
+	signoff run signoff/hrq.toml --only lock,design,bench --out build/signoff/bench -j 4

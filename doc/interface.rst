@@ -388,8 +388,10 @@ Exchange start
 Exchange numbers are handed out first in, first out. After the sweep the first
 requests get exchange numbers 0, 1, 2 and so on, and a freed number comes back
 after every number that was free before it. The reuse count of a number's first
-use after a sweep is its count in the context RAM plus two, so it depends on the
-RAM's contents and cannot be predicted after power-up.
+use after a sweep is two more than the newest count of that number in the
+block, taken from its context bank's write buffer if the row is held there and
+from the context RAM otherwise. It therefore cannot be predicted after
+power-up.
 
 Completion event
 ~~~~~~~~~~~~~~~~
@@ -480,7 +482,9 @@ expect.
 
 Entry *t* of a ring is written at the ring's base plus 64 *t*. The tail starts
 at 0 when the queue is enabled and after ``rst_n``, advances by one for every
-posted entry and wraps after the last entry of the ring.
+posted entry and wraps after the last entry of the ring. An entry that passed
+its enable check just before the queue was disabled is still posted at the
+next tail, and the ring then restarts at entry 0 with the next enable.
 
 Queue state rows
 ~~~~~~~~~~~~~~~~
@@ -726,9 +730,10 @@ and the core registers by ``rst_n``.
      - Free exchange numbers, 0 to 2,048
    * - QUEUE_ACTIVE_LO
      - [31:0]
-     - Bit *q* is 1 while queue *q* is enabled as the core sees it, has
-       requests outstanding, or has response entries whose write response has
-       not returned
+     - Bit *q* is 1 while queue *q* is enabled as the core sees it, or holds a
+       request or record from the cycle when the request passes its enable
+       check until the write response of its entry returns or the entry is
+       discarded
    * - QUEUE_ACTIVE_HI
      - [31:0]
      - The same for queue 32 + *q*
@@ -829,12 +834,15 @@ Where requests meet
        usual.
    * - An APB access in the first cycle after a reset ends
      - After ``presetn`` the access waits until ``apb_pready`` rises and then
-       ends normally. After ``rst_n`` a core register access ends with
-       ``apb_pslverr`` until STATUS[0] clears, and normally after that, also
-       during the sweep.
+       ends normally. An access whose setup phase fell while the APB domain was
+       still in reset is taken in its access phase. After ``rst_n`` a core
+       register access ends with ``apb_pslverr`` until STATUS[0] clears, and
+       normally after that, also during the sweep.
    * - A core register access pending when a reset arrives
      - With ``rst_n`` it ends with ``apb_pslverr``. With ``presetn`` it is
-       abandoned, and a write may or may not have taken effect.
+       abandoned, and a write may or may not have taken effect. An abandoned
+       read of a clear-on-read counter may already have cleared it, and the
+       count that it would have returned is then lost.
    * - A request to a queue being disabled
      - The enable as the core sees it when the entry's beat 1 is checked on
        arrival decides. An enabled request opens its exchange and completes.

@@ -376,8 +376,14 @@ entry. A read takes the buffer's entry for its row in place of the RAM word, and
 a read has priority over the RAM. A RAM cycle with no read drains one entry,
 initial contexts first, but never an entry written in the last two cycles,
 because an event forwarded from its writer must still find it to replace. A
-bank takes a write-back and an initial write in the same cycle. After a reset
-every buffer is empty.
+bank takes a write-back and an initial write in the same cycle.
+
+The buffers keep their entries through ``rst_n``, because an entry can hold
+the only copy of a reuse count. Their valid bits have no reset and their clock
+gates do not open during reset. Nothing drains while the core is in reset or
+sweeping. The sweep reads every row through the buffer and retires the row's
+entry, and its last cycle clears every valid bit, so every buffer is empty at
+the end of the sweep.
 
 ``xc_ready`` is a register. It is set only if, in every bank *b*, the free
 write-back entries are at least ``reserve[b] + 2``, where ``reserve[b]`` counts
@@ -418,10 +424,11 @@ slot banks take one record a cycle, from two sources:
   ``err_ready`` is low while the holding register is full.
 
 In the cycle after a record arrives (S6 of its event), it is written into its
-slot, and the slots that follow it in its queue are read in the same cycle. If
-the record is at the head of its queue and the coalescer is free, the
-coalescer takes it at once with the ready records that follow it. Otherwise its
-ready bit is set.
+slot. If the record is at the head of its queue and the coalescer has room, the
+coalescer takes it at once into an entry of its own. Otherwise its ready bit is
+set. A bypassed record leaves its queue marked ready, and the first pick that
+finds the new head empty clears that mark. The records that follow a bypassed
+head therefore go in the next entry of the queue.
 
 A slot is written again only after its previous record was retired, because a
 queue never has more than 32 requests outstanding.
@@ -429,14 +436,21 @@ queue never has more than 32 requests outstanding.
 Coalescer
 ---------
 
-The coalescer picks, round robin, a queue whose head record is ready. In a
-cycle without a record write, it reads the consecutive ready records that start
-at the head, up to the number set in COALESCE, in one cycle from up to four
-banks. A record write takes the slot banks first, so it delays a pick's read.
-The coalescer then clears the ready bits, advances the head, retires the
-records to request intake (which lowers the outstanding count) and passes the
-entry through its entry register to the coalescing buffer. It takes at most one
-entry every two cycles.
+The coalescer picks, round robin, one queue a cycle whose head record is ready.
+It reads the consecutive ready records that start at the head, up to the
+number set in COALESCE, in one cycle from up to four banks. A record write
+takes the slot banks first. It delays the pick's read only when it writes one
+of the banks that the read needs, or a slot of the picked queue. The coalescer
+then clears the ready bits, advances the head, retires the records to request
+intake (which lowers the outstanding count) and passes the entry to the
+coalescing buffer through an entry register and a spare register.
+
+The coalescer can take an entry in every cycle while the two registers have
+room, so it refills the coalescing buffer after a pause in records. A take
+decided one cycle after another take of the same queue starts past the records
+of that take, so one queue can also be served in consecutive cycles. The read
+then covers twice the COALESCE setting in banks, because the head can move by
+that much before the take is decided.
 
 The coalescer does not wait for a full entry. It packs what is ready, so at low
 load every response entry carries one record. The unused records of an entry
@@ -457,10 +471,20 @@ beat 1 in a register, so every other cycle is free for the coalescer's write.
 
 For each entry, posting first checks the queue's enable. An entry of a disabled
 queue is discarded before queue state 1 is read, and DISCARDED_RESPONSES and
-ERRORS[3] record it. For an enabled queue, posting reads the ring base and size
-from queue state 1 and writes the entry at the queue's tail, with the queue's
-phase in every valid record. The tail and phase of every queue are flip-flops,
-and their rules are given in *Sibuyan-HRQ interface*, section Response entry.
+ERRORS[3] record it. Every discarded entry is counted exactly once, also when
+it is discarded in the cycle of a DISCARDED_RESPONSES read, and only a core
+reset can remove an entry uncounted. Records that are still in the reorder
+slots, the coalescer or the coalescing buffer when their queue is disabled are
+discarded as they reach posting, so the count for a queue is complete only
+when its QUEUE_ACTIVE bit reads 0.
+
+For an enabled queue, posting reads the ring base and size from queue state 1
+and writes the entry at the queue's tail, with the queue's phase in every valid
+record. The tail and phase of every queue are flip-flops. They return to 0 and
+1 while the queue is disabled, but never while posting still holds an entry of
+that queue that passed its enable check. Such an entry takes the tail and phase
+that the queue had, even when ``presetn`` clears the enable under it. The other
+ring rules are given in *Sibuyan-HRQ interface*, section Response entry.
 
 Posting keeps its outstanding bursts in a FIFO that holds each burst's queue,
 vector and record count. Write responses return in issue order, because every
@@ -605,13 +629,12 @@ low while the APB domain is in reset.
      - ``rst_n`` alone
      - ``presetn`` alone
      - Both
-   * - Pipelines, write buffers, staging, reorder pointers and ready bits,
-       coalescing buffer, ring tails and phases, outstanding bursts,
-       moderation state
+   * - Pipelines, staging, reorder pointers and ready bits, coalescing
+       buffer, ring tails and phases, outstanding bursts, moderation state
      - Cleared
      - Kept
      - Cleared
-   * - Context banks and free list
+   * - Context banks with their write buffers, and free list
      - Swept after release
      - Kept
      - Swept after release
@@ -660,18 +683,22 @@ Sweep after ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~~
 
 After the core reset is released, reply intake sweeps the context banks. It
-reads row *r* of all eight banks in one cycle and writes it back as FREE three
-cycles later, with the reuse count advanced by two, interleaved with the reads
-of the next rows. The eight OX_IDs of the row, with that count, go to the free
-list. The 256 rows take 515 cycles. The sweep ends, and ``hreq_ready`` and
+reads row *r* of all eight banks in one cycle and writes it to the RAM as FREE
+three cycles later, with the reuse count advanced by two, interleaved with the
+reads of the next rows. Each read takes the bank's buffered word for the row
+over the RAM word, like an event read, and retires that buffer entry. The
+eight OX_IDs of the row, with the new count, go to the free list. The 256 rows take 515 cycles. The sweep ends, and ``hreq_ready`` and
 ``xc_ready`` may rise, at most 600 ``clk`` cycles after ``rst_n`` rises.
 STATUS[1] shows the end of the sweep.
 
 The count advances by two because the exchange engine and the remote port keep
-their exchanges across ``rst_n``. For each number, the engine may still hold
-the use whose count is in the RAM, or the next one, whose exchange start was
-sent while its initial context was still in a write buffer. A count two ahead
-of the RAM's matches neither, so late events of old exchanges are dropped.
+their exchanges across ``rst_n``. A buffered entry can be replaced through
+several uses of its number without draining, so the RAM word alone can lag the
+newest use by more than one (*Sibuyan-HRQ protocol models*, Finding 1). Reading
+through the buffer gives the count of the newest use whose initial context was
+written. The engine may hold that use, or the next one if an exchange start
+left while the reset arrived, so a count two ahead matches neither and late
+events of old exchanges are dropped.
 
 Clock-domain crossings
 ----------------------

@@ -5,7 +5,6 @@
 # This list bars the other *xp* cells by initial letter and leaves HB free.
 BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
   N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-export HRQ_HOLD_CELL = HB4xp67_ASAP7_75t_R
 
 # clock tree
 export PRE_CTS_TCL = $(HRQ_ROOT)/flow/clock.tcl
@@ -23,6 +22,3 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
-
-# reports
-export SKIP_REPORT_METRICS = 0

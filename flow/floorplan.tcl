@@ -130,9 +130,12 @@ foreach inst [$block getInsts] {
 }
 
 # Give each interface its own stretch of edge
-# North, from the west: MSI-X beside the queue state RAMs, posting in the western half of the
-# middle third, host requests in the eastern third up to the free list RAMs.
-set_io_pin_constraint -pin_names [get_ports msix_*] -region top:[expr {$qst_ux + 2.0}]-[expr {$core_lx + $third}]
+# North, from the west: MSI-X in the eastern end of the western third, posting in the western
+# half of the middle third, host requests in the eastern third up to the free list RAMs.
+# MSI-X stays out of the western quarter, because the ECO moves the posting pins there and must
+# leave every other pin where it is.
+set quarter [expr {($core_ux - $core_lx) / 4.0}]
+set_io_pin_constraint -pin_names [get_ports msix_*] -region top:[expr {$core_lx + $quarter + 2.0}]-[expr {$core_lx + $third}]
 set_io_pin_constraint -pin_names [get_ports post_*] -region top:[expr {$core_lx + $third}]-[expr {$core_lx + 1.5 * $third}]
 set_io_pin_constraint -pin_names [get_ports hreq_*] -region top:[expr {$core_lx + 2 * $third}]-[expr {$free_lx - 2.0}]
 

@@ -3,7 +3,7 @@
 module hrq
   import hrq_pkg::*;
 #(
-  parameter int NUM_VECTORS = 32
+  parameter int NUM_VECTORS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -148,6 +148,7 @@ module hrq
   logic [QUEUES-1:0]         queue_enable;
   logic [QUEUES-1:0]         queue_outstanding_nz;
   logic [QUEUES-1:0]         queue_posting_nz;
+  logic [QUEUES-1:0]         queue_coalescer_nz;
   logic [QUEUES-1:0]         queue_active;
   logic [2:0]                cfg_coalesce;
   logic [7:0]                cfg_mod_min;
@@ -455,7 +456,16 @@ module hrq
     .queue_enable      (queue_enable)
   );
 
-  assign queue_active = queue_enable | queue_outstanding_nz | queue_posting_nz;
+  // Queue activity
+  // An entry in the coalescer output register has already retired from request
+  // intake but is not yet in the coalescing buffer, so it is counted here.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_coalescer_nz[q] = cqe_valid & (cqe_queue == QUEUE_W'(q));
+    end
+  end
+
+  assign queue_active = queue_enable | queue_outstanding_nz | queue_coalescer_nz | queue_posting_nz;
 
   hrq_core_regs #(
     .NUM_VECTORS (NUM_VECTORS)

@@ -35,7 +35,7 @@ module hrq_apb
 );
 
   logic [9:0]  word;
-  logic        setup;
+  logic        start;
   logic        finish;
   logic        is_local;
   logic        is_core;
@@ -47,7 +47,10 @@ module hrq_apb
 
   // Decode the word address
   assign word = apb_paddr[11:2];
-  assign setup = apb_psel & !apb_penable;
+
+  // Take an access in its setup phase, or in its access phase when it began
+  // while the completer was still in reset
+  assign start = apb_psel & !pready_reg & !waiting;
   assign finish = apb_psel & apb_penable & apb_pready;
 
   always_comb begin
@@ -76,8 +79,8 @@ module hrq_apb
     .q   (sweep_done_apb)
   );
 
-  // Start a core access in the setup phase, unless either domain is in reset
-  assign bridge_start = setup & is_core & !core_rst;
+  // Start a core access, unless either domain is in reset
+  assign bridge_start = start & is_core & !core_rst;
   assign bridge_write = apb_pwrite;
   assign bridge_word = word;
   assign bridge_wdata = apb_pwdata;
@@ -102,7 +105,7 @@ module hrq_apb
       end
     end else if (bridge_start) begin
       waiting <= 1'b1;
-    end else if (setup) begin
+    end else if (start) begin
       pready_reg <= 1'b1;
       apb_pslverr <= !is_local;
       apb_prdata <= apb_pwrite ? 32'd0 : local_rdata;

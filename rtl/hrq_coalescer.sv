@@ -47,11 +47,12 @@ module hrq_coalescer
   logic               pick_valid;
   logic [QUEUE_W-1:0] pick;
 
+  logic               pop;
+  logic [1:0]         held;
   logic               allowed;
   logic               bypass_go;
   logic               normal_go;
   logic [2:0]         run;
-  logic               last_commit;
 
   logic               assemble;
   logic               assemble_bypass;
@@ -59,13 +60,20 @@ module hrq_coalescer
   logic [2:0]         assemble_count;
   logic [QUEUE_W-1:0] assemble_queue;
 
-  logic               first_clk;
-  logic               rest_clk;
-  logic               first_enable;
-  logic [127:0]       first_record;
-  logic [127:0]       first_slot;
-  logic [383:0]       rest_slots;
+  logic               bypass_clk;
+  logic [127:0]       bypass_record;
   logic [127:0]       bank_record [BANKS];
+  logic [511:0]       entry_next;
+
+  logic               out_free;
+  logic               load_out;
+  logic               load_spare;
+  logic               out_clk;
+  logic               spare_clk;
+  logic               spare_valid;
+  logic [511:0]       spare_data;
+  logic [QUEUE_W-1:0] spare_queue;
+  logic [2:0]         spare_count;
 
   // pick a queue with a ready head, round robin
   always_comb begin
@@ -92,21 +100,24 @@ module hrq_coalescer
     end else begin
       chosen_valid <= pick_valid;
       chosen_queue <= pick;
-      if (commit_valid && !commit_bypass) begin
-        rr_next <= commit_queue + QUEUE_W'(1);
+      if (pick_valid) begin
+        rr_next <= pick + QUEUE_W'(1);
       end
     end
   end
 
-  // Take at most one entry every two cycles, and only when the entry register
-  // is sure to be free when the slot data arrive.
-  assign allowed = !last_commit && (!cqe_valid || cqe_ready);
+  // Take an entry only if the entry and spare registers can hold it when its
+  // slot data arrive, counting the entry now being assembled.
+  assign pop = cqe_valid && cqe_ready;
+  assign held = 2'(cqe_valid) + 2'(spare_valid) + 2'(assemble) - 2'(pop);
+  assign allowed = held <= 2'd1;
   assign bypass_go = s7_valid && s7_is_head;
   assign normal_go = issue_valid && window[0];
 
-  // count the run of ready records
+  // count the run of ready records from the head
   always_comb begin
-    if (bypass_go) begin
+    run = 3'd0;
+    if (window[0]) begin
       run = 3'd1;
       if (window[1]) begin
         run = 3'd2;
@@ -117,41 +128,26 @@ module hrq_coalescer
           end
         end
       end
-    end else begin
-      run = 3'd0;
-      if (window[0]) begin
-        run = 3'd1;
-        if (window[1]) begin
-          run = 3'd2;
-          if (window[2]) begin
-            run = 3'd3;
-            if (window[3]) begin
-              run = 3'd4;
-            end
-          end
-        end
-      end
     end
     if (run > window_limit) begin
       run = window_limit;
     end
   end
 
+  // A record at its queue's head goes straight into an entry of its own.
   assign commit_valid = allowed && (bypass_go || normal_go);
   assign commit_bypass = bypass_go;
   assign commit_queue = bypass_go ? s7_queue : issue_queue;
   assign commit_start = bypass_go ? s7_sub : issue_start;
-  assign commit_count = run;
+  assign commit_count = bypass_go ? 3'd1 : run;
   assign commit_next_ready = window[run];
 
-  // record the take for the entry register and for retire
+  // record the take for assembly and for retire
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_commit <= 1'b0;
       assemble <= 1'b0;
       retire_valid <= 1'b0;
     end else begin
-      last_commit <= commit_valid;
       assemble <= commit_valid;
       retire_valid <= commit_valid;
     end
@@ -166,79 +162,95 @@ module hrq_coalescer
     retire_count <= commit_count;
   end
 
-  // Mark every packed record valid with phase 0.
+  // hold the bypass record until assembly
+  hrq_clock_gate u_bypass_gate (
+    .clk     (clk),
+    .enable  (commit_valid && commit_bypass),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_record <= s7_record;
+  end
+
+  // Assemble the entry, marking every packed record valid with phase 0.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_record[b] = slot_rdata[128*b +: 128];
-      bank_record[b][RC_VALID] = 1'b1;
-      bank_record[b][RC_PHASE] = 1'b0;
     end
-    first_record = assemble ? bank_record[assemble_start] : s7_record;
-    first_record[RC_VALID] = 1'b1;
-    first_record[RC_PHASE] = 1'b0;
-  end
-
-  // Load record 0 at the take when it bypasses the slot, and the rest when the
-  // slot data arrive one cycle later.
-  assign first_enable = (commit_valid && commit_bypass) || (assemble && !assemble_bypass);
-
-  hrq_clock_gate u_first_gate (
-    .clk     (clk),
-    .enable  (first_enable),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .gclk    (first_clk)
-  );
-
-  hrq_clock_gate u_rest_gate (
-    .clk     (clk),
-    .enable  (assemble),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .gclk    (rest_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
-    first_slot <= first_record;
-  end
-
-  always_ff @(posedge rest_clk) begin
+    entry_next = '0;
+    entry_next[127:0] = assemble_bypass ? bypass_record : bank_record[assemble_start];
     for (int k = 1; k < COALESCE_MAX; k++) begin
-      if (3'(k) < assemble_count) begin
-        rest_slots[128*(k-1) +: 128] <= bank_record[assemble_start + 3'(k)];
-      end else begin
-        rest_slots[128*(k-1) +: 128] <= '0;
+      if (!assemble_bypass && 3'(k) < assemble_count) begin
+        entry_next[128*k +: 128] = bank_record[assemble_start + 3'(k)];
+      end
+    end
+    for (int k = 0; k < COALESCE_MAX; k++) begin
+      if (k == 0 || (!assemble_bypass && 3'(k) < assemble_count)) begin
+        entry_next[128*k + RC_VALID] = 1'b1;
+        entry_next[128*k + RC_PHASE] = 1'b0;
       end
     end
   end
 
-  assign cqe_data = {rest_slots, first_slot};
+  // The spare register takes an entry that arrives while the entry register waits.
+  assign out_free = !cqe_valid || pop;
+  assign load_out = out_free && (spare_valid || assemble);
+  assign load_spare = assemble && (spare_valid || !out_free);
 
-  // hand the entry to the coalescing buffer
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cqe_valid <= 1'b0;
-    end else if (assemble) begin
-      cqe_valid <= 1'b1;
-    end else if (cqe_ready) begin
-      cqe_valid <= 1'b0;
-    end
-  end
+  hrq_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (load_out),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (assemble) begin
+  hrq_clock_gate u_spare_gate (
+    .clk     (clk),
+    .enable  (load_spare),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (spare_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (spare_valid) begin
+      cqe_data <= spare_data;
+      cqe_queue <= spare_queue;
+      cqe_count <= spare_count;
+    end else begin
+      cqe_data <= entry_next;
       cqe_queue <= assemble_queue;
       cqe_count <= assemble_count;
     end
   end
 
-  // check the entry register
+  always_ff @(posedge spare_clk) begin
+    spare_data <= entry_next;
+    spare_queue <= assemble_queue;
+    spare_count <= assemble_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cqe_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      cqe_valid <= (cqe_valid && !pop) || load_out;
+      spare_valid <= (spare_valid && !out_free) || load_spare;
+    end
+  end
+
+  // check the entry registers
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(assemble && cqe_valid))
-        else $error("slot data arrived while the entry register was full");
-      assert (!(bypass_go && issue_valid))
-        else $error("bypass and picked queue issued together");
+      assert (!(assemble && spare_valid && !out_free))
+        else $error("slot data arrived while both entry registers were full");
+      assert (!(bypass_go && issue_valid && normal_go && commit_queue == issue_queue))
+        else $error("bypass and picked queue issued for one queue");
     end
   end
 

@@ -99,8 +99,21 @@ module hrq_cqe_buffer
   );
 
   // Checks
+  // Hold the checks off until the first reset has reached the flops. The flag
+  // starts at 0 because a two-state simulator gives an uninitialized flop a
+  // random value, and synthesis removes it with the checks.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen & !rst) begin
       assert (!(head_take & !head_valid)) else $error("coalescing buffer head taken while empty");
       assert (!(read_request & (free_pointer == head_pointer))) else $error("coalescing buffer read of an entry not yet taken");
       assert (!(release_entry & (free_pointer == head_pointer))) else $error("coalescing buffer release of an entry not yet taken");

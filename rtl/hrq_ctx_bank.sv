@@ -19,6 +19,8 @@ module hrq_ctx_bank
   input  logic [ROW_W-1:0]   init_row,
   input  logic [127:0]       init_data,
 
+  input  logic               sweep_active,
+  input  logic               sweep_clear,
   input  logic               sweep_read,
   input  logic               sweep_write,
   input  logic [ROW_W-1:0]   sweep_row,
@@ -62,6 +64,8 @@ module hrq_ctx_bank
   logic [ENTRIES-1:0]      eligible;
   logic [ENTRIES-1:0]      launch;
   logic                    drain;
+  logic                    hold;
+  logic [ENTRIES-1:0]      sweep_retire;
   logic [ENTRIES-1:0]      valid_next;
   logic [ENTRIES-1:0]      data_select;
   logic [127:0]            buffer_data;
@@ -127,7 +131,11 @@ module hrq_ctx_bank
     end
   end
 
-  // pick the entry to drain, initial contexts first
+  // The buffers keep their entries through a reset and drain nothing until the
+  // sweep has read every row through them, so a reuse count held only here is kept.
+  assign hold = rst || sweep_active;
+
+  // Drain initial contexts first, because only two entries take them and they gate init_ready.
   always_comb begin
     launch = '0;
     for (int i = WBUF_ENTRIES - 1; i >= 0; i--) begin
@@ -140,7 +148,7 @@ module hrq_ctx_bank
         launch = ENTRIES'(1) << i;
       end
     end
-    if (sweep_read || sweep_write || read_valid) begin
+    if (hold || sweep_read || sweep_write || read_valid) begin
       launch = '0;
     end
   end
@@ -156,16 +164,27 @@ module hrq_ctx_bank
     end
   end
 
-  assign valid_next = (entry_valid | wb_alloc | init_alloc) & ~launch & ~entry_kill;
+  // The sweep retires the entry of a row once it has read it, and clears every
+  // valid bit in its last cycle so that unknown power-up contents are gone too.
+  assign sweep_retire = sweep_fetch ? read_match : '0;
+
+  always_comb begin
+    valid_next = (entry_valid | wb_alloc | init_alloc) & ~launch & ~entry_kill & ~sweep_retire;
+    if (sweep_clear) begin
+      valid_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_valid <= valid_next;
+  end
 
   // track recent writes
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= '0;
       recent1 <= '0;
       recent2 <= '0;
     end else begin
-      entry_valid <= valid_next;
       recent1 <= entry_write[WBUF_ENTRIES-1:0];
       recent2 <= recent1;
     end
@@ -182,7 +201,8 @@ module hrq_ctx_bank
     end
   end
 
-  // Store entry rows and data behind a clock gate per entry.
+  // Store entry rows and data behind a clock gate per entry. These gates take
+  // no reset, because an entry that is kept through a reset must not load.
   for (genvar i = 0; i < ENTRIES; i++) begin : entry
     logic             entry_clk;
     logic [ROW_W-1:0] stored_row;
@@ -191,7 +211,7 @@ module hrq_ctx_bank
     hrq_clock_gate u_gate (
       .clk     (clk),
       .enable  (entry_write[i]),
-      .rst     (rst),
+      .rst     (1'b0),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -213,7 +233,7 @@ module hrq_ctx_bank
   end
 
   // Share one data mux between the read compare and the drain.
-  assign data_select = reading ? read_match : drain_select;
+  assign data_select = (reading || sweep_fetch) ? read_match : drain_select;
 
   always_comb begin
     buffer_data = '0;
@@ -273,7 +293,7 @@ module hrq_ctx_bank
       sweep_capture <= 1'b0;
     end else begin
       data_phase <= reading;
-      hit <= reading && |read_match;
+      hit <= (reading || sweep_fetch) && |read_match;
       sweep_capture <= sweep_fetch;
     end
   end
@@ -290,12 +310,12 @@ module hrq_ctx_bank
     end
   end
 
-  // capture the swept reuse count
+  // capture the swept reuse count, the buffered word over the RAM word
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_reuse <= '0;
     end else if (sweep_capture) begin
-      sweep_reuse <= ram_rdata[CX_REUSE_LO +: REUSE_W] + REUSE_W'(SWEEP_REUSE_STEP);
+      sweep_reuse <= (hit ? hit_data[CX_REUSE_LO +: REUSE_W] : ram_rdata[CX_REUSE_LO +: REUSE_W]) + REUSE_W'(SWEEP_REUSE_STEP);
     end
   end
 
@@ -308,8 +328,14 @@ module hrq_ctx_bank
         else $error("initial context arrived at full initial-context entries");
       assert (!(wb_valid && init_valid && wb_row == init_row))
         else $error("write-back and initial context to one row in one cycle");
-      assert ($countones(read_match) <= 1)
+      assert (!(reading && $countones(read_match) > 1))
         else $error("read matched more than one buffer entry");
+      assert (!(sweep_active && (wb_valid || init_valid)))
+        else $error("buffer write during the sweep");
+      assert ((^{ram_ce, ram_we}) !== 1'bx)
+        else $error("context RAM enable unknown after reset");
+      assert (sweep_active || (^entry_valid) !== 1'bx)
+        else $error("write buffer valid bits unknown after the sweep");
     end
   end
 

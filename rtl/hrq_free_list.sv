@@ -255,8 +255,21 @@ module hrq_free_list
   );
 
   // Checks
+  // Hold the checks off until the first reset has reached the flops. The flag
+  // starts at 0 because a two-state simulator gives an uninitialized flop a
+  // random value, and synthesis removes it with the checks.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen & !rst) begin
       assert (!(sweep_fl_valid & free_push_valid)) else $error("free list push during sweep");
       assert (ram_words <= 10'd512) else $error("free list RAM overflow");
       assert (free_count <= 12'(EXCHANGES)) else $error("free list count above 2048");

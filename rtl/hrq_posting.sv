@@ -94,6 +94,7 @@ module hrq_posting
   // Per-queue ring position
   logic [TAIL_W-1:0]  tail [QUEUES];
   logic               phase [QUEUES];
+  logic [QUEUES-1:0]  tail_busy;
 
   // Address queue ahead of the AW register
   logic               aw_load;
@@ -252,10 +253,18 @@ module hrq_posting
   assign x_tail_next = x_wrap ? '0 : ((x_tail + 1'b1) & x_mask);
   assign x_address = x_base + ADDR_W'(x_tail);
 
-  // Hold the tail at 0 and the phase at 1 while the queue is disabled
+  // Hold the tail at 0 and the phase at 1 while the queue is disabled. An entry
+  // that passed its enable check keeps the tail until it has taken its address,
+  // because presetn can clear the enable while the entry is still in flight.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      tail_busy[q] = (r_valid & (r_queue == QUEUE_W'(q))) | (d_valid & (d_queue == QUEUE_W'(q))) | (x_valid & (x_queue == QUEUE_W'(q)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      if (rst | !queue_enable[q]) begin
+      if (rst | (!queue_enable[q] & !tail_busy[q])) begin
         tail[q] <= '0;
         phase[q] <= 1'b1;
       end else if (x_valid & (x_queue == QUEUE_W'(q))) begin
@@ -549,15 +558,29 @@ module hrq_posting
     end
   end
 
+  // Cover the cycle between the buffer write and the count that it raises
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      queue_posting_nz[q] = pending[q] != '0;
+      queue_posting_nz[q] = (pending[q] != '0) | (inc_valid & (inc_queue == QUEUE_W'(q)));
     end
   end
 
   // Checks
+  // Hold the checks off until the first reset has reached the flops. The flag
+  // starts at 0 because a two-state simulator gives an uninitialized flop a
+  // random value, and synthesis removes it with the checks.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen & !rst) begin
       assert (!(b_valid_pin & b_ready_pin & (burst_used == '0))) else $error("write response with no burst outstanding");
       assert (!(x_valid & (aq_count == 2'd2) & !aw_fill)) else $error("address queue overflow");
       assert (!(accept & (aw_ahead == 4'd0))) else $error("W data read ahead of its AW");

@@ -39,21 +39,26 @@ module hrq_reorder
   logic [127:0]       cand_record;
   logic [QUEUE_W-1:0] cand_queue;
   logic [SUB_W-1:0]   cand_sub;
+  logic [2:0]         cand_bank;
+  logic [SUB_W-1:0]   cand_head;
 
   // per-queue state
   logic [SUB_W-1:0]   head [QUEUES];
   logic [SLOTS-1:0]   ready [QUEUES];
   logic [QUEUES-1:0]  head_ready;
 
-  // lookup and issue
+  // picked queue
   logic               chosen_valid;
   logic [QUEUE_W-1:0] chosen_queue;
+  logic [SUB_W-1:0]   pick_head;
+  logic [SLOTS-1:0]   pick_bits;
+  logic [8:0]         pick_window;
+  logic [2:0]         pick_offset [BANKS];
+  logic [BANKS-1:0]   pick_bank;
+  logic               pick_follows;
+  logic [3:0]         pick_reach;
+  logic               clash;
   logic               issue_normal;
-  logic [QUEUE_W-1:0] look_queue;
-  logic [SUB_W-1:0]   look_head;
-  logic [SLOTS-1:0]   look_bits;
-  logic [SUB_W-1:0]   look_start;
-  logic [4:0]         look_window;
   logic [2:0]         limit;
 
   // slot RAM ports
@@ -70,9 +75,14 @@ module hrq_reorder
   logic [SUB_W-1:0]   s7_sub;
   logic               s7_is_head;
   logic               issue_valid;
+  logic               issue_stale;
+  logic [SUB_W-1:0]   issue_head;
+  logic [4:0]         issue_window;
+  logic               issue_head_set;
+  logic               issue_empty;
   logic [QUEUE_W-1:0] issue_queue;
   logic [SUB_W-1:0]   issue_start;
-  logic [4:0]         window;
+  logic [8:0]         window;
   logic [2:0]         window_limit;
 
   // take and set
@@ -88,6 +98,7 @@ module hrq_reorder
   logic               last_commit_valid;
   logic [QUEUE_W-1:0] last_commit_queue;
   logic [SUB_W-1:0]   last_commit_head;
+  logic [2:0]         last_commit_count;
   logic               last_set_valid;
   logic [QUEUE_W-1:0] last_set_queue;
   logic [SUB_W-1:0]   last_set_sub;
@@ -126,6 +137,7 @@ module hrq_reorder
   assign cand_record = rec_valid ? rec_data : hold_record;
   assign cand_queue = cand_record[RC_QUEUE_LO +: QUEUE_W];
   assign cand_sub = cand_record[RC_SUB_LO +: SUB_W];
+  assign cand_bank = cand_sub[2:0];
 
   always_comb begin
     limit = cfg_coalesce;
@@ -136,39 +148,50 @@ module hrq_reorder
     end
   end
 
-  // Look up one queue per cycle, the candidate's queue before the picked one.
-  assign issue_normal = !cand_valid && chosen_valid;
-  assign look_queue = cand_valid ? cand_queue : chosen_queue;
-  assign look_head = head[look_queue];
-  assign look_bits = ready[look_queue];
-  assign look_start = cand_valid ? cand_sub : look_head;
+  // look up the candidate's head and the picked queue
+  assign cand_head = head[cand_queue];
+  assign pick_head = head[chosen_queue];
+  assign pick_bits = ready[chosen_queue];
 
   always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      look_window[k] = look_bits[look_start + SUB_W'(k)];
+    for (int k = 0; k < 9; k++) begin
+      pick_window[k] = pick_bits[pick_head + SUB_W'(k)];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      pick_offset[b] = 3'(b) - pick_head[2:0];
+      pick_bank[b] = {1'b0, pick_offset[b]} < pick_reach;
     end
   end
 
-  // Address the slots from the start position: the candidate writes its own bank
-  // and reads its followers, a picked queue reads from its head.
+  // A take of the picked queue in this cycle moves its head by up to the limit
+  // before the issue is decided, so read that many slots further.
+  assign pick_follows = (issue_valid && issue_queue == chosen_queue) || (s7_valid && s7_is_head && s7_queue == chosen_queue);
+  assign pick_reach = pick_follows ? {limit, 1'b0} : {1'b0, limit};
+
+  // A record write delays the pick only when it writes a bank that the pick
+  // reads, or a slot of the picked queue, whose window would then be stale.
+  assign clash = cand_valid && (pick_bank[cand_bank] || cand_queue == chosen_queue);
+  assign issue_normal = chosen_valid && !clash;
+
+  // address the slots
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [2:0] offset;
-      logic [1:0] quarter;
-      offset = 3'(b) - look_start[2:0];
-      quarter = 2'((look_start + SUB_W'(offset)) >> 3);
       if (rst) begin
         slot_ce[b] <= 1'b0;
         slot_we[b] <= 1'b0;
       end else begin
-        slot_ce[b] <= (cand_valid || issue_normal) && {1'b0, offset} < {1'b0, limit};
-        slot_we[b] <= cand_valid && offset == 3'd0;
+        slot_ce[b] <= (cand_valid && cand_bank == 3'(b)) || (issue_normal && pick_bank[b]);
+        slot_we[b] <= cand_valid && cand_bank == 3'(b);
       end
-      slot_addr[b] <= {look_queue, quarter};
+      if (cand_valid && cand_bank == 3'(b)) begin
+        slot_addr[b] <= {cand_queue, cand_sub[4:3]};
+      end else begin
+        slot_addr[b] <= {chosen_queue, 2'((pick_head + SUB_W'(pick_offset[b])) >> 3)};
+      end
     end
   end
 
-  // register the issue
+  // register the write and the issue
   always_ff @(posedge clk) begin
     if (rst) begin
       s7_valid <= 1'b0;
@@ -183,10 +206,10 @@ module hrq_reorder
     s7_record <= cand_record;
     s7_queue <= cand_queue;
     s7_sub <= cand_sub;
-    s7_is_head <= cand_sub == look_head;
+    s7_is_head <= cand_sub == cand_head;
     issue_queue <= chosen_queue;
-    issue_start <= look_head;
-    window <= look_window;
+    issue_start <= pick_head;
+    window <= pick_window;
     window_limit <= limit;
   end
 
@@ -204,6 +227,15 @@ module hrq_reorder
     assign slot_rdata_flat[128*b +: 128] = slot_rdata[b];
   end
 
+  // The head and window seen at issue are a cycle old. A take of the same queue
+  // at the last edge started at that head, so move both past it, and a set at
+  // the last edge may have made the new head ready.
+  assign issue_stale = last_commit_valid && last_commit_queue == issue_queue;
+  assign issue_head = issue_stale ? last_commit_head : issue_start;
+  assign issue_window = issue_stale ? 5'(window >> last_commit_count) : window[4:0];
+  assign issue_head_set = last_set_valid && last_set_queue == issue_queue && last_set_sub == issue_head;
+  assign issue_empty = issue_valid && !issue_window[0] && !issue_head_set;
+
   hrq_coalescer u_coalescer (
     .clk               (clk),
     .rst               (rst),
@@ -218,8 +250,8 @@ module hrq_reorder
     .s7_record         (s7_record),
     .issue_valid       (issue_valid),
     .issue_queue       (issue_queue),
-    .issue_start       (issue_start),
-    .window            (window),
+    .issue_start       (issue_head),
+    .window            (issue_window),
     .window_limit      (window_limit),
     .slot_rdata        (slot_rdata_flat),
     .commit_valid      (commit_valid),
@@ -242,8 +274,6 @@ module hrq_reorder
   assign set_valid = s7_valid && !(commit_valid && commit_bypass);
   assign commit_head = commit_start + SUB_W'(commit_count);
 
-  // The window and head seen at issue are a cycle old, so correct them by the
-  // take and the set made at the last edge.
   always_comb begin
     set_is_head = s7_is_head;
     if (last_commit_valid && last_commit_queue == s7_queue) begin
@@ -251,15 +281,19 @@ module hrq_reorder
     end
   end
 
-  assign new_head_ready = commit_next_ready
+  // A bypass does not read the slot after its record, so its queue is marked
+  // ready and cleared again by the first pick that finds the head empty.
+  assign new_head_ready = commit_bypass
+                       || commit_next_ready
                        || (last_set_valid && last_set_queue == commit_queue && last_set_sub == commit_head);
 
+  // The reset clears every ready bit through the take mask, because every queue gate is open then.
   always_comb begin
     for (int p = 0; p < SLOTS; p++) begin
       logic [SUB_W-1:0] distance;
       distance = SUB_W'(p) - commit_start;
-      clear_mask[p] = commit_valid && distance < SUB_W'(commit_count);
-      set_mask[p] = set_valid && s7_sub == SUB_W'(p);
+      clear_mask[p] = rst || (commit_valid && distance < SUB_W'(commit_count));
+      set_mask[p] = s7_sub == SUB_W'(p);
     end
   end
 
@@ -276,32 +310,35 @@ module hrq_reorder
   always_ff @(posedge clk) begin
     last_commit_queue <= commit_queue;
     last_commit_head <= commit_head;
+    last_commit_count <= commit_count;
     last_set_queue <= s7_queue;
     last_set_sub <= s7_sub;
   end
 
   // Keep each queue's ready bits behind its own clock gate. A take and a set
-  // never fall in one cycle, so one pair of masks serves every queue.
+  // of one queue never fall in one cycle.
   for (genvar q = 0; q < QUEUES; q++) begin : queue
     logic             queue_clk;
-    logic             touched;
+    logic             take;
+    logic             set;
     logic [SLOTS-1:0] bits;
 
-    assign touched = (commit_valid && commit_queue == QUEUE_W'(q)) || (set_valid && s7_queue == QUEUE_W'(q));
+    assign take = commit_valid && commit_queue == QUEUE_W'(q);
+    assign set = set_valid && !rst && s7_queue == QUEUE_W'(q);
 
     hrq_clock_gate u_gate (
       .clk     (clk),
-      .enable  (touched),
+      .enable  (take || set),
       .rst     (rst),
       .scan_en (scan_en),
       .gclk    (queue_clk)
     );
 
     always_ff @(posedge queue_clk) begin
-      if (rst) begin
-        bits <= '0;
+      if (set) begin
+        bits <= bits | set_mask;
       end else begin
-        bits <= (bits & ~clear_mask) | set_mask;
+        bits <= bits & ~clear_mask;
       end
     end
 
@@ -311,11 +348,13 @@ module hrq_reorder
       if (rst) begin
         head[q] <= '0;
         head_ready[q] <= 1'b0;
-      end else if (commit_valid && commit_queue == QUEUE_W'(q)) begin
+      end else if (take) begin
         head[q] <= commit_head;
         head_ready[q] <= new_head_ready;
-      end else if (set_valid && s7_queue == QUEUE_W'(q) && set_is_head) begin
+      end else if (set && set_is_head) begin
         head_ready[q] <= 1'b1;
+      end else if (issue_empty && issue_queue == QUEUE_W'(q)) begin
+        head_ready[q] <= 1'b0;
       end
     end
   end
@@ -323,8 +362,8 @@ module hrq_reorder
   // check the write port rules
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(commit_valid && set_valid))
-        else $error("take and set in one cycle");
+      assert (!(commit_valid && set_valid && commit_queue == s7_queue))
+        else $error("take and set of one queue in one cycle");
       assert (!(set_valid && ready[s7_queue][s7_sub]))
         else $error("record written to a slot that is already ready");
     end

@@ -115,6 +115,8 @@ module hrq_reply_intake
 
   // sweep
   logic [9:0]         sweep_step;
+  logic               sweep_active;
+  logic               sweep_clear;
   logic               sweep_read;
   logic               sweep_write;
   logic [ROW_W-1:0]   sweep_row;
@@ -300,29 +302,32 @@ module hrq_reply_intake
   // context banks
   for (genvar b = 0; b < BANKS; b++) begin : bank
     hrq_ctx_bank u_bank (
-      .clk         (clk),
-      .rst         (rst),
-      .scan_en     (scan_en),
-      .read_valid  (bank_read[b]),
-      .read_row    (s1_event[XNUM_W-1:3]),
-      .read_data   (bank_read_data[b]),
-      .wb_valid    (bank_wb[b]),
-      .wb_row      (s5_oxid[XNUM_W-1:3]),
-      .wb_data     (loop_result),
-      .init_valid  (bank_init[b]),
-      .init_row    (init_oxid[XNUM_W-1:3]),
-      .init_data   (init_ctx),
-      .sweep_read  (sweep_read),
-      .sweep_write (sweep_write),
-      .sweep_row   (sweep_row),
-      .sweep_reuse (bank_sweep_reuse[b]),
-      .wb_free     (bank_wb_free[b]),
-      .init_free   (bank_init_free[b])
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .read_valid   (bank_read[b]),
+      .read_row     (s1_event[XNUM_W-1:3]),
+      .read_data    (bank_read_data[b]),
+      .wb_valid     (bank_wb[b]),
+      .wb_row       (s5_oxid[XNUM_W-1:3]),
+      .wb_data      (loop_result),
+      .init_valid   (bank_init[b]),
+      .init_row     (init_oxid[XNUM_W-1:3]),
+      .init_data    (init_ctx),
+      .sweep_active (sweep_active),
+      .sweep_clear  (sweep_clear),
+      .sweep_read   (sweep_read),
+      .sweep_write  (sweep_write),
+      .sweep_row    (sweep_row),
+      .sweep_reuse  (bank_sweep_reuse[b]),
+      .wb_free      (bank_wb_free[b]),
+      .init_free    (bank_init_free[b])
     );
   end
 
-  // Sweep every row after reset. Row r is read at step 2r and written back as
-  // FREE at step 2r + 3, once its reuse count has come back from all eight banks.
+  // Sweep every row after reset. Row r is read through the write buffers at step
+  // 2r and written back as FREE at step 2r + 3, once its reuse count has come
+  // back from all eight banks. The buffers are cleared at the last step.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_step <= '0;
@@ -333,6 +338,8 @@ module hrq_reply_intake
     end
   end
 
+  assign sweep_active = !sweep_done;
+  assign sweep_clear = !sweep_done && sweep_step == 10'(SWEEP_LAST);
   assign sweep_write_row = ROW_W'((sweep_step - 10'd3) >> 1);
   assign sweep_read = !sweep_done && !sweep_step[0] && sweep_step < 10'(2 << ROW_W);
   assign sweep_write = !sweep_done && sweep_step[0] && sweep_step >= 10'd3 && sweep_step < 10'(SWEEP_LAST);

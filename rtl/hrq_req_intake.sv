@@ -297,9 +297,11 @@ module hrq_req_intake
     end
   end
 
+  // Count a request as outstanding from the cycle of its acceptance, which can
+  // be the first cycle that its queue reads as disabled
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      queue_outstanding_nz[q] = outstanding[q] != 6'd0;
+      queue_outstanding_nz[q] = (outstanding[q] != 6'd0) | (accept & (entry_queue == QUEUE_W'(q)));
     end
   end
 
@@ -556,8 +558,21 @@ module hrq_req_intake
   end
 
   // Checks
+  // Hold the checks off until the first reset has reached the flops. The flag
+  // starts at 0 because a two-state simulator gives an uninitialized flop a
+  // random value, and synthesis removes it with the checks.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen & !rst) begin
       assert (!(retire_seen & (outstanding[retire_seen_queue] < {3'd0, retire_seen_count}))) else $error("retire below zero outstanding");
       assert (!(init_valid & !init_ready[init_oxid[2:0]])) else $error("initial context write without room");
     end

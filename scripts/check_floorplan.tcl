@@ -132,12 +132,13 @@ report_item "macro keep-outs" [expr {[llength $crowded] == 0}] \
   "[llength $crowded] macros with rows inside 2 um[expr {[llength $crowded] ? " ([join [lrange $crowded 0 4] "; "])" : ""}]"
 
 # Check the pin sides by interface
+# MSI-X must leave the western quarter to the posting pins of the ECO.
 set third [expr {[$core dx] / 3.0}]
 set x0 [$core xMin]
 set sides [list \
   hreq_ top [expr {$x0 + 2 * $third}] [$core xMax] \
   post_ top [expr {$x0 + $third}] [expr {$x0 + 1.5 * $third}] \
-  msix_ top $x0 [expr {$x0 + $third}] \
+  msix_ top [expr {$x0 + 0.75 * $third}] [expr {$x0 + $third}] \
   xs_ bottom [expr {$x0 + $third}] [expr {$x0 + 2 * $third}] \
   xc_ bottom [expr {$x0 + $third}] [expr {$x0 + 2 * $third}] \
   apb_ left [$core yMin] [$core yMax] \

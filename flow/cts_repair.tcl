@@ -1,0 +1,29 @@
+# Sibuyan-HRQ repair after the clock tree
+
+# Hang the macros back on the tree
+source $::env(HRQ_ROOT)/flow/clock.tcl
+
+# Time the built tree
+# SDC_FILE is unset by this stage, so the functional constraints come in under a name of their own.
+# Sourced again with the tree built, they count the port budgets from the mean register arrival.
+set ::clock_tree_built 1
+source $::env(HRQ_FUNC_SDC)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Buffer the scan nets
+# The chains were stitched after the resizer's pass, and a chain that starts at the west end
+# takes its scan input from the east edge across the whole strip.
+repair_design_helper
+
+# Repair setup, then hold with the delay cells
+repair_timing_helper
+
+# Legalize the repair
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
