@@ -1,12 +1,10 @@
 Sibuyan-HRQ design review
 =========================
 
-The plan of Sibuyan-HRQ was reviewed before design work began, by reviewers who
-had no part in it and who were given only the requirements and the plan. They
-worked concrete cases through it and reported only the faults that they could
-show with a failing case. The plan was then fixed. The fixed plan was reviewed
-again in the same way, which gave R12 to R17. None of the fixes eases a
-requirement.
+Each row is a fault found in the plan of Sibuyan-HRQ, shown with a failing
+case, together with its fix and the run that shows the fix works. R1 to R11
+come from the review of the plan before design work began, and R12 to R17 from
+a second reading of the fixed plan. None of the fixes eases a requirement.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
 shows the fix works.
@@ -32,7 +30,7 @@ shows the fix works.
        ``xc_ready`` falls when the free entries come down to the events that
        can still arrive.
      - ``workload`` (runs of 16 or more events to one exchange, and two
-       exchanges alternating on one bank), ``b2b_spacing``, pipeline model
+       exchanges alternating on one bank), ``back_to_back``, pipeline model
    * - R2
      - Forwarding chosen by where a context sits loses an update. Event A is
        captured in cycle 1 and event B, to the same exchange, in cycle 4. B
@@ -44,7 +42,7 @@ shows the fix works.
      - History registers at the centre keep the loop results of the last
        cycles with their OX_IDs. Flags set at capture select the youngest
        match by age.
-     - ``b2b_spacing`` (spacing 1 to 8 cycles under bank contention, every
+     - ``back_to_back`` (spacing 1 to 8 cycles under bank contention, every
        SEQ_CNT checked), pipeline model
    * - R3
      - A reset of one domain alone breaks the toggle bridge. With ``rst_n``
@@ -94,7 +92,7 @@ shows the fix works.
        slot. Request intake writes the error record into the slot through the
        write port that it shares with the reply path, with a one-entry holding
        register for a clash on one bank.
-     - ``reserved_fields`` (rejected requests among good ones on one queue,
+     - ``rejects`` (rejected requests among good ones on one queue,
        response order checked)
    * - R7
      - Registering every input halves the posting rate. With ``post_wready``
@@ -114,7 +112,7 @@ shows the fix works.
      - Moderate
      - The clock gate wrapper ORs the synchronized reset into the enable, and
        the minimum reset length includes the gate latch.
-     - ``reset_core`` (an idle vector with a high estimate at the reset, then
+     - ``interrupts`` (an idle vector with a high estimate at the reset, then
        its first interrupt)
    * - R9
      - If posting reads the two halves of an entry in alternate cycles, the
@@ -151,7 +149,7 @@ shows the fix works.
        disabled queue is discarded with no submission number and no response,
        and is counted in DISCARDED_REQUESTS and ERRORS. Posting discards an
        entry of a disabled queue.
-     - ``apb_config``
+     - ``queues``
    * - R13
      - Nothing tied an interrupt to the write responses of the entries that it
        announces. If moderation counts an entry when its burst is sent and the
@@ -160,7 +158,7 @@ shows the fix works.
        announces it.
      - Serious
      - An entry counts toward its vector only after its write response.
-     - ``moderation`` (with delayed write responses)
+     - ``interrupts`` (with write responses 150 to 300 cycles late)
    * - R14
      - After ``rst_n``, events of old exchanges can complete new requests. The
        exchange engine and the remote port keep their exchanges across the
@@ -185,7 +183,7 @@ shows the fix works.
      - Serious
      - The forwarding flags compare all 16 OX_ID bits. A dropped event writes
        nothing back.
-     - ``reuse_reject`` (the engine rejects the new exchange at once), pipeline
+     - ``errors`` (the engine rejects the new exchange at once), pipeline
        model
    * - R16
      - Initial context writes share the write buffers, but the reserve behind
@@ -196,7 +194,7 @@ shows the fix works.
      - Serious
      - An initial write is admitted only if the entries left after it still
        cover every event in flight to that buffer.
-     - ``b2b_spacing``, RTL assertion that no write meets a full buffer
+     - ``back_to_back``, RTL assertion that no write meets a full buffer
    * - R17
      - Nothing prevents posting from overwriting response entries that the host
        has not read. A queue with a 4-entry ring has 32 requests outstanding

@@ -131,10 +131,12 @@ the FF corner.
    * - Static IR drop
      - Under 3% of 0.63 V (18.9 mV) on each rail, with each SRAM at 3 mW
 
-The parameter ``NUM_VECTORS`` (32, legal 16 to 48) sets the number of
-moderation vectors, which are held in flip-flops and move the cell count most.
-It is set after the first synthesis to the value that comes nearest 50,000
-cells.
+The parameter ``NUM_VECTORS`` (legal 16 to 48) sets the number of moderation
+vectors, which are held in flip-flops. It was set after the first synthesis to
+the value that comes nearest 50,000 cells. That synthesis (run base-gp1 in
+*Sibuyan-HRQ runs*) gave 107,042 cells at 32 vectors, so ``NUM_VECTORS`` is 16.
+The context write buffers and their read and drain multiplexers, not the
+vectors, account for most of the excess over the estimate.
 
 Request intake
 --------------
@@ -190,16 +192,19 @@ An entry leaves staging in these steps:
      - Beat 1 is read from RQS1, one cycle later. The two go into a two-entry
        pending buffer.
    * - I3
-     - A good entry reads its queue's row of queue state 0. An entry with a
-       reserved-field error forms its error record instead and passes it to
-       reorder when ``err_ready`` is set.
+     - A good entry moves into one of two start slots, which are used in
+       order, and reads its queue's row of queue state 0. It needs only a free
+       slot, so the read does not wait for the exchange start of the entry
+       ahead. An entry with a reserved-field error forms its error record
+       instead and passes it to reorder when ``err_ready`` is set.
    * - I4
-     - The queue state row arrives.
+     - The queue state row arrives in the slot.
    * - I5
-     - In a cycle where an exchange number is ready to pop and the
-       ``init_ready`` of its bank (OX_ID[2:0]) is set, the number is popped,
-       the initial context is written into the bank's write buffer and the
-       exchange start is formed.
+     - In a cycle where the oldest slot has its row, an exchange number is
+       ready to pop and the ``init_ready`` of its bank (OX_ID[2:0]) is set,
+       the number is popped, the initial context is passed to reply intake
+       and the exchange start is formed. Reply intake holds the initial
+       context for one cycle and then writes it into the bank's write buffer.
    * - I6
      - The exchange start passes a two-entry buffer into the ``xs`` output
        register, no earlier than the cycle after the initial write. It stays
@@ -211,7 +216,9 @@ and completion code 1.
 
 Every entry is handled in arrival order for all queues. An entry that waits for
 its queue's outstanding count, a free exchange number, ``init_ready``,
-``err_ready`` or the exchange start buffer holds every entry behind it.
+``err_ready`` or the exchange start buffer holds every entry behind it. The
+free list offers a number at most every other cycle, which is the rate of one
+request entry every two cycles.
 
 The initial context word holds the request's S_ID (from queue state 0), D_ID,
 reuse count, host tag, queue and submission number, with state OPEN, RX_ID
@@ -375,8 +382,12 @@ and the reverse, so a run of events to one exchange costs one read and one
 entry. A read takes the buffer's entry for its row in place of the RAM word, and
 a read has priority over the RAM. A RAM cycle with no read drains one entry,
 initial contexts first, but never an entry written in the last two cycles,
-because an event forwarded from its writer must still find it to replace. A
-bank takes a write-back and an initial write in the same cycle.
+because an event forwarded from its writer must still find it to replace. The
+entry to drain is chosen from the buffer's registered state alone, so no write
+of the same cycle reaches the RAM address. A write that meets the entry being
+drained keeps it in the buffer, and the RAM takes the new word, because the
+drain reads the entry's data in the next cycle. A bank takes a write-back and an
+initial write in the same cycle.
 
 The buffers keep their entries through ``rst_n``, because an entry can hold
 the only copy of a reuse count. Their valid bits have no reset and their clock
@@ -398,8 +409,10 @@ The margin of two covers the event that can be accepted at the next edge and
 the one after it, while the registered ready falls.
 
 ``init_ready[b]`` is a register as well. It is set when bank *b* has a free
-initial-context entry after any initial write of the current cycle. An initial
-write therefore never takes an entry that an event in flight may need.
+initial-context entry after the initial writes of the current and the previous
+cycle, because an initial write reaches the bank one cycle after request intake
+issues it. An initial write therefore never takes an entry that an event in
+flight may need.
 
 On a uniform mix at one event a cycle, with or without back-to-back events to
 one exchange, a bank is read in at most one cycle of eight, and the buffers
@@ -619,7 +632,15 @@ While either domain is in reset, both toggles of the bridge are held clear and
 an APB access to a core register ends with ``apb_pslverr``. No port accepts a
 transfer while the logic behind it is in reset. ``hreq_ready``, ``xc_ready``
 and ``post_bready`` are low while the core is in reset, and ``apb_pready`` is
-low while the APB domain is in reset.
+low while the APB domain is in reset. Each of the three core ready outputs is
+gated by its own ``hrq_reset_sync`` of ``rst_n``, so the gate is not at the end
+of the core reset tree. Such a copy can release one cycle apart from the core
+reset, while the ready register behind it is still low. The queue enable
+synchronizers are cleared by the synchronizer that holds the bridge, which
+asserts with either reset. Interrupt moderation takes the core reset through
+one register, so its settings, prescaler and vectors enter and leave reset one
+cycle after the rest of the core. Its arbiter, and with it ``msix_valid``, uses
+the core reset directly.
 
 .. list-table:: What each reset clears
    :header-rows: 1

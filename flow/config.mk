@@ -66,5 +66,9 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export SKIP_LAST_GASP = 1
 
+# reports
+# The stage reports of the flow cost about half a minute each; the project's own scripts report instead.
+export SKIP_REPORT_METRICS = 1
+
 # later stages
 include $(HRQ_ROOT)/flow/backend.mk

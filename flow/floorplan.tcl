@@ -90,11 +90,12 @@ proc north_y {top height} {
   return [hrq_snap [expr {$top - $height}] 0.048]
 }
 
-# Put the queue state RAMs at the west end, by the APB pins
-set qst [hrq_macros $::hrq_qst_master u_qst]
-set qst_height [expr {double([[[lindex $qst 0] getMaster] getHeight]) / $dbu}]
-set qst_lx [expr {$core_lx + 20.0}]
-set qst_ux [place_pair {*}$qst $qst_lx [north_y $core_uy $qst_height] 20.0]
+# Put the response-side queue state RAM at the west end, its pins facing posting
+# Its write port runs on pclk from the APB pins beside it.
+set qst1 [lindex [hrq_macros $::hrq_qst_master u_qst1] 0]
+set qst_width [expr {double([[$qst1 getMaster] getWidth]) / $dbu}]
+set qst_height [expr {double([[$qst1 getMaster] getHeight]) / $dbu}]
+place_macro -macro_name [$qst1 getName] -location [list [expr {$core_lx + 20.0}] [north_y $core_uy $qst_height]] -orientation MY
 
 # Put the free list RAMs in the north-east corner
 set free [hrq_macros $::hrq_free_master u_free]
@@ -121,6 +122,15 @@ if {$req_lx < $cqe_ux + 20.0} {
   error "Floorplan: request staging RAMs at $req_lx um leave rows too short for taps beside the coalescing RAMs"
 }
 place_pair {*}$req $req_lx $band_ly $wide_channel
+
+# Put the request-side queue state RAM west of the staging RAMs, by request intake
+# Request intake reads it at 900 MHz, while its pclk write port has a 10 ns period to cross the strip.
+set qst0 [lindex [hrq_macros $::hrq_qst_master u_qst0] 0]
+set qst0_lx [hrq_snap [expr {$req_lx - 20.0 - $qst_width}] $::hrq_site_width]
+if {$qst0_lx < $cqe_ux + 20.0} {
+  error "Floorplan: request-side queue state RAM at $qst0_lx um leaves rows too short beside the coalescing RAMs"
+}
+place_macro -macro_name [$qst0 getName] -location [list $qst0_lx [north_y $core_uy $qst_height]] -orientation MY
 
 # Keep every macro fixed from here on
 foreach inst [$block getInsts] {

@@ -59,6 +59,9 @@ module hrq
 );
 
   logic                      rst;
+  logic                      hreq_rst;
+  logic                      post_rst;
+  logic                      xc_rst;
   logic                      prst;
   logic                      core_rst;
   logic                      apb_rst;
@@ -178,6 +181,30 @@ module hrq
     .rst       (prst)
   );
 
+  // Give each ready output its own copy of the core reset, so the AND in front of
+  // the pin is not at the end of the core reset tree. A copy may release a cycle
+  // apart from rst, which is harmless because each ready register is still low then.
+  hrq_reset_sync u_hreq_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst       (hreq_rst)
+  );
+
+  hrq_reset_sync u_post_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst       (post_rst)
+  );
+
+  hrq_reset_sync u_xc_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst       (xc_rst)
+  );
+
   // Either reset holds the bridge in both domains.
   assign both_rst_n = rst_n & presetn;
 
@@ -199,6 +226,7 @@ module hrq
   hrq_req_intake u_req (
     .clk                    (clk),
     .rst                    (rst),
+    .port_rst               (hreq_rst),
     .scan_en                (scan_en),
     .hreq_valid             (hreq_valid),
     .hreq_ready             (hreq_ready),
@@ -255,6 +283,7 @@ module hrq
   hrq_reply_intake u_reply (
     .clk                (clk),
     .rst                (rst),
+    .port_rst           (xc_rst),
     .scan_en            (scan_en),
     .xc_valid           (xc_valid),
     .xc_ready           (xc_ready),
@@ -319,6 +348,7 @@ module hrq
   hrq_posting u_post (
     .clk                     (clk),
     .rst                     (rst),
+    .port_rst                (post_rst),
     .scan_en                 (scan_en),
     .head_valid              (head_valid),
     .head_queue              (head_queue),
@@ -443,7 +473,6 @@ module hrq
     .done_rdata        (bridge_rdata),
     .queue_enable_apb  (queue_enable_apb),
     .clk               (clk),
-    .rst               (rst),
     .apb_rst           (apb_rst),
     .access_valid      (access_valid),
     .access_write      (access_write),

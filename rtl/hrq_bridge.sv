@@ -16,7 +16,6 @@ module hrq_bridge
   input  logic [QUEUES-1:0]  queue_enable_apb,
 
   input  logic               clk,
-  input  logic               rst,
   input  logic               apb_rst,
   output logic               access_valid,
   output logic               access_write,
@@ -105,12 +104,13 @@ module hrq_bridge
     end
   end
 
-  // Queue enables, one synchronizer each
+  // Queue enables, one synchronizer each. They clear on apb_rst, whose own
+  // synchronizer sits by the bridge, rather than at the far end of the core reset tree.
   hrq_sync #(
     .WIDTH (QUEUES)
   ) u_enable_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (apb_rst),
     .d   (queue_enable_apb),
     .q   (queue_enable)
   );

@@ -62,8 +62,10 @@ module hrq_ctx_bank
   logic [ENTRIES-1:0]      entry_write;
   logic [ENTRIES-1:0]      entry_kill;
   logic [ENTRIES-1:0]      eligible;
+  logic [ENTRIES-1:0]      candidate;
   logic [ENTRIES-1:0]      launch;
   logic                    drain;
+  logic                    drain_blocked;
   logic                    hold;
   logic [ENTRIES-1:0]      sweep_retire;
   logic [ENTRIES-1:0]      valid_next;
@@ -120,11 +122,13 @@ module hrq_ctx_bank
     end
   end
 
-  // An entry written in the last two cycles is not drained, because a forwarded
-  // event three cycles behind its writer must still find it and replace it.
+  // Choose the drain from registered state only, so no incoming write reaches the
+  // RAM address. An entry written in the last two cycles is not drained, because a
+  // forwarded event three cycles behind its writer must still find it. That event
+  // may meet the drain in the third cycle, and its write then keeps the entry.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      eligible[i] = entry_valid[i] && !entry_write[i] && !entry_kill[i];
+      eligible[i] = entry_valid[i];
       if (i < WBUF_ENTRIES) begin
         eligible[i] = eligible[i] && !recent1[i] && !recent2[i];
       end
@@ -137,39 +141,40 @@ module hrq_ctx_bank
 
   // Drain initial contexts first, because only two entries take them and they gate init_ready.
   always_comb begin
-    launch = '0;
+    candidate = '0;
     for (int i = WBUF_ENTRIES - 1; i >= 0; i--) begin
       if (eligible[i]) begin
-        launch = ENTRIES'(1) << i;
+        candidate = ENTRIES'(1) << i;
       end
     end
     for (int i = ENTRIES - 1; i >= WBUF_ENTRIES; i--) begin
       if (eligible[i]) begin
-        launch = ENTRIES'(1) << i;
+        candidate = ENTRIES'(1) << i;
       end
     end
-    if (hold || sweep_read || sweep_write || read_valid) begin
-      launch = '0;
-    end
   end
-
-  assign drain = |launch;
 
   always_comb begin
     drain_row = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (launch[i]) begin
+      if (candidate[i]) begin
         drain_row = entry_row[i];
       end
     end
   end
 
+  assign drain_blocked = hold || sweep_read || sweep_write || read_valid;
+  assign launch = drain_blocked ? '0 : candidate;
+  assign drain = |launch;
+
   // The sweep retires the entry of a row once it has read it, and clears every
   // valid bit in its last cycle so that unknown power-up contents are gone too.
   assign sweep_retire = sweep_fetch ? read_match : '0;
 
+  // A write that meets the draining entry keeps it valid. The RAM then takes the
+  // new word, because the drain reads the entry one cycle after the launch.
   always_comb begin
-    valid_next = (entry_valid | wb_alloc | init_alloc) & ~launch & ~entry_kill & ~sweep_retire;
+    valid_next = (entry_valid | wb_alloc | init_alloc) & ~(launch & ~entry_write) & ~entry_kill & ~sweep_retire;
     if (sweep_clear) begin
       valid_next = '0;
     end
@@ -270,7 +275,7 @@ module hrq_ctx_bank
         ram_addr <= sweep_row;
       end else if (read_valid) begin
         ram_addr <= read_row;
-      end else if (drain) begin
+      end else begin
         ram_addr <= drain_row;
       end
     end

@@ -48,7 +48,8 @@ module hrq_free_list
   logic              current_empty_next;
   logic              partial_take;
   logic              output_load;
-  logic              pop;
+  logic              offer_valid;
+  logic              popped;
 
   logic [1:0]        ram_ce;
   logic [1:0]        ram_we;
@@ -90,7 +91,12 @@ module hrq_free_list
       if (partial_take) begin
         push_word[15:0] <= push_oxid;
       end else begin
-        push_word[16*push_fill +: 16] <= push_oxid;
+        case (push_fill)
+          2'd0: push_word[15:0] <= push_oxid;
+          2'd1: push_word[31:16] <= push_oxid;
+          2'd2: push_word[47:32] <= push_oxid;
+          default: push_word[63:48] <= push_oxid;
+        endcase
       end
     end
   end
@@ -163,9 +169,20 @@ module hrq_free_list
 
   assign read_word = read_select ? ram_rdata[1] : ram_rdata[0];
 
+  // Register the pop, so pop_ready loads one flop here. The offer is withdrawn in
+  // the cycle after a pop, which still serves one pop every two cycles.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= pop_valid & pop_ready;
+    end
+  end
+
+  assign pop_valid = offer_valid & !popped;
+
   // Prefetched word
-  assign pop = pop_valid & pop_ready;
-  assign output_load = (!pop_valid | pop) & (current_count != 3'd0);
+  assign output_load = (!offer_valid | popped) & (current_count != 3'd0);
   assign current_empty_next = (current_count == 3'd0) | (output_load & (current_count == 3'd1));
 
   always_ff @(posedge clk) begin
@@ -212,11 +229,11 @@ module hrq_free_list
   // Pop output register
   always_ff @(posedge clk) begin
     if (rst) begin
-      pop_valid <= 1'b0;
+      offer_valid <= 1'b0;
     end else if (output_load) begin
-      pop_valid <= 1'b1;
-    end else if (pop) begin
-      pop_valid <= 1'b0;
+      offer_valid <= 1'b1;
+    end else if (popped) begin
+      offer_valid <= 1'b0;
     end
   end
 
@@ -231,7 +248,7 @@ module hrq_free_list
     if (rst) begin
       free_count <= 12'd0;
     end else begin
-      free_count <= free_count + (sweep_fl_valid ? 12'd8 : 12'd0) + {11'd0, push_valid} - {11'd0, pop};
+      free_count <= free_count + (sweep_fl_valid ? 12'd8 : 12'd0) + {11'd0, push_valid} - {11'd0, popped};
     end
   end
 

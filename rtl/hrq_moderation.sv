@@ -30,10 +30,18 @@ module hrq_moderation #(
   logic                   update;
   logic [NUM_VECTORS-1:0] request;
   logic [NUM_VECTORS-1:0] grant;
+  logic                   vector_rst;
+
+  // Register the reset once here, so the settings, prescaler and vectors take it
+  // from a nearby flop. The arbiter keeps rst, because msix_valid must fall at the
+  // first edge of a reset.
+  always_ff @(posedge clk) begin
+    vector_rst <= rst;
+  end
 
   // Register the settings near the vectors
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (vector_rst) begin
       min_holdoff <= '0;
       max_holdoff <= '0;
       gain <= 4'd1;
@@ -49,7 +57,7 @@ module hrq_moderation #(
   // Tick prescaler. A tick length of one cycle is taken as two, because every
   // estimate update takes the cycle after its tick.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (vector_rst) begin
       tick_counter <= '0;
       tick <= 1'b0;
       update <= 1'b0;
@@ -68,7 +76,7 @@ module hrq_moderation #(
   for (genvar v = 0; v < NUM_VECTORS; v++) begin : vector
     hrq_vector u_vector (
       .clk         (clk),
-      .rst         (rst),
+      .rst         (vector_rst),
       .scan_en     (scan_en),
       .tick        (tick),
       .update      (update),

@@ -5,6 +5,7 @@ module hrq_posting
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      port_rst,
   input  logic                      scan_en,
 
   input  logic                      head_valid,
@@ -506,7 +507,7 @@ module hrq_posting
     b_resp_pin <= post_bresp;
   end
 
-  assign post_bready = bready_reg & !rst;
+  assign post_bready = bready_reg & !port_rst;
   assign b_take = b_valid_pin & b_ready_pin & (burst_used != '0);
 
   // Count the records toward their vector only after the write response

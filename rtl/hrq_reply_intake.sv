@@ -5,6 +5,7 @@ module hrq_reply_intake
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              port_rst,
   input  logic              scan_en,
 
   input  logic              xc_valid,
@@ -35,6 +36,13 @@ module hrq_reply_intake
 
   logic               xc_ready_q;
   logic [BANKS-1:0]   init_ready_q;
+
+  // initial write
+  logic [BANKS-1:0]   init_bank;
+  logic [BANKS-1:0]   init_hold_bank;
+  logic [ROW_W-1:0]   init_hold_row;
+  logic [127:0]       init_hold_ctx;
+  logic               init_gclk;
 
   // capture stage
   logic               s1_seen;
@@ -106,7 +114,6 @@ module hrq_reply_intake
   // banks
   logic [BANKS-1:0]   bank_read;
   logic [BANKS-1:0]   bank_wb;
-  logic [BANKS-1:0]   bank_init;
   logic [127:0]       bank_read_data [BANKS];
   logic [REUSE_W-1:0] bank_sweep_reuse [BANKS];
   logic [3:0]         bank_wb_free [BANKS];
@@ -269,8 +276,36 @@ module hrq_reply_intake
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_wb[b] = s5_valid && !s5_dropped && s5_oxid[2:0] == 3'(b);
-      bank_init[b] = init_valid && init_oxid[2:0] == 3'(b);
     end
+  end
+
+  // Hold each initial write for one cycle here, so the bank compares rows from a
+  // register and the path from the free list ends at this register.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      init_bank[b] = init_valid && init_oxid[2:0] == 3'(b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_hold_bank <= '0;
+    end else begin
+      init_hold_bank <= init_bank;
+    end
+  end
+
+  hrq_clock_gate u_init_gate (
+    .clk     (clk),
+    .enable  (init_valid),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (init_gclk)
+  );
+
+  always_ff @(posedge init_gclk) begin
+    init_hold_row <= init_oxid[XNUM_W-1:3];
+    init_hold_ctx <= init_ctx;
   end
 
   // free the exchange and form the record
@@ -311,9 +346,9 @@ module hrq_reply_intake
       .wb_valid     (bank_wb[b]),
       .wb_row       (s5_oxid[XNUM_W-1:3]),
       .wb_data      (loop_result),
-      .init_valid   (bank_init[b]),
-      .init_row     (init_oxid[XNUM_W-1:3]),
-      .init_data    (init_ctx),
+      .init_valid   (init_hold_bank[b]),
+      .init_row     (init_hold_row),
+      .init_data    (init_hold_ctx),
       .sweep_active (sweep_active),
       .sweep_clear  (sweep_clear),
       .sweep_read   (sweep_read),
@@ -379,11 +414,12 @@ module hrq_reply_intake
                           || (s4_fwd3 && hist3_dropped)))
                  + 3'(s5_valid && !s5_dropped && s5_oxid[2:0] == 3'(b));
       bank_room[b] = {1'b0, bank_wb_free[b]} >= {2'b0, reserve[b]} + 5'd2;
-      init_room[b] = bank_init_free[b] > {1'b0, bank_init[b]};
+      init_room[b] = {1'b0, bank_init_free[b]} > 3'(init_hold_bank[b]) + 3'(init_bank[b]);
     end
   end
 
   // The ready register leaves room for the event now at the pins and the next one.
+  // An initial write counts from its cycle at request intake until the bank takes it.
   always_ff @(posedge clk) begin
     if (rst) begin
       xc_ready_q <= 1'b0;
@@ -394,7 +430,8 @@ module hrq_reply_intake
     end
   end
 
-  assign xc_ready = xc_ready_q && !rst;
+  // Gate the pin with its own reset copy, which drives nothing else.
+  assign xc_ready = xc_ready_q && !port_rst;
   assign init_ready = init_ready_q;
 
   // check the initial context against its OX_ID

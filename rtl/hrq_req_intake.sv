@@ -5,6 +5,7 @@ module hrq_req_intake
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               port_rst,
   input  logic               scan_en,
 
   input  logic               hreq_valid,
@@ -132,10 +133,14 @@ module hrq_req_intake
   logic                 to_start;
   logic                 to_error;
 
-  logic                 x_gclk;
-  logic                 x_valid;
-  logic                 x_wait;
+  logic [1:0]           x_gclk;
+  logic [1:0]           x_valid;
+  logic [1:0]           x_wait;
+  logic                 x_head;
+  logic                 x_tail;
   logic                 x_fire;
+  logic [PENDING_W-2:0] x_slot_entry [2];
+  logic [33:0]          x_slot_qst [2];
   logic [PENDING_W-2:0] x_entry;
   logic [33:0]          x_qst;
   logic [15:0]          x_tag;
@@ -174,7 +179,7 @@ module hrq_req_intake
     .out_data  ({beat_queue, beat_last, beat_data})
   );
 
-  assign hreq_ready = capture_ready & !rst;
+  assign hreq_ready = capture_ready & !port_rst;
 
   // Count beats so framing does not depend on hreq_last
   always_ff @(posedge clk) begin
@@ -403,7 +408,9 @@ module hrq_req_intake
   assign pending_sub = pending_data[RQ0_USED_W + SG_SUB_LO +: SUB_W];
   assign pending_error = pending_data[RQ0_USED_W + SG_ERROR];
 
-  assign to_start = pending_valid & !pending_error & (!x_valid | x_fire);
+  // Start an entry only into a free slot, so the queue state read does not wait
+  // for the exchange start of the entry ahead.
+  assign to_start = pending_valid & !pending_error & !x_valid[x_tail];
   assign to_error = pending_valid & pending_error & (!err_valid | err_ready);
   assign pending_take = to_start | to_error;
 
@@ -421,38 +428,59 @@ module hrq_req_intake
     end
   end
 
-  // Open the exchange once its queue state is back
+  // Open the exchanges in order from two slots, once each queue state row is back
   always_ff @(posedge clk) begin
     if (rst) begin
-      x_valid <= 1'b0;
-      x_wait <= 1'b0;
+      x_valid <= 2'b00;
+      x_wait <= 2'b00;
+      x_head <= 1'b0;
+      x_tail <= 1'b0;
     end else begin
-      x_wait <= to_start;
+      for (int i = 0; i < 2; i++) begin
+        x_wait[i] <= to_start & (x_tail == i[0]);
+        if (to_start & (x_tail == i[0])) begin
+          x_valid[i] <= 1'b1;
+        end else if (x_fire & (x_head == i[0])) begin
+          x_valid[i] <= 1'b0;
+        end
+      end
       if (to_start) begin
-        x_valid <= 1'b1;
-      end else if (x_fire) begin
-        x_valid <= 1'b0;
+        x_tail <= !x_tail;
+      end
+      if (x_fire) begin
+        x_head <= !x_head;
       end
     end
   end
 
-  hrq_clock_gate u_open_gate (
-    .clk     (clk),
-    .enable  (to_start),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .gclk    (x_gclk)
-  );
+  for (genvar i = 0; i < 2; i++) begin : slot
+    logic [PENDING_W-2:0] stored_entry;
+    logic [33:0]          stored_qst;
 
-  always_ff @(posedge x_gclk) begin
-    x_entry <= pending_data[PENDING_W-2:0];
-  end
+    hrq_clock_gate u_open_gate (
+      .clk     (clk),
+      .enable  (to_start & (x_tail == i)),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .gclk    (x_gclk[i])
+    );
 
-  always_ff @(posedge clk) begin
-    if (x_wait) begin
-      x_qst <= qst_rdata[33:0];
+    always_ff @(posedge x_gclk[i]) begin
+      stored_entry <= pending_data[PENDING_W-2:0];
     end
+
+    always_ff @(posedge clk) begin
+      if (x_wait[i]) begin
+        stored_qst <= qst_rdata[33:0];
+      end
+    end
+
+    assign x_slot_entry[i] = stored_entry;
+    assign x_slot_qst[i] = stored_qst;
   end
+
+  assign x_entry = x_slot_entry[x_head];
+  assign x_qst = x_slot_qst[x_head];
 
   assign x_tag = x_entry[RQ0_TAG_LO +: 16];
   assign x_command = x_entry[RQ0_CMD_LO +: 8];
@@ -465,7 +493,7 @@ module hrq_req_intake
   assign x_csctl = x_qst[QS0_CSCTL_LO +: 8];
   assign x_port = x_qst[QS0_PORT_LO +: 2];
 
-  assign x_fire = x_valid & !x_wait & pop_valid & init_ready[pop_oxid[2:0]] & start_in_ready;
+  assign x_fire = x_valid[x_head] & !x_wait[x_head] & pop_valid & init_ready[pop_oxid[2:0]] & start_in_ready;
   assign pop_ready = x_fire;
 
   // Initial context word

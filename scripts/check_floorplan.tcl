@@ -89,8 +89,7 @@ set pairs [list \
   [list reorder [hrq_macros $::hrq_column_master u_reorder] 14.0] \
   [list staging [hrq_macros $::hrq_wide_master u_req] 25.0] \
   [list coalescing [hrq_macros $::hrq_wide_master u_cqe] 25.0] \
-  [list "free list" [hrq_macros $::hrq_free_master u_free] 14.0] \
-  [list "queue state" [hrq_macros $::hrq_qst_master u_qst] 14.0]]
+  [list "free list" [hrq_macros $::hrq_free_master u_free] 14.0]]
 foreach entry $pairs {
   lassign $entry name macros minimum
   set faults {}
@@ -112,6 +111,19 @@ foreach entry $pairs {
   report_item "pairs $name" [expr {[llength $faults] == 0}] \
     "[expr {[llength $faults] ? [join $faults "; "] : "pins face channels of [join $channels " "] um (at least $minimum)"}]"
 }
+
+# Check the queue state RAMs: request side by request intake, response side at the west end
+set qst_faults {}
+foreach {unit low high} [list u_qst0 0.5 1.0 u_qst1 0.0 0.25] {
+  foreach inst [hrq_macros $::hrq_qst_master $unit] {
+    set x [expr {double([[$inst getBBox] xMin] - [$core xMin]) / [$core dx]}]
+    if {[$inst getOrient] ne "MY" || $x < $low || $x > $high} {
+      lappend qst_faults [format "%s %s at %.2f of the strip" [$inst getName] [$inst getOrient] $x]
+    }
+  }
+}
+report_item "queue state RAMs" [expr {[llength $qst_faults] == 0 && [llength [hrq_macros $::hrq_qst_master u_qst]] == 2}] \
+  "[expr {[llength $qst_faults] ? [join $qst_faults "; "] : "u_qst0 in the eastern half and u_qst1 in the western quarter, pins facing east"}]"
 
 # Check the keep-outs: no row within 2 um of a macro
 set halo [expr {round(2.0 * [$block getDefUnits]) - 1}]

@@ -27,6 +27,9 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 puts [format "report_placed: worst setup slack %s ps" [worst_slack]]
 
+# Show the worst paths of the whole block, one for each endpoint
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 1
+
 # Report the loop stage, first over all paths and then over those that start inside reply intake
 set loop_result [get_cells {*u_reply.loop_result*}]
 set reply [get_cells {u_reply.*}]

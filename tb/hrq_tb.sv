@@ -385,6 +385,8 @@ module hrq_tb;
   endtask
 
   // resets
+  logic [31:0] moderation_written = MODERATION_RESET;
+
   task automatic align_to_clk();
     @(posedge clk);
     #(period_ns * (0.1 + 0.003 * $urandom_range(100)));
@@ -393,6 +395,7 @@ module hrq_tb;
   task automatic assert_core_reset();
     rst_n = 1'b0;
     model.reset_core();
+    moderation_written = MODERATION_RESET;
   endtask
 
   task automatic pulse_core_reset();
@@ -462,6 +465,7 @@ module hrq_tb;
     if (max_ticks > model.max_holdoff) model.max_holdoff = max_ticks;
     if (tick > model.tick_cycles) model.tick_cycles = tick;
     u_apb.write(ADDR_MODERATION, value);
+    moderation_written = value;
 
     // Judge holdoffs only between interrupts taken under the new setting.
     model.min_holdoff = min_ticks;
@@ -505,6 +509,23 @@ module hrq_tb;
   task automatic check_counters_body();
     logic [31:0] value;
     logic [63:0] active;
+    int polls;
+
+    // Wait for the disabled queues to go idle, because their discard counts are complete only then
+    polls = 0;
+    forever begin
+      u_apb.read(ADDR_QUEUE_ACTIVE_LO, value);
+      active[31:0] = value;
+      u_apb.read(ADDR_QUEUE_ACTIVE_HI, value);
+      active[63:32] = value;
+      if ((active & ~queue_enable_mask) == '0) break;
+      if (polls == 0)
+        $display("[%0d] waiting for disabled queues %h to go idle before the counters are read", cycle,
+                 active & ~queue_enable_mask);
+      polls++;
+      wait_cycles(50);
+    end
+
     u_apb.read(ADDR_DROPPED_EVENTS, value);
     if (value[15:0] != 16'(model.dropped_events))
       fail($sformatf("DROPPED_EVENTS %0d, expected %0d", value[15:0], model.dropped_events));
@@ -749,8 +770,15 @@ module hrq_tb;
     total = u_engine.open_size;
     $display("[%0d] %0d exchanges open, finishing them in random order", cycle, total);
 
-    // finish them all at one event per cycle
+    // finish them all at one event per cycle while posting is held
+    // Random completion order leaves few records in order at any moment, so the backlog is built
+    // first and the window then measures posting alone.
+    u_memory.aw_ready_percent = 0;
     u_engine.finals_only = 1'b1;
+    while (u_engine.open_size != 0 && !failed) @(posedge clk);
+    wait_cycles(100);
+    $display("[%0d] %0d records postable, releasing posting", cycle, model.postable_records());
+    u_memory.aw_ready_percent = 100;
     entries_start = u_memory.entries_written;
     while (u_memory.entries_written < entries_start + 200 && !failed) @(posedge clk);
     window_start = cycle;
@@ -1122,6 +1150,7 @@ module hrq_tb;
     if ($realtime - released >= pclk_period_ns)
       $display("[%0d] the interrupted transfer ended %0.1f ns after the reset", cycle, $realtime - released);
     if (kind == 1) begin
+      u_apb.expect_read(ADDR_MODERATION, moderation_written, 32'hFF0F_FFFF);
       u_apb.expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
     end else begin
       u_apb.access(1'b0, ADDR_COALESCE, 32'd0, rdata, slverr, aborted);
@@ -1140,10 +1169,170 @@ module hrq_tb;
     end
   endtask
 
+  // bank traffic beside a reused exchange number
+  bit bank_busy = 1'b0;
+  int busy_numbers [4];
+  int busy_next = 0;
+  longint busy_events = 0;
+
+  always @(posedge clk) begin
+    if (bank_busy && rst_n && u_engine.script.size() < 2) begin
+      u_engine.push_script(busy_numbers[busy_next], EVENT_DATA, 0, 1'b0);
+      busy_next = (busy_next + 1) % 4;
+      busy_events++;
+    end
+  end
+
+  // Late frames of every use of exchange number 0 before a core reset, which the sweep must leave
+  // unable to match. The uses follow each other while four other exchanges of bank 0 take events,
+  // so the bank RAM is read as often as xc_ready allows and the row has few chances to drain from
+  // the write buffer. The bench sees only the ports, so it cannot confirm that the row stayed
+  // buffered, and the run passes either way when the design is right.
+  task automatic test_reuse_across_reset();
+    int queue;
+    int number;
+    int uses;
+    int found;
+    int ahead;
+    int head;
+    longint reuse_start;
+    longint entries;
+    logic [23:0] target;
+    logic [15:0] use_oxid [4];
+    logic [15:0] use_rxid [4];
+    logic [23:0] use_sid [4];
+    logic [15:0] new_oxid;
+    request_t entry;
+    queue = 63;
+    target = 24'($urandom);
+
+    // use 0 moves number 0 to the tail of the free list
+    entry = make_request(queue, 0);
+    entry.beat1 = pack_beat1(target);
+    submit(entry);
+    wait_open(1, 4000);
+    number = u_engine.open_numbers[0];
+    if (number != 0) begin
+      fail($sformatf("first exchange after the sweep is %0d, expected 0", number));
+      return;
+    end
+    use_oxid[0] = model.contexts[0].oxid;
+    use_sid[0] = model.contexts[0].sid;
+    u_engine.open_remove(0);
+    u_engine.push_script(0, EVENT_ABORT, 0, 1'b0);
+    wait_drained(4000);
+    use_rxid[0] = model.contexts[0].rxid;
+
+    // open 2,047 exchanges, so the free list holds number 0 alone
+    for (int i = 0; i < EXCHANGES - 1; i++) begin
+      entry = make_request((i < 31) ? queue : (i - 31) / 32, 0);
+      submit(entry);
+    end
+    wait_open(EXCHANGES - 1, 12000);
+    if (u_engine.open_position[0] >= 0) begin
+      fail("exchange 0 was taken again before the other 2,047");
+      return;
+    end
+    $display("[%0d] %0d exchanges open, number 0 is the only free one", cycle, u_engine.open_size);
+
+    // four other exchanges of bank 0 keep its RAM busy
+    found = 0;
+    for (int n = 8; n < EXCHANGES && found < 4; n += 8) begin
+      if (u_engine.open_position[n] >= 0) begin
+        busy_numbers[found] = n;
+        found++;
+      end
+    end
+    busy_events = 0;
+    bank_busy = 1'b1;
+    wait_cycles(16);
+
+    // Reuse number 0 three times, ending the first two uses with ABORT. Every queue is full, so
+    // each new request needs a slot that the finished head exchange of another queue gives back.
+    // Those numbers join the free list behind number 0, so number 0 always comes back next.
+    ahead = 0;
+    reuse_start = cycle;
+    for (uses = 1; uses <= 3; uses++) begin
+      if (uses > 1) begin
+        u_engine.open_remove(0);
+        u_engine.push_script(0, EVENT_ABORT, 0, 1'b0);
+        for (int i = 0; i <= ahead; i++) begin
+          head = u_engine.open_of_queue(9 + uses + i);
+          if (head < 0) begin
+            fail($sformatf("queue %0d has no open head exchange to finish", 9 + uses + i));
+            return;
+          end
+          u_engine.finish_exchange(head, 0);
+        end
+        while (model.contexts[0].state == CONTEXT_OPEN && !failed) @(posedge clk);
+        use_rxid[uses - 1] = model.contexts[0].rxid;
+        for (int i = 0; i <= ahead; i++) begin
+          entry = make_request(9 + uses + i, 0);
+          entry.beat1 = pack_beat1(target);
+          submit(entry);
+        end
+        ahead++;
+      end else begin
+        entry = make_request(queue, 0);
+        entry.beat1 = pack_beat1(target);
+        submit(entry);
+      end
+      while (u_engine.open_position[0] < 0 && !failed) @(posedge clk);
+      use_oxid[uses] = model.contexts[0].oxid;
+      use_sid[uses] = model.contexts[0].sid;
+    end
+    use_rxid[3] = u_engine.rxid_choice[0];
+    $display("[%0d] number 0 used as OX_ID %h, %h, %h and %h, the last three within %0d cycles and %0d events to bank 0",
+             cycle, use_oxid[0], use_oxid[1], use_oxid[2], use_oxid[3], cycle - reuse_start, busy_events);
+
+    // reset at the minimum length with use 3 open
+    bank_busy = 1'b0;
+    align_to_clk();
+    pulse_core_reset();
+    wait_sweep();
+
+    // the first request after the sweep takes number 0 again
+    u_engine.auto_events = 1'b0;
+    entry = make_request(queue, 0);
+    entry.beat1 = pack_beat1(target);
+    submit(entry);
+    wait_open(1, 4000);
+    number = u_engine.open_numbers[0];
+    new_oxid = model.contexts[number].oxid;
+    if (number != 0)
+      fail($sformatf("first exchange after the sweep is %0d, expected 0", number));
+    for (int k = 0; k < 4; k++) begin
+      if (new_oxid == use_oxid[k])
+        fail($sformatf("OX_ID %h after the core reset repeats use %0d of exchange 0", new_oxid, k));
+    end
+
+    // late RSP and DATA of every earlier use, each with that use's IDs
+    for (int k = 0; k < 4; k++) begin
+      u_engine.push_raw(pack_event(use_oxid[k], use_rxid[k], target, use_sid[k], 8'd0, 16'd1, EVENT_RSP, 8'h5A,
+                                   8'hA5), 2);
+      u_engine.push_raw(pack_event(use_oxid[k], use_rxid[k], target, use_sid[k], 8'd0, 16'd0, EVENT_DATA, 8'h00,
+                                   8'h00), 2);
+    end
+    entries = u_memory.entries_written;
+    wait_script(4000);
+    wait_cycles(200);
+    if (u_memory.entries_written != entries)
+      fail($sformatf("%0d response entries posted after late frames of exchange 0", u_memory.entries_written - entries));
+    $display("[%0d] new OX_ID %h, 8 late frames of its 4 earlier uses posted nothing", cycle, new_oxid);
+
+    // end the new use normally
+    u_engine.open_remove(0);
+    u_engine.push_script(0, EVENT_RSP, 0, 1'b0);
+    wait_drained(4000);
+    check_counters();
+  endtask
+
   task automatic test_reset_core();
     int length;
     max_cycles = 150000;
-    startup(16, 5);
+    startup(64, 5);
+    set_queue_enables('1);
+    test_reuse_across_reset();
     set_queue_enables(low_mask(16));
     set_coalesce(2);
     traffic_to(0, 16);
@@ -1188,6 +1377,7 @@ module hrq_tb;
     set_queue_enables(low_mask(16));
     set_coalesce(1);
     u_apb.write(ADDR_MODERATION, 32'h1F04_0802);
+    moderation_written = 32'h1F04_0802;
     traffic_to(0, 16);
     u_engine.auto_events = 1'b1;
     u_engine.data_max = 4;
@@ -1275,6 +1465,7 @@ module hrq_tb;
     bit aborted;
     logic [11:0] unmapped [9] = '{12'h008, 12'h00C, 12'h018, 12'h030, 12'h0FC, 12'h12C, 12'h1FC, 12'h300, 12'hFFC};
     int discarded;
+    longint entries;
     max_cycles = 120000;
     startup(64, 4);
 
@@ -1299,10 +1490,11 @@ module hrq_tb;
       check_qst(1, q);
     end
     $display("[%0d] all 128 queue state rows read back through the bridge", cycle);
-    for (int q = 0; q < queue_count; q += 5) begin
-      set_qvec(q, $urandom_range(model.num_vectors - 1));
+    for (int q = 0; q < queue_count; q++) begin
+      set_qvec(q, (q % model.num_vectors + 1 + $urandom_range(model.num_vectors - 2)) % model.num_vectors);
       u_apb.expect_read(ADDR_QVEC + 12'(4 * q), 32'(model.qvec[q]), 32'h3F);
     end
+    $display("[%0d] every QVEC row written with a value other than its reset value and read back", cycle);
     for (int value_written = 0; value_written < 8; value_written++) begin
       u_apb.write(ADDR_COALESCE, 32'(value_written));
       if (value_written >= 1 && value_written <= 4) u_apb.expect_read(ADDR_COALESCE, 32'(value_written), 32'h7);
@@ -1356,7 +1548,55 @@ module hrq_tb;
     set_coalesce(1);
     run_traffic(200, 20000);
     check_counters();
+
+    // even queues, then odd queues, with the others idle
+    idle_queue_activity(64'h5555_5555_5555_5555);
+    idle_queue_activity(64'hAAAA_AAAA_AAAA_AAAA);
+
+    // a disabled queue stays active until the write response of its entry
+    set_queue_enables(low_mask(8));
+    traffic_to(0, 8);
+    u_memory.b_delay_min = 400;
+    u_memory.b_delay_max = 400;
+    entries = u_memory.entries_written;
+    submit(make_request(4, 0));
+    while (u_memory.entries_written == entries && !failed) @(posedge clk);
+    set_queue_enables(low_mask(8) & ~64'h10);
+    if (u_memory.outstanding == 0) fail("the write response came back before QUEUE_ACTIVE could be read");
+    u_apb.expect_read(ADDR_QUEUE_ACTIVE_LO, 32'hFF, 32'hFFFF_FFFF);
+    while (u_memory.outstanding != 0 && !failed) @(posedge clk);
+    wait_cycles(20);
+    u_apb.expect_read(ADDR_QUEUE_ACTIVE_LO, 32'hEF, 32'hFFFF_FFFF);
+    $display("[%0d] queue 4 read active while disabled until its write response", cycle);
+    u_memory.b_delay_min = 1;
+    u_memory.b_delay_max = 4;
+    set_queue_enables(low_mask(8));
+    check_counters();
     check_interrupts_settled();
+  endtask
+
+  // traffic on the queues of a mask, with QUEUE_ACTIVE and queue state read meanwhile
+  task automatic idle_queue_activity(input logic [63:0] mask);
+    logic [31:0] value;
+    logic [63:0] active;
+    int samples;
+    set_queue_enables(mask);
+    for (int q = 0; q < queue_count; q++) traffic_queue[q] = mask[q];
+    traffic_limit = -1;
+    traffic_on = 1'b1;
+    wait_cycles(100);
+    for (samples = 0; samples < 16 && !failed; samples++) begin
+      u_apb.read(ADDR_QUEUE_ACTIVE_LO, value);
+      active[31:0] = value;
+      u_apb.read(ADDR_QUEUE_ACTIVE_HI, value);
+      active[63:32] = value;
+      if (active != mask)
+        fail($sformatf("QUEUE_ACTIVE %h during traffic, expected the enable mask %h", active, mask));
+      check_qst(samples % 2, $urandom_range(63));
+    end
+    traffic_on = 1'b0;
+    wait_drained(20000);
+    $display("[%0d] %0d QUEUE_ACTIVE and queue state reads during traffic on queues %h", cycle, samples, mask);
   endtask
 
   // finals on one queue at a fixed interval; returns the mean interrupt spacing in ticks
@@ -1482,7 +1722,9 @@ module hrq_tb;
       wait_cycles(100);
       u_msix.record_served = 1'b0;
       served = u_msix.served;
-      for (int i = 1; i < served.size(); i++) begin
+      // Count the first vector after the release as served. The arbiter may have taken it
+      // before the sink opened, and the output register can hold a second one ahead of it.
+      for (int i = 0; i < served.size(); i++) begin
         int vector;
         bit all_served;
         vector = served[i];
