@@ -39,6 +39,7 @@ module hrq_ctx_bank
   logic [127:0]            entry_data [ENTRIES];
   logic [WBUF_ENTRIES-1:0] recent1;
   logic [WBUF_ENTRIES-1:0] recent2;
+  logic                    count_rst;
 
   logic                    ram_ce;
   logic                    ram_we;
@@ -184,9 +185,16 @@ module hrq_ctx_bank
     entry_valid <= valid_next;
   end
 
+  // Copy the reset into the bank, so the core reset reaches the counters below through one
+  // register placed here instead of across the strip. They need no reset in the first cycle,
+  // because no write arrives while the core is in reset.
+  always_ff @(posedge clk) begin
+    count_rst <= rst;
+  end
+
   // track recent writes
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (count_rst) begin
       recent1 <= '0;
       recent2 <= '0;
     end else begin
@@ -197,7 +205,7 @@ module hrq_ctx_bank
 
   // count free entries
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (count_rst) begin
       wb_free <= 4'(WBUF_ENTRIES);
       init_free <= 2'(INIT_ENTRIES);
     end else begin

@@ -174,12 +174,22 @@ module hrq_posting
     if (head_take) begin
       l_queue <= head_queue;
       l_count <= head_count;
+      l_vector <= cfg_qvec[head_queue*QUEUE_W +: QUEUE_W];
     end
   end
 
   // Check the enable before any queue state read
-  assign l_enabled = queue_enable[l_queue];
-  assign l_vector = cfg_qvec[l_queue*QUEUE_W +: QUEUE_W];
+  // The enable is sampled into a register every cycle, so the decision sees it one cycle late
+  // and the 64-way select stays out of the path into the load enables.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l_enabled <= 1'b0;
+    end else if (head_take) begin
+      l_enabled <= queue_enable[head_queue];
+    end else begin
+      l_enabled <= queue_enable[l_queue];
+    end
+  end
   assign decision_used = decision_write - decision_read;
   assign burst_used = burst_write - burst_read;
   assign l_room = decision_used != 4'(DECISIONS);

@@ -133,14 +133,11 @@ module hrq_req_intake
   logic                 to_start;
   logic                 to_error;
 
-  logic [1:0]           x_gclk;
   logic [1:0]           x_valid;
   logic [1:0]           x_wait;
   logic                 x_head;
   logic                 x_tail;
   logic                 x_fire;
-  logic [PENDING_W-2:0] x_slot_entry [2];
-  logic [33:0]          x_slot_qst [2];
   logic [PENDING_W-2:0] x_entry;
   logic [33:0]          x_qst;
   logic [15:0]          x_tag;
@@ -453,34 +450,32 @@ module hrq_req_intake
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : slot
+  for (genvar index = 0; index < 2; index++) begin : slot
+    logic                 slot_clk;
     logic [PENDING_W-2:0] stored_entry;
     logic [33:0]          stored_qst;
 
     hrq_clock_gate u_open_gate (
       .clk     (clk),
-      .enable  (to_start & (x_tail == i)),
+      .enable  (to_start & (x_tail == index)),
       .rst     (rst),
       .scan_en (scan_en),
-      .gclk    (x_gclk[i])
+      .gclk    (slot_clk)
     );
 
-    always_ff @(posedge x_gclk[i]) begin
+    always_ff @(posedge slot_clk) begin
       stored_entry <= pending_data[PENDING_W-2:0];
     end
 
     always_ff @(posedge clk) begin
-      if (x_wait[i]) begin
+      if (x_wait[index]) begin
         stored_qst <= qst_rdata[33:0];
       end
     end
-
-    assign x_slot_entry[i] = stored_entry;
-    assign x_slot_qst[i] = stored_qst;
   end
 
-  assign x_entry = x_slot_entry[x_head];
-  assign x_qst = x_slot_qst[x_head];
+  assign x_entry = x_head ? slot[1].stored_entry : slot[0].stored_entry;
+  assign x_qst = x_head ? slot[1].stored_qst : slot[0].stored_qst;
 
   assign x_tag = x_entry[RQ0_TAG_LO +: 16];
   assign x_command = x_entry[RQ0_CMD_LO +: 8];
