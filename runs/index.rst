@@ -49,3 +49,23 @@ give the cause and fix of each run that decided something.
      - --
      - 15,464 (synthesis)
      - :doc:`first_synthesis`
+   * - base-gp2
+     - f7d1f49
+     - global placement
+     - -424.4
+     - -46,480.7
+     - --
+     - --
+     - --
+     - 14,294 (synthesis)
+     - :doc:`reset_and_initial_write`
+   * - base-gp3
+     - b1d4716
+     - global placement
+     - -136.5
+     - -19,861.9
+     - --
+     - --
+     - --
+     - 14,347 (synthesis)
+     - :doc:`reset_and_initial_write`
