@@ -6,6 +6,9 @@
 BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
   N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# resizing
+export PRE_RESIZE_TCL = $(HRQ_ROOT)/flow/resize.tcl
+
 # clock tree
 export PRE_CTS_TCL = $(HRQ_ROOT)/flow/clock.tcl
 export POST_CTS_TCL = $(HRQ_ROOT)/flow/cts_repair.tcl
@@ -14,6 +17,9 @@ export HRQ_FUNC_SDC = $(HRQ_ROOT)/constraints/hrq_func.sdc
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -sink_clustering_size 16 \
   -sink_clustering_max_diameter 30 -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export HRQ_MACRO_OFFSET_PS = 30 40
+# Repair the worst 5% of the failing endpoints. With all of them, the repair after the tree
+# managed about 12 endpoints a minute against 3,037 failing ones.
+export TNS_END_PERCENT = 5
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(HRQ_ROOT)/flow/route.tcl

@@ -20,7 +20,7 @@ PLACE_DP_KEY := $(call key,$(GP_KEY) $(call content,flow/resize.tcl) $(BACKEND_D
 SCAN_KEY := $(call key,$(PLACE_DP_KEY) $(call content,scripts/scan_stitch.tcl))
 CTS_KEY := $(call key,$(SCAN_KEY) $(call content,flow/clock.tcl flow/cts_repair.tcl $(HRQ_FUNC_SDC)) \
   $(call settings,CTS_ARGS HRQ_MACRO_OFFSET_PS \
-  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN))
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
 GRT_KEY := $(call key,$(CTS_KEY) $(call content,flow/route.tcl) $(call settings,MAX_REPAIR_ANTENNAS_ITER_GRT))
 ROUTE_KEY := $(call key,$(GRT_KEY) $(call settings,MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION))
 FINAL_KEY := $(call key,$(ROUTE_KEY))
@@ -30,7 +30,6 @@ $(foreach pair,place_dp:3_5_place_dp scan:3_place cts:4_cts grt:5_1_grt route:5_
   $(if $(wildcard $(RESULTS)/$(word 2,$(subst :, ,$(pair))).odb),,$(shell rm -f $(STAMPS)/$(word 1,$(subst :, ,$(pair))).*)))
 
 BACKEND = $(ORFS) DONT_USE_CELLS='$(BACKEND_DONT_USE)'
-STAGE_LOG = $(WORK_HOME)/logs/asap7/hrq/$(FLOW_VARIANT)
 
 .PHONY: place-dp scan cts grt route final
 place-dp: $(STAMPS)/place_dp.$(PLACE_DP_KEY)
@@ -51,7 +50,7 @@ $(STAMPS)/import.$(GP_KEY):
 # resizing and detailed placement
 $(STAMPS)/place_dp.$(PLACE_DP_KEY): | $(GP_STAMP)
 	@echo "place-dp: inputs changed, resizing and legalizing"
-	$(BACKEND) PRE_RESIZE_TCL=$(CURDIR)/flow/resize.tcl do-3_4_place_resized do-3_5_place_dp
+	$(BACKEND) do-3_4_place_resized do-3_5_place_dp
 	@rm -f $(STAMPS)/place_dp.*
 	@touch $@
 

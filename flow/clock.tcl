@@ -103,7 +103,7 @@ foreach port [lsort -unique [lmap entry $::hrq_macro_clocks {lindex $entry 2}]] 
   puts "clock: $port has [llength $found] tap points ahead of its clock gates"
 }
 
-# Drivers for the macro clock pins, fastest first, with their delay relative to the first
+# Drivers for the macro clock pins, fastest first, with their delay relative to BUFx4 LVT
 # The wire from a driver to its macro adds about 0.3 ps/um at the fast corner.
 set drivers {BUFx12_ASAP7_75t_SL 0.7 BUFx8_ASAP7_75t_L 0.85 BUFx4_ASAP7_75t_L 1.0 BUFx4_ASAP7_75t_R 1.25 BUFx2_ASAP7_75t_R 1.45}
 set reach_um 80.0

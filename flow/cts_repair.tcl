@@ -17,8 +17,11 @@ report_worst_slack -min -digits 1
 # takes its scan input from the east edge across the whole strip.
 repair_design_helper
 
-# Repair setup, then hold with the delay cells
-repair_timing_helper
+# Repair setup within a bounded effort, then hold with the delay cells
+# Bound the setup repair, because unbounded it kept cycling for over 40 minutes on a clock gate
+# enable (u_reorder.queue[9].u_gate.u_icg/ENA) that no move improved.
+repair_timing_helper -setup -max_iterations 150
+repair_timing_helper -hold
 
 # Legalize the repair
 detailed_placement

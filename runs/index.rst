@@ -28,7 +28,7 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - --
-     - :doc:`placement_routability`
+     - *Routability-driven placement on the strip*
    * - base-gp1
      - 3cf6620
      - global placement
@@ -38,7 +38,7 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - 15,464 (synthesis)
-     - :doc:`first_synthesis`
+     - *First synthesis and placement of the full RTL*
    * - base-gp1, SDC fixed
      - 3cf6620
      - global placement, timed again
@@ -48,7 +48,7 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - 15,464 (synthesis)
-     - :doc:`first_synthesis`
+     - *First synthesis and placement of the full RTL*
    * - base-gp2
      - f7d1f49
      - global placement
@@ -58,7 +58,7 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - 14,294 (synthesis)
-     - :doc:`reset_and_initial_write`
+     - *Placed timing of the second and third synthesis*
    * - base-gp3
      - b1d4716
      - global placement
@@ -68,4 +68,24 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - 14,347 (synthesis)
-     - :doc:`reset_and_initial_write`
+     - *Placed timing of the second and third synthesis*
+   * - ci-2ce86c8
+     - 2ce86c8
+     - global placement, with checks and the early sign-off run
+     - -115.4
+     - -1,203.9
+     - --
+     - --
+     - --
+     - 118,706 placed cells
+     - *Placed timing of the second and third synthesis*
+   * - backend-gp0711
+     - 3cf6620
+     - clock tree; global routing stopped
+     - -63.9 (after the tree)
+     - -8,432
+     - -38.7
+     - 25,260 at iteration 10
+     - --
+     - --
+     - *First pass after placement*
