@@ -873,3 +873,8 @@ Where requests meet
        tick and to the holdoff from the next interrupt.
    * - A change of QVEC or of a queue state row during traffic
      - Allowed only under the software rules.
+   * - A response entry posted to a ring slot that the host has not read yet
+     - Not allowed by the software rules. The block keeps no consumer index
+       and writes the slot, so per queue the requests submitted minus the
+       response records consumed by the host must never exceed the ring's
+       entry count.
