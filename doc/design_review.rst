@@ -26,7 +26,7 @@ shows the fix works.
        already accepted.
      - Serious
      - An event that matches one in flight skips its read. A write-back to a
-       buffered row replaces its entry. Each buffer holds eight entries.
+       buffered row replaces its entry. Each buffer holds nine entries.
        ``xc_ready`` falls when the free entries come down to the events that
        can still arrive.
      - ``workload`` (runs of 16 or more events to one exchange, and two

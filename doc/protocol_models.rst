@@ -112,9 +112,9 @@ The model checks the following rules, with no other stall or bypass:
   unless they carry a flag or are known to be dropped.
 
 Note that the write buffer section of the specification describes a different arrangement,
-with eight write-back entries and two initial-context entries, initial contexts drained first,
-no drain of an entry written in the last two cycles, and its own reserve and ``init_ready``
-rules. The model does not cover that arrangement, and it must be brought in line before the
+with nine write-back entries and two initial-context entries, initial contexts drained first,
+no drain of an entry written in the last two cycles, its own reserve and ``init_ready`` rules,
+and an ``xc_ready`` that copies a registered room check with a margin of three. The model does not cover that arrangement, and it must be brought in line before the
 reply intake RTL relies on it.
 
 The tracked exchange number has two reuse counts, so two OX_IDs share its row. Events to other

@@ -374,7 +374,7 @@ flag is set. Codes 3 (RSP) and 4 (ABORT) set the state to FINISHED.
 Write buffers
 ~~~~~~~~~~~~~
 
-Each context bank has a write buffer of eight entries for write-backs and two
+Each context bank has a write buffer of nine entries for write-backs and two
 for the initial contexts of request intake, each with a row, a 128-bit word and
 a valid bit. A row is held in one entry at most. A write to a buffered row
 replaces that entry, and an initial write retires a write-back entry of its row
@@ -396,17 +396,24 @@ sweeping. The sweep reads every row through the buffer and retires the row's
 entry, and its last cycle clears every valid bit, so every buffer is empty at
 the end of the sweep.
 
-``xc_ready`` is a register. It is set only if, in every bank *b*, the free
-write-back entries are at least ``reserve[b] + 2``, where ``reserve[b]`` counts
-the accepted events that may still take a write-back entry of bank *b*:
+``xc_ready`` comes from a register placed beside the pin, with no logic behind
+it but the reset gate. That register copies a room register, which is set only
+if, in every bank *b*, the free write-back entries are at least
+``reserve[b] + 3``, where ``reserve[b]`` counts the accepted events that may
+still take a write-back entry of bank *b*:
 
 * an event in S1
 * an event in S2 to S4, unless it forwards from an event that was not dropped,
   because its write-back then replaces the entry of that event
 * an event in S5 that was not dropped
 
-The margin of two covers the event that can be accepted at the next edge and
-the one after it, while the registered ready falls.
+The margin of three covers the events that can be accepted in the three cycles
+between the state that the room register reads and the fall of ``xc_ready``.
+The second register keeps the output path short, which leaves the exchange
+engine's port the setup margin that a later change of its budget needs. The
+ninth entry keeps one event a cycle on the uniform mix with the larger margin.
+With eight entries and this margin, the ``workload`` bench run accepted 2,992
+events in its window of 3,000 cycles.
 
 ``init_ready[b]`` is a register as well. It is set when bank *b* has a free
 initial-context entry after the initial writes of the current and the previous
@@ -458,8 +465,18 @@ then clears the ready bits, advances the head, retires the records to request
 intake (which lowers the outstanding count) and passes the entry to the
 coalescing buffer through an entry register and a spare register.
 
-The coalescer can take an entry in every cycle while the two registers have
-room, so it refills the coalescing buffer after a pause in records. A take
+The round-robin pointer is kept as a mask of the queues after the last pick,
+and the lowest ready queue under the mask (or, with none, the lowest ready
+queue) is found by a tree of pairwise choices.
+
+The coalescer takes an entry in a cycle when at most one of the entry register,
+the spare register and the entry being assembled is full. The count leaves out
+an entry that the coalescing buffer accepts in the same cycle, because that
+acceptance depends on posting's read decision, and the ready bits would
+otherwise wait on it. The coalescer therefore takes two entries in three cycles
+when the buffer accepts in every cycle, which is more than the buffer's write
+rate of one entry in two cycles, so it refills the coalescing buffer after a
+pause in records. A take
 decided one cycle after another take of the same queue starts past the records
 of that take, so one queue can also be served in consecutive cycles. The read
 then covers twice the COALESCE setting in banks, because the head can move by
@@ -479,7 +496,10 @@ Posting
 The coalescing buffer holds 64 whole response entries. Beat 0 (records 0 and
 1) is in CQE0 and beat 1 (records 2 and 3) in CQE1, so every write is a full
 word and needs no read-modify-write. Each entry's queue and record count are
-kept in flip-flops. Posting reads both halves of an entry in one cycle and holds
+kept in flip-flops, and the head entry's queue and count are also held in a
+register, loaded when the head moves or when an entry is written at the head,
+so that posting's 64-way selects of the queue's vector and enable start from a
+register. Posting reads both halves of an entry in one cycle and holds
 beat 1 in a register, so every other cycle is free for the coalescer's write.
 
 For each entry, posting first checks the queue's enable. An entry of a disabled
@@ -613,6 +633,10 @@ Error handling
    * - APB access to a core register while either domain is in reset
      - Ends with ``apb_pslverr`` without waiting
      - APB response
+
+The counters and the ERRORS bits take each event one cycle after its source
+unit signals it, because the pulses cross the strip into a register beside the
+counters.
 
 A lone beat on the request stream shifts the block's beat count, so every later
 entry fails its framing check until the host sends one more beat.

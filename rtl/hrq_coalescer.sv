@@ -10,6 +10,7 @@ module hrq_coalescer
   input  logic [QUEUES-1:0]  head_ready,
   output logic               chosen_valid,
   output logic [QUEUE_W-1:0] chosen_queue,
+  output logic [QUEUE_W-1:0] chosen_select,
 
   input  logic               s7_valid,
   input  logic               s7_is_head,
@@ -43,9 +44,13 @@ module hrq_coalescer
   output logic [511:0]       cqe_data
 );
 
-  logic [QUEUE_W-1:0] rr_next;
+  logic [QUEUES-1:0]  rr_mask;
+  logic [QUEUES-1:0]  masked_ready;
+  logic [QUEUES-1:0]  pick_from;
   logic               pick_valid;
   logic [QUEUE_W-1:0] pick;
+  logic [QUEUES-1:0]  tree_any [QUEUE_W+1];
+  logic [QUEUE_W-1:0] tree_index [QUEUE_W+1][QUEUES];
 
   logic               pop;
   logic [1:0]         held;
@@ -75,41 +80,68 @@ module hrq_coalescer
   logic [QUEUE_W-1:0] spare_queue;
   logic [2:0]         spare_count;
 
-  // pick a queue with a ready head, round robin
+  // Pick a queue with a ready head, round robin
+  // The mask holds the queues after the last pick. The lowest ready queue is found by a tree of
+  // pairwise choices, which keeps the 64-way pick to six levels.
+  assign masked_ready = head_ready & rr_mask;
+  assign pick_from = (masked_ready != '0) ? masked_ready : head_ready;
+  assign pick_valid = head_ready != '0;
+
   always_comb begin
-    pick_valid = 1'b0;
-    pick = '0;
-    for (int q = QUEUES - 1; q >= 0; q--) begin
-      if (head_ready[q]) begin
-        pick_valid = 1'b1;
-        pick = QUEUE_W'(q);
+    for (int level = 0; level <= QUEUE_W; level++) begin
+      tree_any[level] = '0;
+      for (int i = 0; i < QUEUES; i++) begin
+        tree_index[level][i] = '0;
       end
     end
-    for (int q = QUEUES - 1; q >= 0; q--) begin
-      if (head_ready[q] && QUEUE_W'(q) >= rr_next) begin
-        pick = QUEUE_W'(q);
+    tree_any[0] = pick_from;
+    for (int level = 1; level <= QUEUE_W; level++) begin
+      for (int i = 0; i < (QUEUES >> level); i++) begin
+        tree_any[level][i] = tree_any[level-1][2*i] | tree_any[level-1][2*i+1];
+        if (tree_any[level-1][2*i]) begin
+          tree_index[level][i] = tree_index[level-1][2*i];
+        end else begin
+          tree_index[level][i] = tree_index[level-1][2*i+1] | QUEUE_W'(1 << (level - 1));
+        end
       end
     end
+    pick = tree_index[QUEUE_W][0];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       chosen_valid <= 1'b0;
       chosen_queue <= '0;
-      rr_next <= '0;
+      rr_mask <= '1;
     end else begin
       chosen_valid <= pick_valid;
       chosen_queue <= pick;
       if (pick_valid) begin
-        rr_next <= pick + QUEUE_W'(1);
+        for (int q = 0; q < QUEUES; q++) begin
+          rr_mask[q] <= QUEUE_W'(q) > pick;
+        end
       end
+    end
+  end
+
+  // Copy the pick for the head lookup
+  // The copy drives only reorder's head select, so that select does not wait behind the buffers
+  // of the much larger ready-bit select. The keep attribute stops synthesis from merging the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen_select <= '0;
+    end else begin
+      chosen_select <= pick;
     end
   end
 
   // Take an entry only if the entry and spare registers can hold it when its
   // slot data arrive, counting the entry now being assembled.
+  // The count leaves out an entry that the buffer takes in this cycle, so that the ready bits
+  // never wait on the buffer's ready, which comes from posting's read decision.
   assign pop = cqe_valid && cqe_ready;
-  assign held = 2'(cqe_valid) + 2'(spare_valid) + 2'(assemble) - 2'(pop);
+  assign held = 2'(cqe_valid) + 2'(spare_valid) + 2'(assemble);
   assign allowed = held <= 2'd1;
   assign bypass_go = s7_valid && s7_is_head;
   assign normal_go = issue_valid && window[0];
@@ -251,6 +283,8 @@ module hrq_coalescer
         else $error("slot data arrived while both entry registers were full");
       assert (!(bypass_go && issue_valid && normal_go && commit_queue == issue_queue))
         else $error("bypass and picked queue issued for one queue");
+      assert (chosen_select == chosen_queue)
+        else $error("copy of the picked queue differs from it");
     end
   end
 

@@ -69,6 +69,10 @@ module hrq_core_regs
   logic               write_errors;
   logic [2:0]         coalesce_value;
   logic [31:0]        moderation;
+  logic               event_dropped;
+  logic               request_discarded;
+  logic               response_discarded;
+  logic               bresp_error;
 
   // Capture the access from the bridge. The access state also clears in an APB
   // reset, so an access that the bridge abandoned cannot answer a later one.
@@ -126,6 +130,22 @@ module hrq_core_regs
     queue_active_reg <= queue_active;
   end
 
+  // Register the event pulses
+  // The pulses come from across the strip, so each lands in a register here before the counters.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_dropped <= 1'b0;
+      request_discarded <= 1'b0;
+      response_discarded <= 1'b0;
+      bresp_error <= 1'b0;
+    end else begin
+      event_dropped <= stat_event_dropped;
+      request_discarded <= stat_request_discarded;
+      response_discarded <= stat_response_discarded;
+      bresp_error <= stat_bresp_error;
+    end
+  end
+
   // Clear-on-read counters; an event in the reading cycle counts after the clear
   assign read_dropped = op_read & (op_word == REG_DROPPED_EVENTS[11:2]);
   assign read_requests = op_read & (op_word == REG_DISCARDED_REQUESTS[11:2]);
@@ -138,25 +158,25 @@ module hrq_core_regs
       discarded_responses <= '0;
     end else begin
       if (read_dropped) begin
-        dropped_events <= 16'(stat_event_dropped);
-      end else if (stat_event_dropped & (dropped_events != 16'hFFFF)) begin
+        dropped_events <= 16'(event_dropped);
+      end else if (event_dropped & (dropped_events != 16'hFFFF)) begin
         dropped_events <= dropped_events + 1'b1;
       end
       if (read_requests) begin
-        discarded_requests <= 16'(stat_request_discarded);
-      end else if (stat_request_discarded & (discarded_requests != 16'hFFFF)) begin
+        discarded_requests <= 16'(request_discarded);
+      end else if (request_discarded & (discarded_requests != 16'hFFFF)) begin
         discarded_requests <= discarded_requests + 1'b1;
       end
       if (read_responses) begin
-        discarded_responses <= 16'(stat_response_discarded);
-      end else if (stat_response_discarded & (discarded_responses != 16'hFFFF)) begin
+        discarded_responses <= 16'(response_discarded);
+      end else if (response_discarded & (discarded_responses != 16'hFFFF)) begin
         discarded_responses <= discarded_responses + 1'b1;
       end
     end
   end
 
   // Error flags, write 1 to clear; a new error wins over the clear
-  assign error_set = {stat_response_discarded, stat_event_dropped, stat_request_discarded, stat_bresp_error};
+  assign error_set = {response_discarded, event_dropped, request_discarded, bresp_error};
   assign write_errors = op_valid & op_write & (op_word == REG_ERRORS[11:2]);
 
   always_ff @(posedge clk) begin

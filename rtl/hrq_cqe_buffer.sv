@@ -29,6 +29,8 @@ module hrq_cqe_buffer
 
   logic [PTR_W:0]       write_pointer;
   logic [PTR_W:0]       head_pointer;
+  logic [PTR_W:0]       after_pointer;
+  logic                 head_more;
   logic [PTR_W:0]       free_pointer;
   logic                 full;
   logic [QUEUE_W-1:0]   entry_queue [CQE_ENTRIES];
@@ -39,7 +41,6 @@ module hrq_cqe_buffer
 
   // Occupancy from the pointers
   assign full = (write_pointer[PTR_W] != free_pointer[PTR_W]) & (write_pointer[PTR_W-1:0] == free_pointer[PTR_W-1:0]);
-  assign head_valid = head_pointer != write_pointer;
 
   // Give the posting read the RAM cycle, so the coalescer writes in the cycles between
   assign cqe_ready = !full & !read_request;
@@ -50,6 +51,7 @@ module hrq_cqe_buffer
     if (rst) begin
       write_pointer <= '0;
       head_pointer <= '0;
+      after_pointer <= (PTR_W+1)'(1);
       free_pointer <= '0;
     end else begin
       if (write_done) begin
@@ -57,6 +59,7 @@ module hrq_cqe_buffer
       end
       if (head_take) begin
         head_pointer <= head_pointer + 1'b1;
+        after_pointer <= after_pointer + 1'b1;
       end
       if (release_entry) begin
         free_pointer <= free_pointer + 1'b1;
@@ -72,8 +75,39 @@ module hrq_cqe_buffer
     end
   end
 
-  assign head_queue = entry_queue[head_pointer[PTR_W-1:0]];
-  assign head_count = entry_count[head_pointer[PTR_W-1:0]];
+  // Hold the head's valid flag in a register
+  // Posting's take decision returns to this register and the head registers below, so the flag
+  // comes from a register instead of a compare of the pointers.
+  assign head_more = after_pointer != write_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else if (write_done) begin
+      head_valid <= 1'b1;
+    end else if (head_take) begin
+      head_valid <= head_more;
+    end
+  end
+
+  // Hold the head entry's queue and count in registers
+  // Posting selects the queue's vector and enable from these, so they must not come through the
+  // 64-way read of the entry array. The register loads the entry after the head when the head is
+  // taken, and the entry being written when it lands at the head.
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      if (write_done && write_pointer == after_pointer) begin
+        head_queue <= cqe_queue;
+        head_count <= cqe_count;
+      end else begin
+        head_queue <= entry_queue[after_pointer[PTR_W-1:0]];
+        head_count <= entry_count[after_pointer[PTR_W-1:0]];
+      end
+    end else if (write_done && write_pointer == head_pointer) begin
+      head_queue <= cqe_queue;
+      head_count <= cqe_count;
+    end
+  end
 
   // Entry RAMs, beat 0 and beat 1
   assign ram_ce = read_request | write_done;
@@ -115,6 +149,8 @@ module hrq_cqe_buffer
   always_ff @(posedge clk) begin
     if (reset_seen & !rst) begin
       assert (!(head_take & !head_valid)) else $error("coalescing buffer head taken while empty");
+      assert (head_valid == (head_pointer != write_pointer)) else $error("coalescing buffer head flag differs from its pointers");
+      assert (!(head_valid & (head_queue != entry_queue[head_pointer[PTR_W-1:0]]))) else $error("coalescing buffer head register differs from its entry");
       assert (!(read_request & (free_pointer == head_pointer))) else $error("coalescing buffer read of an entry not yet taken");
       assert (!(release_entry & (free_pointer == head_pointer))) else $error("coalescing buffer release of an entry not yet taken");
     end

@@ -187,7 +187,9 @@ module hrq_ctx_bank
 
   // Copy the reset into the bank, so the core reset reaches the counters below through one
   // register placed here instead of across the strip. They need no reset in the first cycle,
-  // because no write arrives while the core is in reset.
+  // because no write arrives while the core is in reset. The keep attribute stops synthesis from
+  // merging the eight banks' copies into one register.
+  (* keep *)
   always_ff @(posedge clk) begin
     count_rst <= rst;
   end

@@ -13,7 +13,7 @@ package hrq_pkg;
   localparam int ROW_W = 8;
   localparam int SUB_W = 5;
   localparam int SLOTS = 32;
-  localparam int WBUF_ENTRIES = 8;
+  localparam int WBUF_ENTRIES = 9;
   localparam int CQE_ENTRIES = 64;
   localparam int STAGE_ENTRIES = 64;
 

@@ -50,6 +50,7 @@ module hrq_reorder
   // picked queue
   logic               chosen_valid;
   logic [QUEUE_W-1:0] chosen_queue;
+  logic [QUEUE_W-1:0] chosen_select;
   logic [SUB_W-1:0]   pick_head;
   logic [SLOTS-1:0]   pick_bits;
   logic [8:0]         pick_window;
@@ -150,7 +151,7 @@ module hrq_reorder
 
   // look up the candidate's head and the picked queue
   assign cand_head = head[cand_queue];
-  assign pick_head = head[chosen_queue];
+  assign pick_head = head[chosen_select];
   assign pick_bits = ready[chosen_queue];
 
   always_comb begin
@@ -243,6 +244,7 @@ module hrq_reorder
     .head_ready        (head_ready),
     .chosen_valid      (chosen_valid),
     .chosen_queue      (chosen_queue),
+    .chosen_select     (chosen_select),
     .s7_valid          (s7_valid),
     .s7_is_head        (s7_is_head),
     .s7_queue          (s7_queue),

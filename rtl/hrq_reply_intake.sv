@@ -35,6 +35,7 @@ module hrq_reply_intake
   localparam int SWEEP_LAST = 2 * (1 << ROW_W) + 2;
 
   logic               xc_ready_q;
+  logic               events_fit;
   logic [BANKS-1:0]   init_ready_q;
 
   // initial write
@@ -413,19 +414,23 @@ module hrq_reply_intake
                       && (!(s4_fwd1 || s4_fwd2 || s4_fwd3) || (s4_fwd1 && s5_dropped) || (s4_fwd2 && hist2_dropped)
                           || (s4_fwd3 && hist3_dropped)))
                  + 3'(s5_valid && !s5_dropped && s5_oxid[2:0] == 3'(b));
-      bank_room[b] = {1'b0, bank_wb_free[b]} >= {2'b0, reserve[b]} + 5'd2;
+      bank_room[b] = {1'b0, bank_wb_free[b]} >= {2'b0, reserve[b]} + 5'd3;
       init_room[b] = {1'b0, bank_init_free[b]} > 3'(init_hold_bank[b]) + 3'(init_bank[b]);
     end
   end
 
-  // The ready register leaves room for the event now at the pins and the next one.
+  // The room check is registered at the banks and again beside the pin, so the ready output
+  // comes from a register with no logic behind it. With the two registers, the check leaves
+  // room for the event now at the pins and the two after it.
   // An initial write counts from its cycle at request intake until the bank takes it.
   always_ff @(posedge clk) begin
     if (rst) begin
+      events_fit <= 1'b0;
       xc_ready_q <= 1'b0;
       init_ready_q <= '0;
     end else begin
-      xc_ready_q <= sweep_done && &bank_room;
+      events_fit <= sweep_done && &bank_room;
+      xc_ready_q <= events_fit;
       init_ready_q <= sweep_done ? init_room : '0;
     end
   end

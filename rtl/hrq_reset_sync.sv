@@ -10,6 +10,8 @@ module hrq_reset_sync (
   logic [1:0] stage;
 
   // Assert at once with the pin and release after two clock edges.
+  // Keep each instance's flops, which synthesis would otherwise merge with the other copies.
+  (* keep *)
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       stage <= 2'b11;
