@@ -467,7 +467,9 @@ coalescing buffer through an entry register and a spare register.
 
 The round-robin pointer is kept as a mask of the queues after the last pick,
 and the lowest ready queue under the mask (or, with none, the lowest ready
-queue) is found by a tree of pairwise choices.
+queue) is found by a tree of pairwise choices. The pick is registered both as a
+queue number and one-hot, and the picked queue's head is selected by an AND-OR
+of the one-hot bits, so no queue number is broadcast to the 64 head registers.
 
 The coalescer takes an entry in a cycle when at most one of the entry register,
 the spare register and the entry being assembled is full. The count leaves out
@@ -499,8 +501,12 @@ word and needs no read-modify-write. Each entry's queue and record count are
 kept in flip-flops, and the head entry's queue and count are also held in a
 register, loaded when the head moves or when an entry is written at the head,
 so that posting's 64-way selects of the queue's vector and enable start from a
-register. Posting reads both halves of an entry in one cycle and holds
-beat 1 in a register, so every other cycle is free for the coalescer's write.
+register. Posting takes the head into its decision register only while that
+register is empty, so the take depends on registers alone. An issue needs the
+queue state read port, which is busy in the cycle after an issue, so posting
+still issues one entry every two cycles. Posting reads both halves of an entry
+in one cycle and holds beat 1 in a register, so every other cycle is free for
+the coalescer's write.
 
 For each entry, posting first checks the queue's enable. An entry of a disabled
 queue is discarded before queue state 1 is read, and DISCARDED_RESPONSES and

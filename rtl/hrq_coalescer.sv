@@ -10,7 +10,7 @@ module hrq_coalescer
   input  logic [QUEUES-1:0]  head_ready,
   output logic               chosen_valid,
   output logic [QUEUE_W-1:0] chosen_queue,
-  output logic [QUEUE_W-1:0] chosen_select,
+  output logic [QUEUES-1:0]  chosen_onehot,
 
   input  logic               s7_valid,
   input  logic               s7_is_head,
@@ -124,15 +124,16 @@ module hrq_coalescer
     end
   end
 
-  // Copy the pick for the head lookup
-  // The copy drives only reorder's head select, so that select does not wait behind the buffers
-  // of the much larger ready-bit select. The keep attribute stops synthesis from merging the two.
-  (* keep *)
+  // Decode the pick for the head lookup
+  // Reorder selects the picked queue's head with these one-hot bits, each of which can sit beside
+  // its queue's head register, so the select is not broadcast across the reorder logic.
   always_ff @(posedge clk) begin
     if (rst) begin
-      chosen_select <= '0;
+      chosen_onehot <= QUEUES'(1);
     end else begin
-      chosen_select <= pick;
+      for (int q = 0; q < QUEUES; q++) begin
+        chosen_onehot[q] <= pick == QUEUE_W'(q);
+      end
     end
   end
 
@@ -283,8 +284,8 @@ module hrq_coalescer
         else $error("slot data arrived while both entry registers were full");
       assert (!(bypass_go && issue_valid && normal_go && commit_queue == issue_queue))
         else $error("bypass and picked queue issued for one queue");
-      assert (chosen_select == chosen_queue)
-        else $error("copy of the picked queue differs from it");
+      assert (chosen_onehot == (QUEUES'(1) << chosen_queue))
+        else $error("one-hot pick differs from the picked queue");
     end
   end
 

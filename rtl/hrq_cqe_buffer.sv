@@ -93,17 +93,19 @@ module hrq_cqe_buffer
   // Hold the head entry's queue and count in registers
   // Posting selects the queue's vector and enable from these, so they must not come through the
   // 64-way read of the entry array. The register loads the entry after the head when the head is
-  // taken, and the entry being written when it lands at the head.
+  // taken, and the offered entry whenever the head slot is the next to be written. The offer is
+  // loaded whether or not the buffer takes it, because the head flag stays low until it does, and
+  // the buffer's ready then stays out of this path.
   always_ff @(posedge clk) begin
     if (head_take) begin
-      if (write_done && write_pointer == after_pointer) begin
+      if (write_pointer == after_pointer) begin
         head_queue <= cqe_queue;
         head_count <= cqe_count;
       end else begin
         head_queue <= entry_queue[after_pointer[PTR_W-1:0]];
         head_count <= entry_count[after_pointer[PTR_W-1:0]];
       end
-    end else if (write_done && write_pointer == head_pointer) begin
+    end else if (write_pointer == head_pointer) begin
       head_queue <= cqe_queue;
       head_count <= cqe_count;
     end

@@ -158,7 +158,10 @@ module hrq_posting
   logic [PENDING_W-1:0] pending [QUEUES];
 
   // Load the decision stage from the buffer head
-  assign head_take = head_valid & (!l_valid | l_discard | l_issue);
+  // The stage loads only while it is empty. An issue cannot follow another in the next cycle
+  // anyway, so taking the head in the cycle after an issue keeps one entry every two cycles, and
+  // the take depends on registers alone.
+  assign head_take = head_valid & !l_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

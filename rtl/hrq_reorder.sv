@@ -50,7 +50,8 @@ module hrq_reorder
   // picked queue
   logic               chosen_valid;
   logic [QUEUE_W-1:0] chosen_queue;
-  logic [QUEUE_W-1:0] chosen_select;
+  logic [QUEUES-1:0]  chosen_onehot;
+  logic [QUEUES-1:0]  head_bit [SUB_W];
   logic [SUB_W-1:0]   pick_head;
   logic [SLOTS-1:0]   pick_bits;
   logic [8:0]         pick_window;
@@ -151,7 +152,15 @@ module hrq_reorder
 
   // look up the candidate's head and the picked queue
   assign cand_head = head[cand_queue];
-  assign pick_head = head[chosen_select];
+  // Select the picked queue's head with an AND-OR of the one-hot pick
+  always_comb begin
+    for (int k = 0; k < SUB_W; k++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        head_bit[k][q] = head[q][k];
+      end
+      pick_head[k] = |(chosen_onehot & head_bit[k]);
+    end
+  end
   assign pick_bits = ready[chosen_queue];
 
   always_comb begin
@@ -244,7 +253,7 @@ module hrq_reorder
     .head_ready        (head_ready),
     .chosen_valid      (chosen_valid),
     .chosen_queue      (chosen_queue),
-    .chosen_select     (chosen_select),
+    .chosen_onehot     (chosen_onehot),
     .s7_valid          (s7_valid),
     .s7_is_head        (s7_is_head),
     .s7_queue          (s7_queue),

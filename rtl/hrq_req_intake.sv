@@ -137,6 +137,9 @@ module hrq_req_intake
   logic [1:0]           x_wait;
   logic                 x_head;
   logic                 x_tail;
+  logic [1:0]           x_valid_next;
+  logic                 x_tail_next;
+  logic                 slot_free;
   logic                 x_fire;
   logic [PENDING_W-2:0] x_entry;
   logic [33:0]          x_qst;
@@ -406,8 +409,9 @@ module hrq_req_intake
   assign pending_error = pending_data[RQ0_USED_W + SG_ERROR];
 
   // Start an entry only into a free slot, so the queue state read does not wait
-  // for the exchange start of the entry ahead.
-  assign to_start = pending_valid & !pending_error & !x_valid[x_tail];
+  // for the exchange start of the entry ahead. The slot's free flag is a register of its own,
+  // so the take of the pending entry does not wait on the slot registers across the block.
+  assign to_start = pending_valid & !pending_error & slot_free;
   assign to_error = pending_valid & pending_error & (!err_valid | err_ready);
   assign pending_take = to_start | to_error;
 
@@ -426,24 +430,32 @@ module hrq_req_intake
   end
 
   // Open the exchanges in order from two slots, once each queue state row is back
+  always_comb begin
+    x_valid_next = x_valid;
+    for (int i = 0; i < 2; i++) begin
+      if (to_start & (x_tail == i[0])) begin
+        x_valid_next[i] = 1'b1;
+      end else if (x_fire & (x_head == i[0])) begin
+        x_valid_next[i] = 1'b0;
+      end
+    end
+    x_tail_next = x_tail ^ to_start;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       x_valid <= 2'b00;
       x_wait <= 2'b00;
       x_head <= 1'b0;
       x_tail <= 1'b0;
+      slot_free <= 1'b1;
     end else begin
       for (int i = 0; i < 2; i++) begin
         x_wait[i] <= to_start & (x_tail == i[0]);
-        if (to_start & (x_tail == i[0])) begin
-          x_valid[i] <= 1'b1;
-        end else if (x_fire & (x_head == i[0])) begin
-          x_valid[i] <= 1'b0;
-        end
       end
-      if (to_start) begin
-        x_tail <= !x_tail;
-      end
+      x_valid <= x_valid_next;
+      x_tail <= x_tail_next;
+      slot_free <= !x_valid_next[x_tail_next];
       if (x_fire) begin
         x_head <= !x_head;
       end
@@ -598,6 +610,7 @@ module hrq_req_intake
     if (reset_seen & !rst) begin
       assert (!(retire_seen & (outstanding[retire_seen_queue] < {3'd0, retire_seen_count}))) else $error("retire below zero outstanding");
       assert (!(init_valid & !init_ready[init_oxid[2:0]])) else $error("initial context write without room");
+      assert (slot_free == !x_valid[x_tail]) else $error("slot free flag differs from the slot state");
     end
   end
 
