@@ -152,6 +152,8 @@ module hrq
   logic [QUEUES-1:0]         queue_outstanding_nz;
   logic [QUEUES-1:0]         queue_posting_nz;
   logic [QUEUES-1:0]         queue_coalescer_nz;
+  logic                      spare_valid;
+  logic [QUEUE_W-1:0]        spare_queue;
   logic [QUEUES-1:0]         queue_active;
   logic [2:0]                cfg_coalesce;
   logic [7:0]                cfg_mod_min;
@@ -322,7 +324,9 @@ module hrq
     .cqe_ready    (cqe_ready),
     .cqe_queue    (cqe_queue),
     .cqe_count    (cqe_count),
-    .cqe_data     (cqe_data)
+    .cqe_data     (cqe_data),
+    .spare_valid  (spare_valid),
+    .spare_queue  (spare_queue)
   );
 
   // Coalescing buffer and posting
@@ -486,11 +490,11 @@ module hrq
   );
 
   // Queue activity
-  // An entry in the coalescer output register has already retired from request
-  // intake but is not yet in the coalescing buffer, so it is counted here.
+  // An entry in the coalescer's output or spare register has already retired from
+  // request intake but is not yet in the coalescing buffer, so it is counted here.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      queue_coalescer_nz[q] = cqe_valid & (cqe_queue == QUEUE_W'(q));
+      queue_coalescer_nz[q] = (cqe_valid & (cqe_queue == QUEUE_W'(q))) | (spare_valid & (spare_queue == QUEUE_W'(q)));
     end
   end
 

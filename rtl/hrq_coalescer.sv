@@ -41,7 +41,10 @@ module hrq_coalescer
   input  logic               cqe_ready,
   output logic [QUEUE_W-1:0] cqe_queue,
   output logic [2:0]         cqe_count,
-  output logic [511:0]       cqe_data
+  output logic [511:0]       cqe_data,
+
+  output logic               spare_valid,
+  output logic [QUEUE_W-1:0] spare_queue
 );
 
   logic [QUEUES-1:0]  rr_mask;
@@ -75,9 +78,7 @@ module hrq_coalescer
   logic               load_spare;
   logic               out_clk;
   logic               spare_clk;
-  logic               spare_valid;
   logic [511:0]       spare_data;
-  logic [QUEUE_W-1:0] spare_queue;
   logic [2:0]         spare_count;
 
   // Pick a queue with a ready head, round robin
@@ -108,6 +109,9 @@ module hrq_coalescer
     pick = tree_index[QUEUE_W][0];
   end
 
+  // Move the mask past a queue only when an entry of it is taken, because a pick that is not
+  // taken would otherwise skip its queue, and with takes in every other cycle the mask then
+  // passed over every second queue. A queue can so be picked up to three times in a row.
   always_ff @(posedge clk) begin
     if (rst) begin
       chosen_valid <= 1'b0;
@@ -116,9 +120,9 @@ module hrq_coalescer
     end else begin
       chosen_valid <= pick_valid;
       chosen_queue <= pick;
-      if (pick_valid) begin
+      if (commit_valid && !commit_bypass) begin
         for (int q = 0; q < QUEUES; q++) begin
-          rr_mask[q] <= QUEUE_W'(q) > pick;
+          rr_mask[q] <= QUEUE_W'(q) > issue_queue;
         end
       end
     end

@@ -269,10 +269,13 @@ module hrq_posting
 
   // Hold the tail at 0 and the phase at 1 while the queue is disabled. An entry
   // that passed its enable check keeps the tail until it has taken its address,
-  // because presetn can clear the enable while the entry is still in flight.
+  // because presetn can clear the enable while the entry is still in flight. The
+  // decision register counts while its enable check holds, since the entry can
+  // issue in the cycle when the enable falls.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      tail_busy[q] = (r_valid & (r_queue == QUEUE_W'(q))) | (d_valid & (d_queue == QUEUE_W'(q))) | (x_valid & (x_queue == QUEUE_W'(q)));
+      tail_busy[q] = (l_valid & l_enabled & (l_queue == QUEUE_W'(q))) | (r_valid & (r_queue == QUEUE_W'(q)))
+                   | (d_valid & (d_queue == QUEUE_W'(q))) | (x_valid & (x_queue == QUEUE_W'(q)));
     end
   end
 

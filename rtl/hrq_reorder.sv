@@ -24,7 +24,10 @@ module hrq_reorder
   input  logic               cqe_ready,
   output logic [QUEUE_W-1:0] cqe_queue,
   output logic [2:0]         cqe_count,
-  output logic [511:0]       cqe_data
+  output logic [511:0]       cqe_data,
+
+  output logic               spare_valid,
+  output logic [QUEUE_W-1:0] spare_queue
 );
 
   // error record holding register
@@ -278,7 +281,9 @@ module hrq_reorder
     .cqe_ready         (cqe_ready),
     .cqe_queue         (cqe_queue),
     .cqe_count         (cqe_count),
-    .cqe_data          (cqe_data)
+    .cqe_data          (cqe_data),
+    .spare_valid       (spare_valid),
+    .spare_queue       (spare_queue)
   );
 
   // A record that was not taken straight away becomes ready in its slot.

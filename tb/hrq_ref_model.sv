@@ -54,6 +54,9 @@ class scoreboard;
   int allocations;
   int same_target_reopens;
 
+  // free exchange numbers, oldest first
+  int free_order [$];
+
   // response rings
   int ring_tail [QUEUES];
   bit ring_phase [QUEUES];
@@ -70,6 +73,11 @@ class scoreboard;
   int entries_posted;
   int events_accepted;
   int events_dropped_total;
+
+  // posting order across queues
+  int run_queue;
+  int run_length;
+  int longest_run;
 
   // interrupts
   longint acked_records [64];
@@ -112,6 +120,8 @@ class scoreboard;
     requests.delete();
     exchange_wait.delete();
     next_request_id = 0;
+    free_order.delete();
+    for (int n = 0; n < EXCHANGES; n++) free_order.push_back(n);
     for (int q = 0; q < QUEUES; q++) begin
       pending[q].delete();
       sub_known[q] = 1'b1;
@@ -121,6 +131,9 @@ class scoreboard;
       host_outstanding[q] = 0;
       qvec[q] = q % num_vectors;
     end
+    run_queue = -1;
+    run_length = 0;
+    longest_run = 0;
     open_count = 0;
     allocations = 0;
     same_target_reopens = 0;
@@ -243,6 +256,12 @@ class scoreboard;
     request_info_t info;
     bit match;
     number = int'(xs[10:0]);
+    if (free_order.size() == 0 || free_order[0] != number) begin
+      fail($sformatf("cycle %0d: exchange start %h takes number %0d, expected %0d, the oldest of %0d free",
+                     now, xs, number, (free_order.size() == 0) ? -1 : free_order[0], free_order.size()));
+      return -1;
+    end
+    void'(free_order.pop_front());
     forever begin
       if (exchange_wait.size() == 0) begin
         fail($sformatf("cycle %0d: exchange start %h with no request waiting", now, xs));
@@ -351,6 +370,7 @@ class scoreboard;
       requests[id].done = 1'b1;
       context_request[number] = -1;
       open_count--;
+      free_order.push_back(number);
     end
     contexts[number] = exchange;
     return exchange.state == CONTEXT_FINISHED;
@@ -450,6 +470,13 @@ class scoreboard;
     end
     records_posted += count;
     entries_posted++;
+    if (queue == run_queue) begin
+      run_length++;
+    end else begin
+      run_queue = queue;
+      run_length = 1;
+    end
+    if (run_length > longest_run) longest_run = run_length;
   endfunction
 
   // B response of an entry
@@ -552,6 +579,16 @@ class scoreboard;
     int total;
     total = 0;
     for (int q = 0; q < QUEUES; q++) total += pending[q].size();
+    return total;
+  endfunction
+
+  // queues with a record ready for posting
+  function int postable_queues();
+    int total;
+    total = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (pending[q].size() != 0 && requests[pending[q][0]].done) total++;
+    end
     return total;
   endfunction
 

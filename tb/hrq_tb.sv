@@ -413,13 +413,19 @@ module hrq_tb;
   // configuration through APB
   logic [63:0] ring_region;
   logic [63:0] queue_enable_mask = '0;
+  logic [8:0] qst_row_register = '0;
+
+  task automatic select_qst_row(input int select, input int row);
+    u_apb.write(ADDR_QST_ROW, 32'((select << 8) | row));
+    qst_row_register = 9'((select << 8) | row);
+  endtask
 
   function automatic logic [63:0] ring_base(input int queue, input int generation);
     return ring_region + (64'(generation) << 24) + (64'(queue) << 18);
   endfunction
 
   task automatic write_qst(input int select, input int row, input logic [63:0] data);
-    u_apb.write(ADDR_QST_ROW, 32'((select << 8) | row));
+    select_qst_row(select, row);
     u_apb.write(ADDR_QST_WDATA_LO, data[31:0]);
     u_apb.write(ADDR_QST_WDATA_HI, data[63:32]);
     u_apb.write(ADDR_QST_WRITE, 32'($urandom));
@@ -430,7 +436,7 @@ module hrq_tb;
   task automatic check_qst_body(input int select, input int row);
     logic [63:0] expected;
     expected = (select == 0) ? model.qst0[row] : model.qst1[row];
-    u_apb.write(ADDR_QST_ROW, 32'((select << 8) | row));
+    select_qst_row(select, row);
     u_apb.expect_read(ADDR_QST_RDATA_LO, expected[31:0], 32'hFFFF_FFFF);
     u_apb.expect_read(ADDR_QST_RDATA_HI, expected[63:32], 32'hFFFF_FFFF);
   endtask
@@ -780,6 +786,14 @@ module hrq_tb;
     $display("[%0d] %0d records postable, releasing posting", cycle, model.postable_records());
     u_memory.aw_ready_percent = 100;
     entries_start = u_memory.entries_written;
+
+    // Follow the queue order from the entries taken after the release, past the 64 of the
+    // coalescing buffer and those held in registers. Many queues still have records then, so
+    // round robin must not serve one queue more than a few times in a row.
+    while (u_memory.entries_written < entries_start + 70 && !failed) @(posedge clk);
+    model.run_queue = -1;
+    model.run_length = 0;
+    model.longest_run = 0;
     while (u_memory.entries_written < entries_start + 200 && !failed) @(posedge clk);
     window_start = cycle;
     entries_start = u_memory.entries_written;
@@ -788,6 +802,10 @@ module hrq_tb;
       @(posedge clk);
       if (model.postable_records() < backlog_min) backlog_min = model.postable_records();
     end
+    $display("[%0d] at most %0d entries of one queue in a row, %0d queues still waiting", cycle, model.longest_run,
+             model.postable_queues());
+    if (model.longest_run > 3)
+      fail($sformatf("%0d entries of one queue in a row while many queues had records waiting", model.longest_run));
     window_cycles = cycle - window_start;
     responses_rate = real'(u_memory.entries_written - entries_start) / real'(window_cycles);
     $display("[%0d] posting window: %0d entries in %0d cycles, at least %0d records waiting throughout", cycle,
@@ -1053,6 +1071,7 @@ module hrq_tb;
     model.mark_uncertain(cycle - 40);
     for (int q = 0; q < queue_count; q++) model.queue_enabled[q] = 1'b0;
     queue_enable_mask = '0;
+    qst_row_register = '0;
   endfunction
 
   // new requests in exchange number order, to the targets of the exchanges open before the reset
@@ -1086,6 +1105,33 @@ module hrq_tb;
     $display("[%0d] core reset released: %0d late events queued", cycle, stale);
   endfunction
 
+  // Read queue state through the bridge until the core side is out of reset.
+  // A queue state read waits for an idle cycle of the RAM port, so it is the slowest core access.
+  // The first one after the reset must still return the row, not the data of an earlier read.
+  task automatic first_core_read(input int delay);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit slverr;
+    bit aborted;
+    int tries;
+    expected = qst_row_register[8] ? model.qst1[qst_row_register[5:0]][31:0] : model.qst0[qst_row_register[5:0]][31:0];
+    repeat (delay) @(posedge pclk);
+    tries = 0;
+    do begin
+      u_apb.access(1'b0, ADDR_QST_RDATA_LO, 32'd0, rdata, slverr, aborted);
+      tries++;
+    end while ((slverr || aborted) && tries < 20);
+    if (slverr || aborted)
+      fail($sformatf("QST_RDATA_LO still ends with pslverr %0d aborted %0d in access %0d after the reset", slverr,
+                     aborted, tries));
+    else if (rdata != expected)
+      fail($sformatf("QST_RDATA_LO %h in access %0d after the reset, expected %h from row %0d of queue state %0d",
+                     rdata, tries, expected, qst_row_register[5:0], qst_row_register[8]));
+    else
+      $display("[%0d] queue state read %0d after the reset returned row %0d after %0d wait states", cycle, tries,
+               qst_row_register[5:0], u_apb.last_wait_cycles);
+  endtask
+
   // reset in a given pclk cycle of a core register transfer
   task automatic reset_in_transfer(input int kind, input int transfer_cycle, input int iteration);
     logic [31:0] rdata;
@@ -1102,7 +1148,7 @@ module hrq_tb;
     write = (iteration % 2 == 1);
     old_vector = 32'(model.qvec[queue]);
     new_vector = 32'((old_vector + 1 + $urandom_range(5)) % model.num_vectors);
-    if (!write) u_apb.write(ADDR_QST_ROW, 32'(row));
+    if (!write) select_qst_row(0, row);
     fork
       u_apb.access(write, write ? (ADDR_QVEC + 12'(4 * queue)) : ADDR_QST_RDATA_LO, new_vector, rdata, slverr, aborted);
       begin
@@ -1149,6 +1195,9 @@ module hrq_tb;
     // an APB access in the first cycle after the reset ends
     if ($realtime - released >= pclk_period_ns)
       $display("[%0d] the interrupted transfer ended %0.1f ns after the reset", cycle, $realtime - released);
+    // Delay the read by one pclk cycle in every other pair of iterations, so the first access
+    // that the core takes meets both phases of the release of its synchronized reset.
+    first_core_read((iteration / 2) % 2);
     if (kind == 1) begin
       u_apb.expect_read(ADDR_MODERATION, moderation_written, 32'hFF0F_FFFF);
       u_apb.expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
@@ -1359,6 +1408,21 @@ module hrq_tb;
                model.same_target_reopens);
     end
 
+    // Reset the core in mid-traffic with test_mode set, so the reset follows the pin.
+    // Keep test_mode until the pclk synchronizers have released, or they would assert again.
+    wait_cycles(600);
+    traffic_on = 1'b0;
+    align_to_clk();
+    test_mode = 1'b1;
+    pulse_core_reset();
+    repeat (3) @(posedge pclk);
+    test_mode = 1'b0;
+    wait_sweep();
+    $display("[%0d] core reset with test_mode set, sweep ended %0d cycles after it", cycle, sweep_cycles);
+    u_apb.expect_read(ADDR_COALESCE, 32'd1, 32'h7);
+    set_coalesce(2);
+    traffic_on = 1'b1;
+
     // more than every exchange number once more
     u_engine.data_max = 1;
     u_engine.run_percent = 5;
@@ -1523,19 +1587,27 @@ module hrq_tb;
     $display("[%0d] %0d requests sent to disabled queue 9", cycle, discarded);
     check_counters();
 
-    // disable a queue with exchanges open
+    // disable queues with exchanges open, which keep them active
     u_engine.final_hold[3] = 1'b1;
+    u_engine.final_hold[6] = 1'b1;
+    u_engine.final_hold[7] = 1'b1;
     for (int i = 0; i < 10; i++) submit(make_request(3, 0));
-    while ((model.open_count != 10 || model.postable_records() != 0 || u_memory.outstanding != 0) && !failed)
+    for (int i = 0; i < 8; i++) submit(make_request(6 + i % 2, 0));
+    while ((model.open_count != 18 || model.postable_records() != 0 || u_memory.outstanding != 0) && !failed)
       @(posedge clk);
     wait_cycles(300);
-    if (model.open_count != 10) fail($sformatf("%0d exchanges open, expected 10 on queue 3", model.open_count));
-    set_queue_enables(low_mask(8) & ~64'h8);
+    if (model.open_count != 18) fail($sformatf("%0d exchanges open, expected 18 on queues 3, 6 and 7", model.open_count));
+    set_queue_enables(low_mask(8) & ~64'hC8);
+    u_apb.expect_read(ADDR_QUEUE_ACTIVE_LO, 32'hFF, 32'hFFFF_FFFF);
     u_engine.final_hold[3] = 1'b0;
+    u_engine.final_hold[6] = 1'b0;
+    u_engine.final_hold[7] = 1'b0;
     while (model.open_count != 0 && !failed) @(posedge clk);
     wait_cycles(300);
     model.resolve_queue(3);
-    u_apb.expect_read(ADDR_QUEUE_ACTIVE_LO, 32'hF7, 32'hFFFF_FFFF);
+    model.resolve_queue(6);
+    model.resolve_queue(7);
+    u_apb.expect_read(ADDR_QUEUE_ACTIVE_LO, 32'h37, 32'hFFFF_FFFF);
     check_counters();
 
     // move the ring of the disabled queue and use it again
@@ -1572,7 +1644,70 @@ module hrq_tb;
     u_memory.b_delay_max = 4;
     set_queue_enables(low_mask(8));
     check_counters();
+
+    // a disabled queue stays active while its entries wait in the coalescer
+    for (int others = 63; others <= 67; others++) held_entry_activity(others);
+    set_queue_enables(low_mask(8));
+    check_counters();
     check_interrupts_settled();
+  endtask
+
+  // exchange of a queue's request, counted in submission order from its oldest outstanding one
+  function automatic int open_in_order(input int queue, input int position);
+    int id;
+    if (position >= model.pending[queue].size()) return -1;
+    id = model.pending[queue][position];
+    if (!model.requests[id].started || model.requests[id].done) return -1;
+    return int'(model.requests[id].exchange);
+  endfunction
+
+  // Hold posting, fill the coalescing buffer with entries of queues 0 to 2, then finish two
+  // requests of queue 11 and disable it. The sweep of the count moves queue 11's entries through
+  // the coalescing buffer, the coalescer's registers and the reorder slots. With 65 others, one
+  // more than the buffer holds, both wait in the coalescer's output and spare registers.
+  task automatic held_entry_activity(input int others);
+    logic [31:0] value;
+    logic [63:0] mask;
+    int number;
+    int queue;
+    queue = 11;
+    mask = low_mask(8) | (64'd1 << queue);
+    set_queue_enables(mask);
+    u_engine.auto_events = 1'b0;
+    traffic_on = 1'b0;
+    u_memory.aw_ready_percent = 0;
+    for (int i = 0; i < others; i++) submit(make_request(i % 3, 0));
+    for (int i = 0; i < 2; i++) submit(make_request(queue, 0));
+    wait_open(others + 2, 4000);
+
+    // finish the other queues first, then the tested queue once they have filled the coalescer
+    for (int i = 0; i < others; i++) begin
+      number = open_in_order(i % 3, i / 3);
+      if (number < 0) begin
+        fail($sformatf("queue %0d has no open exchange %0d to finish", i % 3, i / 3));
+        return;
+      end
+      u_engine.finish_exchange(number, 0);
+    end
+    wait_script(4000);
+    wait_cycles(100);
+    for (int i = 0; i < 2; i++) u_engine.finish_exchange(open_in_order(queue, i), 0);
+    wait_script(4000);
+    wait_cycles(100);
+
+    // disable the queue while posting is held
+    model.posting_uncertain[queue] = 1'b1;
+    set_queue_enables(low_mask(8));
+    u_apb.read(ADDR_QUEUE_ACTIVE_LO, value);
+    if (value[queue] != 1'b1)
+      fail($sformatf("QUEUE_ACTIVE_LO %h with two records of disabled queue %0d behind %0d others, expected bit %0d set",
+                     value, queue, others, queue));
+    u_memory.aw_ready_percent = 100;
+    while (model.outstanding_records() != model.pending[queue].size() && !failed) @(posedge clk);
+    wait_cycles(300);
+    model.resolve_queue(queue);
+    u_apb.expect_read(ADDR_QUEUE_ACTIVE_LO, 32'hFF, 32'hFFFF_FFFF);
+    $display("[%0d] queue %0d read active with its entries behind %0d others", cycle, queue, others);
   endtask
 
   // traffic on the queues of a mask, with QUEUE_ACTIVE and queue state read meanwhile
@@ -1599,48 +1734,76 @@ module hrq_tb;
     $display("[%0d] %0d QUEUE_ACTIVE and queue state reads during traffic on queues %h", cycle, samples, mask);
   endtask
 
-  // finals on one queue at a fixed interval; returns the mean interrupt spacing in ticks
-  task automatic paced_load(input int queue, input int interval, input int ticks, input int measure_ticks,
-                            output real spacing_ticks);
+  // Finish requests of each queue in the mask at a fixed interval, the queues evenly staggered,
+  // and give the mean interrupt spacing of each queue's vector in ticks. Each queue needs its own vector.
+  real paced_spacing [QUEUES];
+
+  task automatic paced_load(input logic [63:0] queues, input int interval, input int ticks, input int measure_ticks);
     longint start;
-    longint count_start;
-    longint first_time;
-    longint last_time;
-    longint last_count;
+    longint count_start [QUEUES];
+    longint first_time [QUEUES];
+    longint last_time [QUEUES];
+    longint last_count [QUEUES];
+    int offset [QUEUES];
+    int finished [QUEUES];
+    int members;
+    int slot;
     int vector;
-    int finished;
-    finished = 0;
-    vector = model.qvec[queue];
+    members = $countones(queues);
+    slot = 0;
+    for (int q = 0; q < queue_count; q++) begin
+      offset[q] = -1;
+      if (!queues[q]) continue;
+      offset[q] = slot * interval / members;
+      slot++;
+      vector = model.qvec[q];
+      finished[q] = 0;
+      first_time[q] = -1;
+      last_time[q] = -1;
+      last_count[q] = u_msix.interrupt_count[vector];
+      count_start[q] = 0;
+    end
     start = cycle;
-    first_time = -1;
-    last_time = -1;
-    last_count = u_msix.interrupt_count[vector];
-    count_start = 0;
     while (cycle < start + longint'(ticks) * model.tick_cycles && !failed) begin
       int number;
-      if ((cycle - start) % interval == 0) begin
-        number = u_engine.open_of_queue(queue);
-        if (number >= 0) begin
-          u_engine.finish_exchange(number, 0);
-          finished++;
+      for (int q = 0; q < queue_count; q++) begin
+        if (offset[q] >= 0 && (cycle - start) % interval == offset[q]) begin
+          number = u_engine.open_of_queue(q);
+          if (number >= 0) begin
+            u_engine.finish_exchange(number, 0);
+            finished[q]++;
+          end
         end
       end
       @(posedge clk);
-      if (u_msix.interrupt_count[vector] != last_count) begin
-        last_count = u_msix.interrupt_count[vector];
-        if (cycle >= start + longint'(ticks - measure_ticks) * model.tick_cycles) begin
-          if (first_time < 0) begin
-            first_time = cycle;
-            count_start = last_count;
+      for (int q = 0; q < queue_count; q++) begin
+        if (offset[q] < 0) continue;
+        vector = model.qvec[q];
+        if (u_msix.interrupt_count[vector] != last_count[q]) begin
+          last_count[q] = u_msix.interrupt_count[vector];
+          if (cycle >= start + longint'(ticks - measure_ticks) * model.tick_cycles) begin
+            if (first_time[q] < 0) begin
+              first_time[q] = cycle;
+              count_start[q] = last_count[q];
+            end
+            last_time[q] = cycle;
           end
-          last_time = cycle;
         end
       end
     end
-    $display("[%0d] %0d exchanges finished on queue %0d, %0d interrupts of vector %0d in the last %0d ticks", cycle,
-             finished, queue, last_count - count_start, vector, measure_ticks);
-    if (last_count - count_start < 2) spacing_ticks = 0.0;
-    else spacing_ticks = real'(last_time - first_time) / real'(last_count - count_start) / real'(model.tick_cycles);
+    for (int q = 0; q < queue_count; q++) begin
+      if (offset[q] < 0) continue;
+      vector = model.qvec[q];
+      $display("[%0d] %0d exchanges finished on queue %0d, %0d interrupts of vector %0d in the last %0d ticks", cycle,
+               finished[q], q, last_count[q] - count_start[q], vector, measure_ticks);
+      if (last_count[q] - count_start[q] < 2) paced_spacing[q] = 0.0;
+      else paced_spacing[q] = real'(last_time[q] - first_time[q]) / real'(last_count[q] - count_start[q]) /
+                              real'(model.tick_cycles);
+    end
+  endtask
+
+  task automatic check_paced(input logic [63:0] queues, input int rate);
+    for (int q = 0; q < queue_count; q++) if (queues[q]) check_spacing(paced_spacing[q], rate);
   endtask
 
   task automatic check_spacing(input real spacing, input int rate);
@@ -1657,7 +1820,6 @@ module hrq_tb;
   endtask
 
   task automatic test_interrupts();
-    real spacing;
     longint release_time;
     bit pending_vector [64];
     bit served_vector [64];
@@ -1684,19 +1846,20 @@ module hrq_tb;
     u_memory.b_delay_max = 2;
     u_engine.offer_percent = 100;
     u_engine.auto_events = 1'b0;
+    // Queue 0 takes every step, and other queues join it on their own vectors.
     set_moderation(2, 16, 2, 64);
-    traffic_to(0, 1);
+    for (int q = 0; q < queue_count; q++) traffic_queue[q] = (q < 12);
     traffic_limit = -1;
     traffic_on = 1'b1;
     wait_cycles(200);
-    paced_load(0, 32, 40, 24, spacing);
-    check_spacing(spacing, 2);
-    paced_load(0, 8, 60, 40, spacing);
-    check_spacing(spacing, 8);
-    paced_load(0, 4, 80, 56, spacing);
-    check_spacing(spacing, 16);
-    paced_load(0, 16, 50, 30, spacing);
-    check_spacing(spacing, 4);
+    paced_load(64'h0FF, 32, 40, 24);
+    check_paced(64'h0FF, 2);
+    paced_load(64'h101, 8, 60, 40);
+    check_paced(64'h101, 8);
+    paced_load(64'h001, 4, 80, 56);
+    check_paced(64'h001, 16);
+    paced_load(64'hE01, 16, 50, 30);
+    check_paced(64'hE01, 4);
     finish_all();
     wait_drained(10000);
 

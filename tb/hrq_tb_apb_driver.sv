@@ -140,6 +140,12 @@ module hrq_tb_apb_driver (
           last_wait_cycles = cycles;
           apb_psel <= 1'b0;
           apb_penable <= 1'b0;
+
+          // A core register answers only after the acknowledge has passed the two-flop
+          // synchronizer on pclk, which takes at least two wait states.
+          if (request_address >= ADDR_QST_RDATA_LO && !response_slverr && !response_aborted && cycles < 2)
+            fail($sformatf("APB access (write %0d) to core register %h ended after %0d wait states", request_write,
+                           request_address, cycles));
         end
       end
       judge();
