@@ -465,9 +465,11 @@ then clears the ready bits, advances the head, retires the records to request
 intake (which lowers the outstanding count) and passes the entry to the
 coalescing buffer through an entry register and a spare register.
 
-The round-robin pointer is kept as a mask of the queues after the last pick,
-and the lowest ready queue under the mask (or, with none, the lowest ready
-queue) is found by a tree of pairwise choices. The pick is registered both as a
+The round-robin pointer is kept as a mask of the queues after the last queue
+whose entry was taken, and the lowest ready queue under the mask (or, with
+none, the lowest ready queue) is found by a tree of pairwise choices. The mask
+moves two cycles after its pick, so a queue can be picked up to three times in
+a row, and a pick that is not taken never skips its queue. The pick is registered both as a
 queue number and one-hot, and the picked queue's head is selected by an AND-OR
 of the one-hot bits, so no queue number is broadcast to the 64 head registers.
 
@@ -521,7 +523,7 @@ For an enabled queue, posting reads the ring base and size from queue state 1
 and writes the entry at the queue's tail, with the queue's phase in every valid
 record. The tail and phase of every queue are flip-flops. They return to 0 and
 1 while the queue is disabled, but never while posting still holds an entry of
-that queue that passed its enable check. Such an entry takes the tail and phase
+that queue that passed its enable check, from the decision register on. Such an entry takes the tail and phase
 that the queue had, even when ``presetn`` clears the enable under it. The other
 ring rules are given in *Sibuyan-HRQ interface*, section Response entry.
 
