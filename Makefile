@@ -108,6 +108,30 @@ clean-flow:
 # clock tree, routing and hand-off views
 include flow/backend_targets.mk
 
+# power sources at the assumed M8 crossings, written into the sign-off configuration
+.PHONY: power-sources
+power-sources: floorplan
+	HRQ_ODB=$(RESULTS)/2_floorplan.odb HRQ_SOURCES=$(CURDIR)/signoff/power_sources.toml \
+	  openroad -exit -no_init scripts/power_sources.tcl
+
+# utilization at the floorplan and on the final layout, and the threshold flavours
+.PHONY: report-final
+report-final: final
+	HRQ_ODB=$(RESULTS)/2_floorplan.odb HRQ_STAGE=starting openroad -exit -no_init scripts/report_final.tcl
+	HRQ_ODB=$(RESULTS)/6_final.odb HRQ_STAGE=final openroad -exit -no_init scripts/report_final.tcl
+
+# Swap every third cell of the placed database to SLVT, which report-final must reject
+.PHONY: report-final-bad
+report-final-bad: place-gp
+	@mkdir -p build/checks
+	HRQ_ODB=$(PLACED) HRQ_BAD_ODB=$(CURDIR)/build/checks/slvt_heavy.odb openroad -exit -no_init tests/cases/slvt_heavy.tcl
+	HRQ_ODB=$(CURDIR)/build/checks/slvt_heavy.odb HRQ_STAGE=final openroad -exit -no_init scripts/report_final.tcl
+
+# whole sign-off, from the checkout to the GDS, the command and the project's own scripts
+.PHONY: signoff
+signoff: final
+	scripts/signoff_all
+
 # protocol models, outside CI
 .PHONY: model model-broken
 model:

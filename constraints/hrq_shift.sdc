@@ -147,4 +147,7 @@ set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside -max 2000 [get_ports presetn]
 set_input_delay {*}$pclk_outside -min 0 [get_ports presetn]
 # Both resets still reach their synchronizers, which hold them to one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# The bound names the synchronizer flops, because in test the pins also reach the outputs through
+# the bypass, and those paths are timed by the port budgets above instead.
+set reset_stages [get_cells {*u_*reset*.stage*}]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $reset_stages

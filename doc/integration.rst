@@ -111,9 +111,11 @@ Power
 -----
 
 The block's grid has VDD and VSS on M1 to M7, with top straps on M7. Its
-sign-off assumes that the chip's grid reaches it through M8 straps every 40 um
-along the strip, with the power sources at the points on the block's M7 straps
-where those straps cross. If the chip's M8 straps lie elsewhere, the block's
+sign-off assumes that the chip's grid reaches it through horizontal M8 straps
+every 40 um, VDD and VSS alternating 20 um apart, the first VDD strap 10 um above
+the core's lower edge. The power sources are the points on the block's M7
+straps where those straps cross, 224 for each net (``signoff/power_sources.toml``,
+written by ``make power-sources``). If the chip's M8 straps lie elsewhere, the block's
 IR-drop result does not hold. The block's own limit is a static drop of 3% of
 0.63 V at SS on each rail, with each SRAM counted at 3 mW. That drop is measured
 from the M8 crossings, so the drop of the chip's grid above them adds to it and

@@ -89,3 +89,63 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - *First pass after placement*
+   * - base-gp5
+     - d59a94b (part)
+     - global placement
+     - -110.4
+     - --
+     - --
+     - --
+     - --
+     - 105,272 synthesized cells
+     - *Placed timing closure in the RTL*
+   * - base-gp6
+     - d59a94b
+     - global placement
+     - -85.3
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Placed timing closure in the RTL*
+   * - base-gp7
+     - 6605252 (part)
+     - global placement
+     - -73.0
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Placed timing closure in the RTL*
+   * - base-gp8
+     - 6605252
+     - global placement
+     - -58.1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Placed timing closure in the RTL*
+   * - base-gp9
+     - be21559
+     - global placement
+     - -41.4
+     - -116.1
+     - --
+     - --
+     - --
+     - 107,295 synthesized, 120,121 placed cells
+     - *Placed timing closure in the RTL*
+   * - pass1
+     - 6605252 (placement of base-gp8)
+     - clock tree and repair
+     - -21.1 (after the tree)
+     - -35.1
+     - -11.7 (TNS -151.6)
+     - --
+     - --
+     - 12,943 hold buffers
+     - *Clock tree and routing congestion*

@@ -11,26 +11,25 @@ a 4:1 strip between the host DMA engine (north) and the FC exchange engine (sout
 
 The design is **not signed off**. The table gives each target of the specification against the
 latest measured figure and the run that made it (runs are described in `runs/index.rst`;
-ci-2ce86c8 is `.ci/run` on a clean clone of commit 2ce86c8).
+base-gp9 is synthesis and global placement of commit be21559, and bench runs name the commit).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 900 MHz: placed setup slack at SS no worse than -56 ps (5% of 1.111 ns) | -115.4 ps, TNS -1,203.9 ps (missed) | ci-2ce86c8 |
-| The same, previous placement | -136.5 ps, TNS -19,861.9 ps | base-gp3 (b1d4716) |
-| Completion events per cycle, at least 1.0 | 1.000 | bench `+test=workload` (2ce86c8) |
-| Request entries per cycle, at least 0.5 | 0.500 | bench `+test=workload` (2ce86c8) |
-| Response entries per cycle, at least 0.5 | 0.500 | bench `+test=workload` (2ce86c8) |
+| Core clock 900 MHz: placed setup slack at SS no worse than -56 ps (5% of 1.111 ns) | -41.4 ps, TNS -116.1 ps | base-gp9 |
+| Completion events per cycle, at least 1.0 | 1.000 | bench `+test=workload` (be21559) |
+| Request entries per cycle, at least 0.5 | 0.500 | bench `+test=workload` (be21559) |
+| Response entries per cycle, at least 0.5 | 0.500 | bench `+test=workload` (be21559) |
 | Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | reply-intake unit bench; bench `+test=workload` |
-| Size about 50,000 cells, `NUM_VECTORS` within 16 to 48 | 107,042 synthesized at 32 vectors; `NUM_VECTORS` set to 16; 103,678 synthesized and 117,834 placed | base-gp1, base-gp3 |
-| SLVT at most 28% of cells | 0.0% of 118,706 placed cells | ci-2ce86c8 |
-| Starting utilization 50%, 4:1 strip | 50.0%, core 604.8 x 151.5 um | base-gp3 |
-| Layers M1 to M7 | M1 to M7, checked by `make check-floorplan` | base-gp3 |
-| Exchange-engine port paths with 150 ps of setup slack (for the ECO) | `xc_ready` +1.5 ps (missed), `xs_*` +442.1 ps, `xs_ready` +232.9 ps, `xc_*` +515.2 ps | ci-2ce86c8 |
-| Loop stage and RAM read paths | loop +87.3 ps, fakeram_256x128 reads +157.6 ps, queue state reads +292.3 ps | ci-2ce86c8 |
+| Size about 50,000 cells, `NUM_VECTORS` within 16 to 48 | `NUM_VECTORS` 16; 107,295 synthesized and 120,121 placed (a listed miss of the estimate) | base-gp9 |
+| SLVT at most 28% of cells | 0.0% of 120,121 placed cells | base-gp9 |
+| Starting utilization 50%, 4:1 strip | 50.4% (cells and macros over the core), core 608.8 x 152.6 um, die 612.9 x 156.9 um | base-gp9 |
+| Layers M1 to M7 | M1 to M7, checked by `make check-floorplan` | base-gp9 |
+| Exchange-engine port paths with 150 ps of setup slack (for the ECO) | `xc_ready` +185.7 ps, `xs_*` +483.7 ps, `xs_ready` +255.4 ps, `xc_*` +516.9 ps | base-gp9 |
+| Loop stage and RAM read paths | loop +152.7 ps, fakeram_256x128 reads +164.0 ps, queue state reads +303.4 ps | base-gp9 |
 | Constraints, port budgets, derates, exceptions | `signoff run --early` passes lock, placement, constrained, exceptions, sdc | ci-2ce86c8 |
-| Testbench, twelve runs | all pass | ci-2ce86c8 |
-| Coverage 90% of lines and branches | 99.8% lines, 99.6% branches | ci-2ce86c8 |
-| Mutants 26 of 30 and 14 of 20 | 23 of 30, 15 of 20 (a listed miss) | ci-2ce86c8 |
+| Testbench, twelve runs | all pass | bench (be21559) |
+| Coverage 90% of lines and branches | 99.8% lines, 99.6% branches | ci-2ce86c8 (passing again on be21559, mutants-be21559) |
+| Mutants 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | `signoff run --only mutants` on be21559 (mutants-be21559) |
 | Hold at FF, clock tree, routing, IR drop, DRC, LVS, power | not yet measured on a routed base | -- |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so
@@ -46,12 +45,18 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 
 | Target | What it does |
 |---|---|
-| `make ci` | The landing checks: `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database. This is the test command that `.ci/run` calls. |
+| `make ci` | The landing checks: `signoff run --only lock,design,bench,goals,coverage,mutants` on cores of its own beside the flow through global placement with its checks, then `signoff run --early` on the placed database. This is the test command that `.ci/run` calls. |
 | `make bench` | The testbench on the RTL through `signoff` (twelve runs). |
 | `make synth floorplan place-gp` | The flow stages through global placement. Each stage reruns only when the content of its inputs changes. |
 | `make ci-flow` | Global placement, then the flow checks, the placed timing report and the floorplan check. |
 | `make early` | `signoff run --early` on the placed database. |
-| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree, global and detailed routing, and the GDS. |
+| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree, global and detailed routing, and the GDS. `PLACED_FROM=VARIANT` takes another variant's saved placement. |
+| `make report-clock` | Skew, insertion delay, macro clock offsets, hold buffers and clock-pin slew at SS, TT and FF, each corner in a session of its own; fails on a clock pin over 60 ps. |
+| `make scan-shift`, `make scan-shift-broken` | The scan shift simulation through all 17 chains of the final netlist, and the same on a copy with one chain cut, which must fail. |
+| `make report-final`, `make report-final-bad` | Starting and final utilization and the threshold flavours, failing over 28% SLVT, and the same on a placement with a third of its cells swapped to SLVT, which must fail. |
+| `make power-sources` | Writes `signoff/power_sources.toml`, the IR-drop sources at the assumed M8 crossings. |
+| `make signoff` | Rebuilds the block from the checkout to the GDS, then runs the project's own scripts and `signoff run signoff/hrq.toml` whole. |
+| `make handoff` | The hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC. |
 | `make model` | The Murphi models of the exchange messages and the context pipeline (outside CI). |
 | `make reset-xcheck` | The four-state reset simulation in Icarus. |
 
@@ -75,27 +80,27 @@ Build outputs go to `build/`, which is never committed.
 ## Open items
 
 The design is flat, so its sign-off timing is flat timing. Misses that `signoff` judges stand
-in `signoff/pending`; the rest are listed here.
+in `signoff/pending`, with the project's own open items.
 
-- No routed base exists yet. The first pass after placement (run backend-gp0711, on the
-  placement of the first RTL) stitched 16 chains on `clk` and one on `pclk`, built the clock tree
-  and repaired timing to -63.9 ps of setup and -38.7 ps of hold at FF with 14,093 hold buffers,
-  but its clock tree has 134 ps of skew at FF and 892 clock pins over the 60 ps slew limit at TT,
-  and global routing did not converge (horizontal overflow in the south band, where only M6 runs
-  across the macro columns). Routing, GDS, the whole `signoff run` in both modes and the hand-off
-  views have not been made, so IR drop, DRC, LVS and power are not measured.
-- Placed setup slack: see the first row of the table. The open groups of failing paths and
-  their causes are in `runs/reset_and_initial_write.rst`.
+- No routed database exists yet, so hold at sign-off, IR drop, DRC, LVS, power, the whole
+  `signoff run` and the hand-off views are not measured, and the RTL is not frozen. The clock
+  tree after repair (run pass1, RTL 6605252) has 102.8 ps of skew and -11.7 ps of hold at FF,
+  12,943 hold delay cells, 13 of 24 macro clock pins in their 30 to 40 ps window, and 104 to 248
+  clock pins over the 60 ps slew limit by corner (`runs/clock_tree_and_congestion.rst`). Global
+  routing has not reached zero overflow: the column of context bank 4 is about 30 tracks short.
 - The synthesized netlist holds about twice the specification's estimate of 50,000 cells. The
-  context write buffers (ten entries of 136 bits in each of eight banks) and their read and
-  drain multiplexers account for most of it; `NUM_VECTORS` is at its minimum of 16.
-- `xc_ready` has +1.5 ps of setup slack after the last placement (+131 ps in the one before) against
-  the 150 ps that the ECO's 500 ps budget needs.
-- Mutants: 23 of 30 caught against a bar of 26 (control logic: 15 of 20, bar 14).
+  context write buffers (nine write-back and two initial entries of 136 bits in each of eight
+  banks) and their read and drain multiplexers account for most of it; `NUM_VECTORS` is at its
+  minimum of 16.
+- `make ci` takes about 35 minutes, against an aim of about 20. Synthesis and timing-driven
+  global placement take about 25 of them.
 - The pipeline Murphi model describes a write buffer shared by write-backs and initial
-  contexts; the RTL gives initial contexts two entries of their own and holds each initial
-  write one cycle. The exchange model covers the sweep rule that the RTL follows.
-- `make ci` took 42 minutes on eight threads (bench, coverage and mutants 8, the flow through
-  global placement with its checks 31, the early sign-off run 3), against an aim of 20.
+  contexts with an `xc_ready` margin of two; the RTL gives initial contexts two entries of their
+  own, holds each initial write one cycle, and registers the room check twice with a margin of
+  three. The exchange model covers the sweep rule that the RTL follows.
+- Mutants 2 and 10 of the default draw change nothing that the ports show (an entry that may
+  drain a cycle early, and a field of a free-list word that is never read), so no test at the
+  ports can catch them. Survivors 11 (the coalescer's output register left out of
+  QUEUE_ACTIVE) and 27 (one queue's tail hold) have no test aimed at them yet.
 - The ECO has not started. `signoff/hrq_eco.toml` holds its configuration; the SDC files do not
   yet read its `HRQ_LINK_PS` and `HRQ_POST_QUARTER` settings.
