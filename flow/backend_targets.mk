@@ -21,7 +21,7 @@ SCAN_KEY := $(call key,$(PLACE_DP_KEY) $(call content,scripts/scan_stitch.tcl))
 CTS_KEY := $(call key,$(SCAN_KEY) $(call content,flow/clock.tcl flow/cts_repair.tcl $(HRQ_FUNC_SDC)) \
   $(call settings,CTS_ARGS HRQ_MACRO_OFFSET_PS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
-GRT_KEY := $(call key,$(CTS_KEY) $(call content,flow/route.tcl) $(call settings,MAX_REPAIR_ANTENNAS_ITER_GRT))
+GRT_KEY := $(call key,$(CTS_KEY) $(call content,flow/route.tcl) $(call settings,MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS))
 ROUTE_KEY := $(call key,$(GRT_KEY) $(call settings,MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION))
 FINAL_KEY := $(call key,$(ROUTE_KEY))
 
@@ -72,10 +72,13 @@ $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/scan.$(SCAN_KEY)
 	@touch $@
 
 # global routing and antenna repair
-# The router stops with GRT-0116 on any overflow, so no congested route reaches detailed routing.
+# The router only warns when overflow remains, and the target then fails, so that no
+# congested route reaches detailed routing.
+GRT_LOG = $(WORK_HOME)/logs/asap7/hrq/$(FLOW_VARIANT)/5_1_grt.log
 $(STAMPS)/grt.$(GRT_KEY): | $(STAMPS)/cts.$(CTS_KEY)
 	@echo "grt: inputs changed, routing globally"
 	$(BACKEND) do-5_1_grt
+	@if grep -q 'finished with congestion' $(GRT_LOG); then echo "grt: overflow remains, see $(GRT_LOG)"; exit 1; fi
 	@rm -f $(STAMPS)/grt.*
 	@touch $@
 
@@ -101,7 +104,7 @@ $(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 HANDOFF = $(CURDIR)/build/handoff
 CLOCK_STAGE ?= 6_final
 CLOCK_SPEF = $(if $(filter 6_final,$(CLOCK_STAGE)),$(HANDOFF)/hrq.spef)
-CLOCK_REPORTS = $(CURDIR)/build/backend/clock
+CLOCK_REPORTS = $(CURDIR)/build/backend/clock/$(FLOW_VARIANT)
 .PHONY: report-clock
 report-clock: $(if $(CLOCK_SPEF),spef)
 	@mkdir -p $(CLOCK_REPORTS)
@@ -116,11 +119,11 @@ report-clock: $(if $(CLOCK_SPEF),spef)
 # scan shift simulation
 .PHONY: scan-shift scan-shift-broken
 scan-shift:
-	scripts/scan_shift $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(CURDIR)/build/backend/scan_shift
+	scripts/scan_shift $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(CURDIR)/build/backend/scan_shift/$(FLOW_VARIANT)
 
 # Cut chain 3 after its tenth flop in a copy of the netlist, which the simulation must reject
 scan-shift-broken:
-	scripts/scan_shift --cut 3:10 $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(CURDIR)/build/backend/scan_shift_broken
+	scripts/scan_shift --cut 3:10 $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(CURDIR)/build/backend/scan_shift_broken/$(FLOW_VARIANT)
 
 # hand-off views
 VIEW = $(ORFS) HRQ_ODB=$(RESULTS)/6_final.odb HRQ_HANDOFF=$(HANDOFF) RUN_SCRIPT=$(CURDIR)/scripts/write_view.tcl

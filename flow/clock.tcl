@@ -52,6 +52,19 @@ if {![info exists ::hrq_macro_clocks]} {
   return
 }
 
+# Drive each clock port from a buffer at its pin
+# The constraints give every input a BUFx2 driver, which cannot carry the wire from the pin to the
+# root of the tree within the clock slew limit, and the tree builder leaves that wire unbuffered.
+foreach port {clk pclk} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name ${port}_port_buffer
+}
+detailed_placement
+
 # Propagate the built tree
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -78,10 +91,106 @@ proc hrq_pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Strengthen the clock gates
+# The wrappers instantiate ICGx1, which cannot drive the wire to the root of its own branch within
+# the clock slew limit. ICGx4 has the same pins and function.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Split the tree's wide nets
+# The tree builder leaves some nets with sinks spread over 60 to 150 um, whose far sinks see
+# 70 to 140 ps of clock slew at SS. Each such net is halved along its long side, and the second
+# half gets a copy of the driver at its centre, fed from the driver's own input.
+set split_span_um 40.0
+set split_slew_ps 50.0
+
+# Return the input pins on a net
+proc hrq_net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Return the worst slew at the input pins of a net, in ps
+proc hrq_worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [hrq_net_sinks $net] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+set split 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set wide {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set sinks [hrq_net_sinks $net]
+    if {[llength $sinks] < 2} continue
+    set xs [lmap iterm $sinks {lindex [hrq_pin_centre $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [hrq_pin_centre $iterm] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) < $split_span_um} continue
+    if {[hrq_worst_sink_slew $net] < $split_slew_ps} continue
+    lappend wide [list $inst $net [expr {$width >= $height ? 0 : 1}]]
+  }
+  if {[llength $wide] == 0} break
+  foreach entry $wide {
+    lassign $entry driver net axis
+    set keyed [lmap iterm [hrq_net_sinks $net] {list [lindex [hrq_pin_centre $iterm] $axis] $iterm}]
+    set ordered [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {[llength $ordered] / 2}]
+    set groups [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+    set centres {}
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $group {
+        lassign [hrq_pin_centre $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$split"]
+    set copy_net [odb::dbNet_create $block "clknet_split_$split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm [lindex $groups 1] {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [lindex $centres 0] x y
+    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    lassign [lindex $centres 1] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts "clock: split pass $pass, [llength $wide] wide tree nets halved"
+}
+
 # Collect the taps of each clock
 # A tap is a pin on a tree net ahead of every clock gate, so a macro never hangs from a gated branch.
 set taps [dict create]
-foreach port [lsort -unique [lmap entry $::hrq_macro_clocks {lindex $entry 2}]] {
+foreach port {clk pclk} {
   set pending [list [[$block findBTerm $port] getNet]]
   set found {}
   while {[llength $pending] > 0} {
@@ -103,9 +212,68 @@ foreach port [lsort -unique [lmap entry $::hrq_macro_clocks {lindex $entry 2}]] 
   puts "clock: $port has [llength $found] tap points ahead of its clock gates"
 }
 
-# Drivers for the macro clock pins, fastest first, with their delay relative to BUFx4 LVT
-# The wire from a driver to its macro adds about 0.3 ps/um at the fast corner.
-set drivers {BUFx12_ASAP7_75t_SL 0.7 BUFx8_ASAP7_75t_L 0.85 BUFx4_ASAP7_75t_L 1.0 BUFx4_ASAP7_75t_R 1.25 BUFx2_ASAP7_75t_R 1.45}
+# Measure the branch below each clock gate at the fast corner
+# The tree builder clocks the gates on a tree of their own and balances it coarsely, so whole gated
+# branches land up to 50 ps from the mean. A branch's own delay from the gate's clock pin to its
+# registers stays fixed, so the gate is hung again like a macro, aimed so that its registers land
+# on the mean.
+set gate_tolerance_ps 6.0
+set gate_threshold_ps 10.0
+set register_gate [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+      } else {
+        dict set register_gate [$load getName] $inst
+      }
+    }
+  }
+}
+set gate_arrivals [dict create]
+set gate_clock [dict create]
+foreach port {clk pclk} {
+  lassign [::clock_arrival::measure $port] name pins means
+  dict set mean $port [expr {[dict get $means fast] * 1e12}]
+  dict for {pin corners} $pins {
+    set register [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {[dict exists $register_gate $register]} {
+      set gate [dict get $register_gate $register]
+      dict lappend gate_arrivals $gate [expr {[dict get $corners fast] * 1e12}]
+      dict set gate_clock $gate $port
+    }
+  }
+}
+set gate_hangers {}
+dict for {gate arrivals} $gate_arrivals {
+  set port [dict get $gate_clock $gate]
+  set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set clock_pin [$gate findITerm CLK]
+  set lag [expr {$branch_mean - [hrq_pin_arrival $clock_pin $port fast]}]
+  if {abs($branch_mean - [dict get $mean $port]) > $gate_threshold_ps} {
+    lappend gate_hangers [list [$gate getName] CLK $port [expr {$lag - $gate_tolerance_ps}] [expr {$lag + $gate_tolerance_ps}]]
+  }
+}
+puts "clock: [llength $gate_hangers] of [dict size $gate_arrivals] gated branches more than $gate_threshold_ps ps from the mean at the fast corner"
+
+# Take those gates off the tree
+foreach entry $gate_hangers {
+  lassign $entry name pin port
+  [[$block findInst $name] findITerm $pin] disconnect
+}
+
+# Drivers for the hung clock pins, fastest first, with their delay relative to BUFx4 LVT
+# The wire from a driver to its pin adds about 0.3 ps/um at the fast corner. Weaker drivers broke
+# the clock slew limit on wires of 80 um.
+set drivers {BUFx12_ASAP7_75t_SL 0.7 BUFx8_ASAP7_75t_L 0.85 BUFx4_ASAP7_75t_L 1.0}
 set reach_um 80.0
 set wire_ps_per_um 0.3
 
@@ -114,6 +282,7 @@ proc hrq_reachable {points x y reach} {
   set nearest [dict create]
   foreach point $points {
     lassign $point iterm tap_x tap_y
+    if {[$iterm getNet] eq "NULL"} continue
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$distance > $reach} continue
     set net [[$iterm getNet] getName]
@@ -124,13 +293,16 @@ proc hrq_reachable {points x y reach} {
   return [dict values $nearest]
 }
 
-# Hang each macro clock pin from a driver of its own at a tap point
-# The driver sits on the tree net and carries the wire to the macro itself, so that no tree net is
-# stretched across the strip.
+# Hang each macro clock pin and each off-centre gate from a driver of its own at a tap point
+# The driver sits on the tree net and carries the wire to the pin itself, so that no tree net is
+# stretched across the strip. Each entry carries its window of offsets from the mean.
+lassign $::env(HRQ_MACRO_OFFSET_PS) offset_low offset_high
+set entries [lmap entry $::hrq_macro_clocks {list {*}$entry $offset_low $offset_high}]
+lappend entries {*}$gate_hangers
 set hangers {}
 set index 0
-foreach entry $::hrq_macro_clocks {
-  lassign $entry name pin port
+foreach entry $entries {
+  lassign $entry name pin port low high
   set iterm [[$block findInst $name] findITerm $pin]
   lassign [hrq_pin_centre $iterm] x y
   set reach $reach_um
@@ -145,12 +317,30 @@ foreach entry $::hrq_macro_clocks {
   if {$reach > $reach_um} {
     puts "clock: $name/$pin has its nearest tap within $reach um"
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $drivers 2]] "macro_clock_driver_$index"]
-  set net [odb::dbNet_create $block "macro_clock_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $drivers 2]] "clock_pin_driver_$index"]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clock_pin_$index"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lappend hangers [list $iterm $buffer $port $x $y $reachable]
+
+  # Give a macro clock pin a buffer of its own beside it
+  # A RAM's clock pin loads 25 fF, which no driver meets the slew limit with across a wire of 80 um.
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set end [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "clock_pin_end_$index"]
+    $end setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $end setPlacementStatus PLACED
+    set end_net [odb::dbNet_create $block "clock_pin_load_$index"]
+    $end_net setSigType CLOCK
+    [$end findITerm A] connect $net
+    [$end findITerm Y] connect $end_net
+    $iterm connect $end_net
+    set first_load clock_pin_end_$index/A
+  } else {
+    $iterm connect $net
+    set first_load $name/$pin
+  }
+  lappend hangers [list $iterm $buffer $port $x $y $reachable $low $high $first_load]
   incr index
 }
 
@@ -160,12 +350,10 @@ proc hrq_tap_arrivals {hanger} {
   return [lmap point $reachable {hrq_pin_arrival [lindex $point 0] $port fast}]
 }
 
-# Aim each macro at its offset
-# The offset is set at the fast corner, where the RAMs' hold binds. Each round takes the tap point
+# Aim each pin at its window
+# The offsets are set at the fast corner, where the RAMs' hold binds. Each round takes the tap point
 # and driver whose predicted arrival is nearest the aim, from the tap's own arrival and the driver
 # delay measured in the round before, then moves the driver there.
-lassign $::env(HRQ_MACRO_OFFSET_PS) offset_low offset_high
-set aim [expr {($offset_low + $offset_high) / 2.0}]
 set measured [dict create]
 for {set round 1} {$round <= 6} {incr round} {
   set mean [dict create]
@@ -174,14 +362,14 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   set moved 0
   foreach hanger $hangers {
-    lassign $hanger iterm buffer port x y reachable
+    lassign $hanger iterm buffer port x y reachable low high
     set name [$buffer getName]
-    set target [expr {[dict get $mean $port] - $aim}]
+    set target [expr {[dict get $mean $port] - ($low + $high) / 2.0}]
     set master [[$buffer getMaster] getName]
     if {[dict exists $measured $name]} {
       lassign [dict get $measured $name] at_pin delay distance
       set offset [expr {[dict get $mean $port] - $at_pin}]
-      if {$offset >= $offset_low && $offset <= $offset_high} continue
+      if {$offset >= $low && $offset <= $high} continue
     } else {
       set delay 20.0
       set distance 0.0
@@ -223,33 +411,93 @@ for {set round 1} {$round <= 6} {incr round} {
   # Measure each driver
   set misses 0
   foreach hanger $hangers {
-    lassign $hanger iterm buffer port x y reachable
+    lassign $hanger iterm buffer port x y reachable low high
     set at_input [hrq_pin_arrival [$buffer findITerm A] $port fast]
     set at_pin [hrq_pin_arrival $iterm $port fast]
     lassign [hrq_pin_centre [$buffer findITerm A]] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     dict set measured [$buffer getName] [list $at_pin [expr {$at_pin - $at_input}] $distance]
     set offset [expr {[dict get $mean $port] - $at_pin}]
-    if {$offset < $offset_low || $offset > $offset_high} {
+    if {$offset < $low || $offset > $high} {
       incr misses
     }
   }
-  puts "clock: round $round, $moved drivers moved, $misses macros outside $offset_low to $offset_high ps at the fast corner"
+  puts "clock: round $round, $moved drivers moved, $misses pins outside their window at the fast corner"
   if {$misses == 0} break
 }
 
-# Report the macro offsets
+# Repeat the long clock pin wires
+# A pin more than 100 um from its driver, such as the queue state RAM's pclk write port across the
+# strip, gets a repeater every 60 um or less, to keep its clock within the slew limit.
+set repeaters 0
+foreach hanger $hangers {
+  lassign $hanger iterm buffer port x y reachable low high load
+  lassign [hrq_pin_centre [$buffer findITerm Y]] driver_x driver_y
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  if {$distance <= 100.0} continue
+  set count [expr {int(ceil($distance / 60.0)) - 1}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta::find_pin $load] \
+      -buffer_name "[$buffer getName]_repeater" \
+      -location [list [expr {$driver_x + ($x - $driver_x) * $fraction}] [expr {$driver_y + ($y - $driver_y) * $fraction}]]]
+    set load "[get_full_name $repeater]/A"
+    incr repeaters
+  }
+}
+if {$repeaters > 0} {
+  puts "clock: $repeaters repeaters on long clock pin wires"
+  global_connect
+  detailed_placement
+}
+
+# Remove the tree buffers left without loads
+# A buffer whose only loads were the gates taken off drives nothing now.
+set removed 0
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    lappend pending [$inst getName]
+  }
+}
+while {[llength $pending] > 0} {
+  set next {}
+  foreach name $pending {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    if {$input eq "NULL"} continue
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+        lappend next [[$iterm getInst] getName]
+      }
+    }
+  }
+  set pending [lsort -unique $next]
+}
+puts "clock: removed $removed tree buffers without loads"
+estimate_parasitics -placement
+
+# Report the macro offsets and the gated branches
 foreach port [dict keys $taps] {
   foreach corner {slow fast} {
     dict set mean $port,$corner [hrq_mean_arrival $port $corner]
   }
 }
 foreach hanger $hangers {
-  lassign $hanger iterm buffer port x y reachable
+  lassign $hanger iterm buffer port x y reachable low high
   set line "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $port from [[$buffer getMaster] getName]"
   foreach corner {slow fast} {
     set offset [expr {[dict get $mean $port,$corner] - [hrq_pin_arrival $iterm $port $corner]}]
     append line [format ", %s %.1f ps early" $corner $offset]
   }
+  append line [format " (window %.1f to %.1f)" $low $high]
   puts $line
 }

@@ -63,7 +63,6 @@ export IO_PLACER_V = M5
 
 # repair
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
 export SKIP_LAST_GASP = 1
 
 # reports

@@ -14,8 +14,13 @@ report_worst_slack -min -digits 1
 
 # Buffer the scan nets
 # The chains were stitched after the resizer's pass, and a chain that starts at the west end
-# takes its scan input from the east edge across the whole strip.
+# takes its scan input from the east edge across the whole strip. The case analysis on the
+# test inputs is lifted for this step, so that the scan enable trunk and the test mode net
+# are repaired too, and put back with the constraints.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
+source $::env(HRQ_FUNC_SDC)
+estimate_parasitics -placement
 
 # Repair setup within a bounded effort, then hold with the delay cells
 # Bound the setup repair, because unbounded it kept cycling for over 40 minutes on a clock gate

@@ -319,7 +319,52 @@ foreach chain $chains {
   puts "scan_stitch: chain $index on $clock, [llength $flops] flops"
 }
 
-# Legalize the wider scan flops
+# Build the scan enable tree
+# The functional constraints hold scan_en at 0, so no repair step buffers its 25,000 loads.
+# The chains run in placement order, so each run of flops along a chain shares a leaf buffer
+# at its centre, and the leaves are gathered the same way into branches and trunks.
+set tree_levels {24 BUFx4_ASAP7_75t_R 10 BUFx8_ASAP7_75t_R 10 BUFx12_ASAP7_75t_R}
+set dbu [$block getDefUnits]
+set loads {}
+foreach chain $chains {
+  foreach flop [lindex $chain 2] {
+    lappend loads [$flop findITerm SE]
+  }
+}
+set level 0
+foreach {group_size master_name} $tree_levels {
+  set master [$db findMaster $master_name]
+  set inputs {}
+  for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_[llength $inputs]"]
+    set net [odb::dbNet_create $block "scan_en_${level}_[llength $inputs]"]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+    foreach load $group {
+      $load disconnect
+      $load connect $net
+      lassign [center_um [$load getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round($sum_x / [llength $group] * $dbu)}]
+    set y [expr {round($sum_y / [llength $group] * $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend inputs [$buffer findITerm A]
+  }
+  puts "scan_stitch: scan enable level $level, [llength $inputs] $master_name"
+  set loads $inputs
+  incr level
+}
+foreach load $loads {
+  $load connect $scan_en_net
+}
+global_connect
+
+# Legalize the scan flops and the scan enable tree
 detailed_placement
 check_placement
 
