@@ -149,3 +149,13 @@ give the cause and fix of each run that decided something.
      - --
      - 12,943 hold buffers
      - *Clock tree and routing congestion*
+   * - pass2
+     - be21559 (placement of base-gp9)
+     - clock tree and repair; global routing started
+     - -11.7 (after the tree)
+     - -11.7
+     - -18.3 (TNS -268.8)
+     - --
+     - --
+     - 13,484 hold buffers
+     - *Clock tree and routing congestion*

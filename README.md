@@ -28,9 +28,10 @@ base-gp9 is synthesis and global placement of commit be21559, and bench runs nam
 | Loop stage and RAM read paths | loop +152.7 ps, fakeram_256x128 reads +164.0 ps, queue state reads +303.4 ps | base-gp9 |
 | Constraints, port budgets, derates, exceptions | `signoff run --early` passes lock, placement, constrained, exceptions, sdc | ci-2ce86c8 |
 | Testbench, twelve runs | all pass | bench (be21559) |
-| Coverage 90% of lines and branches | 99.8% lines, 99.6% branches | ci-2ce86c8 (passing again on be21559, mutants-be21559) |
+| Coverage 90% of lines and branches | 99.9% lines, 99.6% branches | `signoff run --only coverage` on be21559 (coverage-be21559) |
 | Mutants 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | `signoff run --only mutants` on be21559 (mutants-be21559) |
-| Hold at FF, clock tree, routing, IR drop, DRC, LVS, power | not yet measured on a routed base | -- |
+| Clock tree: clock-pin slew at TT within 60 ps, macros 30 to 40 ps early (R11) | 118 pins over 60 ps at TT (missed), 13 of 24 macro pins in the window at FF (missed) | pass2 (be21559), after the tree |
+| Hold at FF, routing, IR drop, DRC, LVS, power | not yet measured on a routed base | -- |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so
 those figures are estimates. `ram_1r1w_64x64`'s SS and FF views are scaled from its typical
@@ -84,10 +85,11 @@ in `signoff/pending`, with the project's own open items.
 
 - No routed database exists yet, so hold at sign-off, IR drop, DRC, LVS, power, the whole
   `signoff run` and the hand-off views are not measured, and the RTL is not frozen. The clock
-  tree after repair (run pass1, RTL 6605252) has 102.8 ps of skew and -11.7 ps of hold at FF,
-  12,943 hold delay cells, 13 of 24 macro clock pins in their 30 to 40 ps window, and 104 to 248
-  clock pins over the 60 ps slew limit by corner (`runs/clock_tree_and_congestion.rst`). Global
-  routing has not reached zero overflow: the column of context bank 4 is about 30 tracks short.
+  tree after repair (run pass2, RTL be21559) has 86.0 ps of skew and -18.3 ps of hold at FF,
+  -11.7 ps of setup at SS, 13,484 hold delay cells, 13 of 24 macro clock pins in their 30 to
+  40 ps window, and 113 to 278 clock pins over the 60 ps slew limit by corner
+  (`runs/clock_tree_and_congestion.rst`). Global routing has not reached zero overflow on any
+  placement: the column of context bank 4 is about 30 tracks short.
 - The synthesized netlist holds about twice the specification's estimate of 50,000 cells. The
   context write buffers (nine write-back and two initial entries of 136 bits in each of eight
   banks) and their read and drain multiplexers account for most of it; `NUM_VECTORS` is at its
