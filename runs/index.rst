@@ -159,3 +159,13 @@ give the cause and fix of each run that decided something.
      - --
      - 13,484 hold buffers
      - *Clock tree and routing congestion*
+   * - ci-2c176f2
+     - be21559
+     - global placement, with checks and the early sign-off run
+     - -41.4
+     - -116.1
+     - --
+     - --
+     - --
+     - 120,121 placed cells
+     - *Placed timing closure in the RTL*

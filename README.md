@@ -11,7 +11,8 @@ a 4:1 strip between the host DMA engine (north) and the FC exchange engine (sout
 
 The design is **not signed off**. The table gives each target of the specification against the
 latest measured figure and the run that made it (runs are described in `runs/index.rst`;
-base-gp9 is synthesis and global placement of commit be21559, and bench runs name the commit).
+base-gp9 is synthesis and global placement of commit be21559, ci-2c176f2 is `.ci/run` on a clean
+clone of commit 2c176f2, which gave the same placed figures, and bench runs name the commit).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -26,8 +27,8 @@ base-gp9 is synthesis and global placement of commit be21559, and bench runs nam
 | Layers M1 to M7 | M1 to M7, checked by `make check-floorplan` | base-gp9 |
 | Exchange-engine port paths with 150 ps of setup slack (for the ECO) | `xc_ready` +185.7 ps, `xs_*` +483.7 ps, `xs_ready` +255.4 ps, `xc_*` +516.9 ps | base-gp9 |
 | Loop stage and RAM read paths | loop +152.7 ps, fakeram_256x128 reads +164.0 ps, queue state reads +303.4 ps | base-gp9 |
-| Constraints, port budgets, derates, exceptions | `signoff run --early` passes lock, placement, constrained, exceptions, sdc | ci-2ce86c8 |
-| Testbench, twelve runs | all pass | bench (be21559) |
+| Constraints, port budgets, derates, exceptions | `signoff run --early` passes lock, placement, constrained (60,006 timed endpoints), exceptions, sdc | ci-2c176f2 |
+| Testbench, twelve runs | all pass | ci-2c176f2 |
 | Coverage 90% of lines and branches | 99.9% lines, 99.6% branches | `signoff run --only coverage` on be21559 (coverage-be21559) |
 | Mutants 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | `signoff run --only mutants` on be21559 (mutants-be21559) |
 | Clock tree: clock-pin slew at TT within 60 ps, macros 30 to 40 ps early (R11) | 118 pins over 60 ps at TT (missed), 13 of 24 macro pins in the window at FF (missed) | pass2 (be21559), after the tree |
@@ -94,8 +95,8 @@ in `signoff/pending`, with the project's own open items.
   context write buffers (nine write-back and two initial entries of 136 bits in each of eight
   banks) and their read and drain multiplexers account for most of it; `NUM_VECTORS` is at its
   minimum of 16.
-- `make ci` takes about 35 minutes, against an aim of about 20. Synthesis and timing-driven
-  global placement take about 25 of them.
+- `make ci` took 29 minutes (ci-2c176f2), against an aim of about 20. The flow through global
+  placement with its checks took 27 of them, and the function checks ran beside it.
 - The pipeline Murphi model describes a write buffer shared by write-backs and initial
   contexts with an `xc_ready` margin of two; the RTL gives initial contexts two entries of their
   own, holds each initial write one cycle, and registers the room check twice with a margin of
