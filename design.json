@@ -15,6 +15,7 @@
   "rtl/hrq_msix_arbiter.sv",
   "rtl/hrq_posting.sv",
   "rtl/hrq_reorder.sv",
+  "rtl/hrq_read_merge.sv",
   "rtl/hrq_reply_intake.sv",
   "rtl/hrq_req_intake.sv",
   "rtl/hrq_reset_sync.sv",

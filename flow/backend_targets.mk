@@ -29,7 +29,13 @@ FINAL_KEY := $(call key,$(ROUTE_KEY))
 $(foreach pair,place_dp:3_5_place_dp scan:3_place cts:4_cts grt:5_1_grt route:5_route final:6_final, \
   $(if $(wildcard $(RESULTS)/$(word 2,$(subst :, ,$(pair))).odb),,$(shell rm -f $(STAMPS)/$(word 1,$(subst :, ,$(pair))).*)))
 
-BACKEND = $(ORFS) DONT_USE_CELLS='$(BACKEND_DONT_USE)'
+# The stages after global placement run on twelve threads, pinned to cores 0 to 11, which leaves
+# three cores for the checks beside them. Results repeat at a fixed thread count.
+BACKEND_CORES ?= 12
+BACKEND_CPUS ?= 0-11
+BACKEND = taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(BACKEND_CORES) DONT_USE_CELLS='$(BACKEND_DONT_USE)'
 
 .PHONY: place-dp scan cts grt route final
 place-dp: $(STAMPS)/place_dp.$(PLACE_DP_KEY)

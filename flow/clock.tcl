@@ -485,6 +485,104 @@ while {[llength $pending] > 0} {
 puts "clock: removed $removed tree buffers without loads"
 estimate_parasitics -placement
 
+# Mend the clock slew
+# Split copies placed far from their feeding nets, leaves with a long input wire and a few wide
+# leaf nets still see more than the clock slew limit of 60 ps at TT. Each round walks the trees
+# from the ports and, on every net whose own driver's input is within the limit, gives the sinks
+# over the limit a BUFx12 of their own: one sink gets it halfway along its wire, several get it at
+# their centre, grouped into 30 um squares. The check uses the slow corner, which the TT slew
+# stays under.
+set slew_limit_ps 55.0
+set slew_square_um 30.0
+
+# Return the nets of each clock's trees, from the port through buffers and clock gates
+proc hrq_clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending {}
+  foreach port {clk pclk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $nets
+}
+
+# Return the worst slew at a pin over both corners, in ps
+proc hrq_pin_slew {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+set slew_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+  set inserted 0
+  foreach net [hrq_clock_tree_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set driver_input [[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]]
+    if {$driver_input ne "NULL" && [$driver_input getNet] ne "NULL" && [hrq_pin_slew $driver_input] > $slew_limit_ps} continue
+    set squares [dict create]
+    foreach iterm [hrq_net_sinks $net] {
+      if {[hrq_pin_slew $iterm] <= $slew_limit_ps} continue
+      lassign [hrq_pin_centre $iterm] x y
+      dict lappend squares "[expr {int($x / $slew_square_um)}],[expr {int($y / $slew_square_um)}]" $iterm
+    }
+    lassign [hrq_pin_centre $driver] driver_x driver_y
+    dict for {square group} $squares {
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach iterm $group {
+        lassign [hrq_pin_centre $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {[llength $group] == 1} {
+        set x [expr {($x + $driver_x) / 2.0}]
+        set y [expr {($y + $driver_y) / 2.0}]
+      }
+      set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+        -buffer_name clock_slew_buffer -net_name clock_slew_net -location [list $x $y]]
+      [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+      incr inserted
+    }
+  }
+  if {$inserted == 0} break
+  incr slew_buffers $inserted
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts "clock: slew round $round, $inserted buffers on clock nets over $slew_limit_ps ps"
+}
+puts "clock: $slew_buffers buffers added for the clock slew"
+
 # Report the macro offsets and the gated branches
 foreach port [dict keys $taps] {
   foreach corner {slow fast} {

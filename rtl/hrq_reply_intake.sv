@@ -120,6 +120,8 @@ module hrq_reply_intake
   logic [3:0]         bank_wb_free [BANKS];
   logic [1:0]         bank_init_free [BANKS];
   logic [127:0]       read_merge;
+  logic [127:0]       read_west;
+  logic [127:0]       read_east;
 
   // sweep
   logic [9:0]         sweep_step;
@@ -197,13 +199,25 @@ module hrq_reply_intake
     s4_push_oxid <= {s3_event[OXID_W-1 -: REUSE_W] + REUSE_W'(1), s3_event[XNUM_W-1:0]};
   end
 
-  // merge the bank read data
-  always_comb begin
-    read_merge = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      read_merge = read_merge | bank_read_data[b];
-    end
-  end
+  // Merge the bank read data, four banks a side. Banks 0 to 3 stand west of the centre and
+  // banks 4 to 7 east of it, and each side's merge stays a module of its own in synthesis.
+  hrq_read_merge u_merge_west (
+    .data0  (bank_read_data[0]),
+    .data1  (bank_read_data[1]),
+    .data2  (bank_read_data[2]),
+    .data3  (bank_read_data[3]),
+    .merged (read_west)
+  );
+
+  hrq_read_merge u_merge_east (
+    .data0  (bank_read_data[4]),
+    .data1  (bank_read_data[5]),
+    .data2  (bank_read_data[6]),
+    .data3  (bank_read_data[7]),
+    .merged (read_east)
+  );
+
+  assign read_merge = read_west | read_east;
 
   // Select the context by the flags only. No compare may sit on this select,
   // because the result register feeds it back in the next cycle.
