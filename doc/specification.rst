@@ -312,7 +312,10 @@ fixed latency and never stalls inside. ``xc_ready`` is its only back-pressure.
    * - S3
      - The RAM data, or the registered buffer hit, is carried to a register at
        the centre of the strip. A bank drives zeros outside its data cycle, so
-       the eight outputs are merged by an OR.
+       the eight outputs are merged by an OR: the four banks of each side in
+       a module that synthesis keeps whole (``hrq_read_merge``), so that one
+       128-bit word from each side reaches the centre, and then the two
+       words.
    * - S4
      - The loop stage. The context is the loop result register if ``fwd1`` is
        set, the history register ``hist2`` if ``fwd2`` is set, ``hist3`` if

@@ -137,6 +137,15 @@ say "hold buffers: $hold_named inserted by hold repair, $delay_cells delay cells
 say [format "setup: worst %.1f ps, total %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 say [format "hold: worst %.1f ps, total %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 
+# Report the paths from post_wready, which drives the load enables of the posting write-data
+# registers (review finding R7)
+set wready_paths [find_timing_paths -path_delay max -from [get_ports post_wready] -sort_by_slack]
+if {[llength $wready_paths] == 0} {
+  error "report_clock: no timed path from post_wready"
+}
+say [format "post_wready: worst setup slack %.1f ps, to %s" [get_property [lindex $wready_paths 0] slack] \
+  [get_full_name [get_property [lindex $wready_paths 0] endpoint]]]
+
 # Fail on a clock pin over the slew limit
 foreach miss [lrange [lsort -real -decreasing -index 0 $slew_misses] 0 19] {
   say [format "slew over the limit: %.1f ps at %s" {*}$miss]

@@ -50,6 +50,10 @@ set ready_slack [worst_slack -from [get_ports xs_ready]]
 set xc_ready_slack [worst_slack -to [get_ports xc_ready]]
 puts "report_placed: exchange-engine ports, slack xc in $xc_slack, xc_ready out $xc_ready_slack, xs out $xs_slack, xs_ready in $ready_slack ps (margin 150)"
 
+# Report the paths from post_wready, which drives the posting write-data load enables (review finding R7)
+puts "report_placed: post_wready, worst setup slack [worst_slack -from [get_ports post_wready]] ps"
+report_checks -path_delay max -corner slow -from [get_ports post_wready] -digits 1
+
 # Count the threshold flavours
 set counts [dict create L 0 R 0 SL 0]
 set total 0

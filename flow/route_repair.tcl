@@ -1,0 +1,144 @@
+# Sibuyan-HRQ timing repair on the routed database
+#
+# The tree stage repairs timing with placement parasitics. This stage times the routed database
+# with its extracted parasitics, one annotation a corner, repairs setup and then hold, places the
+# new and resized cells with every other cell locked, takes the wires off each net whose pins
+# changed or moved, and routes those nets again. It reads 6_1_fill_routed.odb, the routed
+# database as the flow left it, and writes 6_1_fill.odb, which the final report then reads.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill_routed.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Report a step's time
+proc hrq_step {name} {
+  puts [format "route_repair: %s at %d s" $name [expr {[clock seconds] - $::start}]]
+}
+
+# Time the routed tree with the functional constraints, sourced with the tree built
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(HRQ_FUNC_SDC)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Extract the routed wires and annotate each corner from the one extraction
+# Read once for all corners, the fast corner's hold came out several ps off.
+set spef $::env(RESULTS_DIR)/6_0_repair_routed.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+hrq_step "extracted"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Record every instance before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair with the cells out of the rows' way
+# Buffer removal, gate cloning and pin swaps are left out: each changes the pins of a net whose
+# own cells stay as they were, which the wire check below would miss.
+remove_fillers
+source $::env(HRQ_ROOT)/flow/route.tcl
+global_route -start_incremental
+repair_timing_helper -setup -max_iterations 150 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+hrq_step "setup repaired"
+repair_timing_helper -hold -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+hrq_step "hold repaired"
+
+# Return the master's name without its threshold flavour
+proc hrq_footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+# Place the new and resized cells, with every other cell locked where it stands
+set locked {}
+set resized 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  set master [lindex [dict get $before $name] 0]
+  if {[hrq_footprint $master] ne [hrq_footprint [[$inst getMaster] getName]]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "route_repair: $added cells added, $resized resized to another footprint"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+hrq_step "placed"
+
+# Take the wires off every net of an added, resized or moved cell
+set dirty [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set changed 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] new_x new_y
+    set shifted [expr {$x != $new_x || $y != $new_y}]
+    set changed [expr {$shifted || [hrq_footprint $master] ne [hrq_footprint [[$inst getMaster] getName]]}]
+    incr moved $shifted
+  }
+  if {!$changed} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set dirty [$net getName] $net
+  }
+}
+set unwired 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "route_repair: $moved cells moved by legalization, wires taken off $unwired of [dict size $dirty] nets"
+
+# Route the changed nets
+global_route -end_incremental
+hrq_step "routed globally"
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+set rounds 1
+while {[check_antennas] && $rounds <= 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+hrq_step "routed in detail"
+if {![design_is_routed]} {
+  error "route_repair: nets left unrouted"
+}
+
+# Fill the rows again and connect the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+hrq_step "written"
