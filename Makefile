@@ -114,6 +114,13 @@ power-sources: floorplan
 	HRQ_ODB=$(RESULTS)/2_floorplan.odb HRQ_SOURCES=$(CURDIR)/signoff/power_sources.toml \
 	  openroad -exit -no_init scripts/power_sources.tcl
 
+# The committed layout picture, runs/layout.png, from a stage's database
+LAYOUT_STAGE ?= 4_cts
+.PHONY: layout-picture
+layout-picture:
+	HRQ_ODB=$(RESULTS)/$(LAYOUT_STAGE).odb HRQ_IMAGE=$(CURDIR)/runs/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+
 # utilization at the floorplan and on the final layout, and the threshold flavours
 .PHONY: report-final
 report-final: final

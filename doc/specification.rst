@@ -131,6 +131,11 @@ the FF corner.
    * - Static IR drop
      - Under 3% of 0.63 V (18.9 mV) on each rail, with each SRAM at 3 mW
 
+The RTL is frozen at commit 9a61f1b. From there on an RTL change needs a reason
+from a report, a review finding or a failing test. The frozen floorplan has a
+core of 608.90 x 152.55 um inside a die of 613.01 x 156.87 um (run base-r1 in
+*Sibuyan-HRQ runs*).
+
 The parameter ``NUM_VECTORS`` (legal 16 to 48) sets the number of moderation
 vectors, which are held in flip-flops. It was set after the first synthesis to
 the value that comes nearest 50,000 cells. That synthesis (run base-gp1 in

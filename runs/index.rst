@@ -169,3 +169,23 @@ give the cause and fix of each run that decided something.
      - --
      - 120,121 placed cells
      - *Placed timing closure in the RTL*
+   * - base-r1
+     - 9a61f1b
+     - global placement; tree and repair; global routing; detailed routing started
+     - -110.1 (placed); -23.4 (after the tree)
+     - -1,927.6 (placed); -62.6 (after the tree)
+     - -45.1 (TNS -1,439.2), after the tree
+     - 0
+     - 66,173 after iteration 0 of detailed routing
+     - 107,710 synthesized, 119,501 placed cells; 12,442 hold buffers
+     - *First routed pass*
+   * - ci-9a61f1b
+     - 9a61f1b
+     - global placement, with checks and the early sign-off run
+     - -110.1
+     - -1,927.6
+     - --
+     - --
+     - --
+     - 119,501 placed cells
+     - *First routed pass*

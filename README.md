@@ -7,32 +7,43 @@ returns the results to the host as 64-byte response entries in submission order,
 MSI-X interrupts. It is one flat ASAP7 block, clocked at 900 MHz, with 24 SRAM macros, laid out as
 a 4:1 strip between the host DMA engine (north) and the FC exchange engine (south).
 
-![Placed layout](runs/layout.png)
+![Layout after the clock tree](runs/layout.png)
+
+The picture is the placement density of run base-r1 after the clock tree and its repair,
+written by `make layout-picture` (`scripts/layout_picture.tcl`).
 
 The design is **not signed off**. The table gives each target of the specification against the
-latest measured figure and the run that made it (runs are described in `runs/index.rst`;
-base-gp9 is synthesis and global placement of commit be21559, ci-2c176f2 is `.ci/run` on a clean
-clone of commit 2c176f2, which gave the same placed figures, and bench runs name the commit).
+latest measured figure and the run that made it (runs are described in `runs/index.rst`:
+base-r1 is commit 9a61f1b from synthesis to detailed routing, recorded in
+`runs/first_routed_pass.rst`; ci-9a61f1b is `.ci/run` on a clean clone of the same commit,
+which gave the same placed figures; fn-merge is `signoff run --only
+lock,design,bench,goals,coverage,mutants` on that RTL). No routed database exists yet, so the
+whole `signoff run` has not been made.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 900 MHz: placed setup slack at SS no worse than -56 ps (5% of 1.111 ns) | -41.4 ps, TNS -116.1 ps | base-gp9 |
-| Completion events per cycle, at least 1.0 | 1.000 | bench `+test=workload` (be21559) |
-| Request entries per cycle, at least 0.5 | 0.500 | bench `+test=workload` (be21559) |
-| Response entries per cycle, at least 0.5 | 0.500 | bench `+test=workload` (be21559) |
-| Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | reply-intake unit bench; bench `+test=workload` |
-| Size about 50,000 cells, `NUM_VECTORS` within 16 to 48 | `NUM_VECTORS` 16; 107,295 synthesized and 120,121 placed (a listed miss of the estimate) | base-gp9 |
-| SLVT at most 28% of cells | 0.0% of 120,121 placed cells | base-gp9 |
-| Starting utilization 50%, 4:1 strip | 50.4% (cells and macros over the core), core 608.8 x 152.6 um, die 612.9 x 156.9 um | base-gp9 |
-| Layers M1 to M7 | M1 to M7, checked by `make check-floorplan` | base-gp9 |
-| Exchange-engine port paths with 150 ps of setup slack (for the ECO) | `xc_ready` +185.7 ps, `xs_*` +483.7 ps, `xs_ready` +255.4 ps, `xc_*` +516.9 ps | base-gp9 |
-| Loop stage and RAM read paths | loop +152.7 ps, fakeram_256x128 reads +164.0 ps, queue state reads +303.4 ps | base-gp9 |
-| Constraints, port budgets, derates, exceptions | `signoff run --early` passes lock, placement, constrained (60,006 timed endpoints), exceptions, sdc | ci-2c176f2 |
-| Testbench, twelve runs | all pass | ci-2c176f2 |
-| Coverage 90% of lines and branches | 99.9% lines, 99.6% branches | `signoff run --only coverage` on be21559 (coverage-be21559) |
-| Mutants 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | `signoff run --only mutants` on be21559 (mutants-be21559) |
-| Clock tree: clock-pin slew at TT within 60 ps, macros 30 to 40 ps early (R11) | 118 pins over 60 ps at TT (missed), 13 of 24 macro pins in the window at FF (missed) | pass2 (be21559), after the tree |
-| Hold at FF, routing, IR drop, DRC, LVS, power | not yet measured on a routed base | -- |
+| Core clock 900 MHz: placed setup slack at SS no worse than -56 ps (5% of 1.111 ns) | -110.1 ps, TNS -1,927.6 ps (missed; `u_req.entry_queue` to `u_req.lookup_enable`) | base-r1, ci-9a61f1b |
+| Setup at SS after the clock tree and its repair | -23.4 ps, TNS -62.6 ps (placement parasitics) | base-r1 |
+| Hold at FF after the clock tree and its repair | -45.1 ps, TNS -1,439.2 ps, 227 endpoints (placement parasitics) | base-r1 |
+| Completion events per cycle, at least 1.0 | 1.000 | fn-merge |
+| Request entries per cycle, at least 0.5 | 0.500 | fn-merge |
+| Response entries per cycle, at least 0.5 | 0.500 | fn-merge |
+| Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | reply-intake unit bench; fn-merge |
+| Size about 50,000 cells, `NUM_VECTORS` within 16 to 48 | `NUM_VECTORS` 16; 107,710 synthesized, 119,501 placed (a listed miss of the estimate; `signoff`'s size check passes at 1.5 times its planned 100,000) | base-r1 |
+| SLVT at most 28% of cells | 0.0% of 119,501 placed cells | base-r1 |
+| Starting utilization 50%, 4:1 strip | 50.0% (cells and macros over the core), core 608.90 x 152.55 um, die 613.01 x 156.87 um | base-r1 |
+| Layers M1 to M7 | M1 to M7, checked by `make check-floorplan` | ci-9a61f1b |
+| Exchange-engine port paths with 150 ps of setup slack (for the ECO) | `xc` in +567.5 ps, `xc_ready` out +357.0 ps, `xs` out +438.4 ps, `xs_ready` in +277.7 ps (placed) | base-r1 |
+| Loop stage and RAM read paths | loop +150.0 ps, fakeram_256x128 reads +106.9 ps, queue state reads +290.3 ps (placed) | base-r1 |
+| `post_wready` paths at SS (review finding R7) | +54.8 ps placed, +82.2 ps after the tree; routed not measured | base-r1 |
+| Constraints, port budgets, derates, exceptions | `signoff run --early` passes lock, placement, constrained, exceptions, sdc | ci-9a61f1b |
+| Testbench, twelve runs | all pass; on the synthesized netlist all twelve pass from three random starts and from all ones (`gatesim`'s item for the final netlist failed for want of it) | fn-merge; gs-synth |
+| Coverage 90% of lines and branches | 99.9% lines, 99.6% branches, one exclusion (the COALESCE clamp) | fn-merge, ci-9a61f1b |
+| Mutants 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | fn-merge, ci-9a61f1b |
+| Clock-pin slew at TT within 60 ps | 48.0 ps worst, no pin over 60 ps at SS, TT or FF (placement parasitics) | base-r1, after the tree |
+| Macros clocked 30 to 40 ps early (R11) | 7 of 24 `clk` macro pins in the window at FF; hold buffers 12,442 | base-r1, after the tree |
+| Global routing without overflow | 0 overflow | base-r1 |
+| Detailed routing, hold at sign-off, IR drop, DRC, LVS, power | not measured: detailed routing of base-r1 had not finished | -- |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so
 those figures are estimates. `ram_1r1w_64x64`'s SS and FF views are scaled from its typical
@@ -52,7 +63,8 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make synth floorplan place-gp` | The flow stages through global placement. Each stage reruns only when the content of its inputs changes. |
 | `make ci-flow` | Global placement, then the flow checks, the placed timing report and the floorplan check. |
 | `make early` | `signoff run --early` on the placed database. |
-| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree, global and detailed routing, and the GDS. `PLACED_FROM=VARIANT` takes another variant's saved placement. |
+| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree, global and detailed routing, and the GDS, on twelve threads pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
+| `make route-repair` | Setup and hold repair on the routed database with extracted parasitics, rerouting only the changed nets, then the final report and GDS again (`flow/route_repair.tcl`). Written and run through legalization on the tree database only; not yet run on a routed one, and not yet part of `make signoff`. |
 | `make report-clock` | Skew, insertion delay, macro clock offsets, hold buffers and clock-pin slew at SS, TT and FF, each corner in a session of its own; fails on a clock pin over 60 ps. |
 | `make scan-shift`, `make scan-shift-broken` | The scan shift simulation through all 17 chains of the final netlist, and the same on a copy with one chain cut, which must fail. |
 | `make report-final`, `make report-final-bad` | Starting and final utilization and the threshold flavours, failing over 28% SLVT, and the same on a placement with a third of its cells swapped to SLVT, which must fail. |
@@ -61,8 +73,19 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make handoff` | The hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC. |
 | `make model` | The Murphi models of the exchange messages and the context pipeline (outside CI). |
 | `make reset-xcheck` | The four-state reset simulation in Icarus. |
+| `make layout-picture` | Writes `runs/layout.png`, the placement density of a stage's database (`LAYOUT_STAGE`, default `4_cts`). |
 
 Build outputs go to `build/`, which is never committed.
+
+Detailed routing of the full block on twelve threads held 46 GB in run base-r1, nearly all of
+the machine's 47 GB; a swap file kept it running.
+
+## RTL freeze
+
+The RTL is frozen at commit 9a61f1b (the content of `rtl/` there), after the per-side merge of
+the context banks' read words that global routing called for. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit. The frozen
+floorplan has a core of 608.90 x 152.55 um inside a die of 613.01 x 156.87 um (base-r1).
 
 ## Repository
 
@@ -84,26 +107,35 @@ Build outputs go to `build/`, which is never committed.
 The design is flat, so its sign-off timing is flat timing. Misses that `signoff` judges stand
 in `signoff/pending`, with the project's own open items.
 
-- No routed database exists yet, so hold at sign-off, IR drop, DRC, LVS, power, the whole
-  `signoff run` and the hand-off views are not measured, and the RTL is not frozen. The clock
-  tree after repair (run pass2, RTL be21559) has 86.0 ps of skew and -18.3 ps of hold at FF,
-  -11.7 ps of setup at SS, 13,484 hold delay cells, 13 of 24 macro clock pins in their 30 to
-  40 ps window, and 113 to 278 clock pins over the 60 ps slew limit by corner
-  (`runs/clock_tree_and_congestion.rst`). Global routing has not reached zero overflow on any
-  placement: the column of context bank 4 is about 30 tracks short.
+- No routed database exists yet. Detailed routing of base-r1 ended its first iteration with
+  66,173 violations after 48 minutes and had not finished, so hold and setup at sign-off, IR
+  drop, DRC, LVS, power, the whole `signoff run`, the scan shift and clock reports on the final
+  netlist and the hand-off views are not measured.
+- Placed setup slack of 9a61f1b is -110.1 ps, against the placed target of -56 ps: the worst path runs
+  from `u_req.entry_queue` through six placement buffers, about 500 ps, to `u_req.lookup_enable`. The repair after
+  the tree reached -23.4 ps at SS with placement parasitics.
+- The clock tree has 161.5 ps of skew at SS and 112.0 at FF, against 121.5 and 86.0 in pass2,
+  since the slew buffers that took every clock pin under 60 ps sit on some branches only. Only
+  7 of the 24 `clk` macro pins are in their 30 to 40 ps window at FF (R11), and queue state 0's
+  `pclk` write port is 147.8 ps late. Hold at FF is -45.1 ps after repair, on scan inputs behind
+  a branch about 100 ps late.
+- The M6 straps now run at 10.8 um; the IR drop of this grid is not measured.
+- `make route-repair` has not run on a routed database.
 - The synthesized netlist holds about twice the specification's estimate of 50,000 cells. The
   context write buffers (nine write-back and two initial entries of 136 bits in each of eight
   banks) and their read and drain multiplexers account for most of it; `NUM_VECTORS` is at its
   minimum of 16.
-- `make ci` took 29 minutes (ci-2c176f2), against an aim of about 20. The flow through global
+- `make ci` took 29 minutes (ci-9a61f1b), against an aim of about 20. The flow through global
   placement with its checks took 27 of them, and the function checks ran beside it.
 - The pipeline Murphi model describes a write buffer shared by write-backs and initial
   contexts with an `xc_ready` margin of two; the RTL gives initial contexts two entries of their
   own, holds each initial write one cycle, and registers the room check twice with a margin of
   three. The exchange model covers the sweep rule that the RTL follows.
-- Mutants 2 and 10 of the default draw change nothing that the ports show (an entry that may
-  drain a cycle early, and a field of a free-list word that is never read), so no test at the
-  ports can catch them. Survivors 11 (the coalescer's output register left out of
-  QUEUE_ACTIVE) and 27 (one queue's tail hold) have no test aimed at them yet.
+- Mutant survivors of the draw on 9a61f1b (fn-merge): 2 and 10 change nothing that the ports
+  show (an entry that may drain a cycle early, and a field of a free-list word that is never
+  read); 11 (the coalescer's output register left out of QUEUE_ACTIVE), 28 (one queue's tail
+  hold), and the control survivors 97, 100, 102 and 109 (posting's tail hold and phase terms,
+  the core registers' write strobe, and a queue gate's reset in posting's pending count) have
+  no test aimed at them yet.
 - The ECO has not started. `signoff/hrq_eco.toml` holds its configuration; the SDC files do not
   yet read its `HRQ_LINK_PS` and `HRQ_POST_QUARTER` settings.
