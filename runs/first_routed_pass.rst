@@ -110,6 +110,12 @@ early), the queue state read ports (21.6 and 15.8 ps early) and queue state 0's 
 port (147.8 ps late, its nearest ``pclk`` tap 320 um away). The aiming loop ended after its six
 rounds with 28 pins outside their windows.
 
+``scripts/scan_shift`` on the netlist of the tree database (written from ``4_cts.odb``, with
+the clock tree and the hold delay cells in it) shifted 64 bits through each of the 17 chains
+with none wrong, in about 10 minutes in Icarus. With chain 3 cut ahead of its eleventh flop
+(``--cut 3:10``) it found 33 of 64 bits wrong on that chain and failed, as it must. The final
+netlist has not been simulated.
+
 The 227 hold misses left at FF are mostly scan inputs (204, the rest data inputs). The worst,
 ``u_req.d_data[254]`` to ``u_req.read_pointer[5]/SI`` at -45.1 ps, has a launch clock at
 291.3 ps and a capture clock at 397.7 ps: the capturing branch is about 100 ps late. Hold

@@ -42,6 +42,8 @@ whole `signoff run` has not been made.
 | Mutants 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | fn-merge, ci-9a61f1b |
 | Clock-pin slew at TT within 60 ps | 48.0 ps worst, no pin over 60 ps at SS, TT or FF (placement parasitics) | base-r1, after the tree |
 | Macros clocked 30 to 40 ps early (R11) | 7 of 24 `clk` macro pins in the window at FF; hold buffers 12,442 | base-r1, after the tree |
+| Scan shift through every chain | 17 of 17 chains, none of 64 bits wrong, on the netlist of the tree database; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must (final netlist not simulated) | base-r1 |
+| No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles | `make reset-xcheck` on 9a61f1b |
 | Global routing without overflow | 0 overflow | base-r1 |
 | Detailed routing, hold at sign-off, IR drop, DRC, LVS, power | not measured: detailed routing of base-r1 had not finished | -- |
 
