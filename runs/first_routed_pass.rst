@@ -134,11 +134,50 @@ no violation.
 Detailed routing
 ----------------
 
-Detailed routing started on twelve threads. Iteration 0 took 48 minutes and ended with 66,173
-violations; iteration 1 had taken 20 minutes to reach 40% of the die (50,482 violations). The
-process held 46 GB, nearly all of the machine's 47 GB, and a 24 GB swap file was added to keep
-it alive. The run had not finished when this record was written, so no routed database, GDS or
-sign-off run of base-r1 exists yet.
+Detailed routing ran on twelve threads. The process held up to 46 GB, nearly all of the
+machine's 47 GB, and a 24 GB swap file was added to keep it alive. The violations after each
+iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations
+     - 66,173
+     - 12,728
+     - 10,047
+     - 1,371
+     - 542
+     - 423
+     - 298
+     - 240
+   * - Minutes
+     - 43
+     - 47
+     - 27
+     - 15
+     - 7
+     - 3
+     - 3
+     - 3
+
+The router's report after iteration 5 (``5_route_drc.rpt-5.rpt``, 423 violations) lists 184
+end-of-line keep-out, 118 short, 54 metal spacing, 45 end-of-line spacing and 15 cut spacing
+violations, on M2 (201), M3 (106) and M4 (85). Of them, 422 lie between x = 300 and 360 um,
+and 397 between x = 340 and 360 um at y = 80 to 110 um. That is the slice of 21.7 um between
+the top of context bank 4 (x 341.51 to 358.23 um, up to y = 86.16 um) and the bottom of the
+coalescing RAMs (y = 107.90 um), under their pin channel (x 339.75 to 364.75 um). Every
+east-west wire that passes over bank 4's column below M5 and every wire from the coalescing
+RAMs' pins down to the logic meet there. The next floorplan moves the coalescing pair off the
+column east of the centre, so that their pin channel no longer stands over it. DRTSTATUS
 
 Repair on the routed database
 -----------------------------

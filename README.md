@@ -71,7 +71,7 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make scan-shift`, `make scan-shift-broken` | The scan shift simulation through all 17 chains of the final netlist, and the same on a copy with one chain cut, which must fail. |
 | `make report-final`, `make report-final-bad` | Starting and final utilization and the threshold flavours, failing over 28% SLVT, and the same on a placement with a third of its cells swapped to SLVT, which must fail. |
 | `make power-sources` | Writes `signoff/power_sources.toml`, the IR-drop sources at the assumed M8 crossings. |
-| `make signoff` | Rebuilds the block from the checkout to the GDS, then runs the project's own scripts and `signoff run signoff/hrq.toml` whole. |
+| `make signoff` | Rebuilds the block from the checkout to the GDS, then runs the project's own scripts and `signoff run signoff/hrq.toml` whole. It has not yet run to its end: no routed database has been finished. |
 | `make handoff` | The hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC. |
 | `make model` | The Murphi models of the exchange messages and the context pipeline (outside CI). |
 | `make reset-xcheck` | The four-state reset simulation in Icarus. |
@@ -110,9 +110,12 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
 in `signoff/pending`, with the project's own open items.
 
 - No routed database exists yet. Detailed routing of base-r1 ended its first iteration with
-  66,173 violations after 48 minutes and had not finished, so hold and setup at sign-off, IR
+  66,173 violations after 43 minutes and had not finished, so hold and setup at sign-off, IR
   drop, DRC, LVS, power, the whole `signoff run`, the scan shift and clock reports on the final
-  netlist and the hand-off views are not measured.
+  netlist and the hand-off views are not measured. Nearly all the violations left after its
+  fifth iteration sit in the 21.7 um slice between the top of context bank 4 and the
+  coalescing RAMs, under their pin channel; the next floorplan moves the coalescing pair off
+  that column.
 - Placed setup slack of 9a61f1b is -110.1 ps, against the placed target of -56 ps: the worst path runs
   from `u_req.entry_queue` through six placement buffers, about 500 ps, to `u_req.lookup_enable`. The repair after
   the tree reached -23.4 ps at SS with placement parasitics.
