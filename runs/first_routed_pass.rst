@@ -134,7 +134,7 @@ no violation.
 Detailed routing
 ----------------
 
-Detailed routing ran on twelve threads. The process held up to 46 GB, nearly all of the
+Detailed routing ran on twelve threads for about three and a half hours. The process held up to 46 GB, nearly all of the
 machine's 47 GB, and a 24 GB swap file was added to keep it alive. The violations after each
 iteration:
 
@@ -177,7 +177,13 @@ the top of context bank 4 (x 341.51 to 358.23 um, up to y = 86.16 um) and the bo
 coalescing RAMs (y = 107.90 um), under their pin channel (x 339.75 to 364.75 um). Every
 east-west wire that passes over bank 4's column below M5 and every wire from the coalescing
 RAMs' pins down to the logic meet there. The next floorplan moves the coalescing pair off the
-column east of the centre, so that their pin channel no longer stands over it. DRTSTATUS
+column east of the centre, so that their pin channel no longer stands over it.
+
+After iteration 7 the violations fell to 188, 147, 62, 43, 38 and then held at 37 for three
+iterations (8 to 15, 2 to 6 minutes each). The router's stubborn-tile iterations then took them
+to 10 (a first one of 15 minutes) and to 9, where they stood after iteration 20, each iteration
+now taking under a minute. The run was still in its 21st iteration, with 9 violations, when the
+session ended it, so no routed database of base-r1 was written.
 
 Repair on the routed database
 -----------------------------
