@@ -171,12 +171,12 @@ give the cause and fix of each run that decided something.
      - *Placed timing closure in the RTL*
    * - base-r1
      - 9a61f1b
-     - global placement; tree and repair; global routing; detailed routing, stopped at iteration 21
+     - global placement; tree and repair; global routing; detailed routing, stopped at iteration 28
      - -110.1 (placed); -23.4 (after the tree)
      - -1,927.6 (placed); -62.6 (after the tree)
      - -45.1 (TNS -1,439.2), after the tree
      - 0
-     - 9 after iteration 20 of detailed routing (66,173 after iteration 0); stopped
+     - 4 after iteration 26 of detailed routing (66,173 after iteration 0); stopped
      - 107,710 synthesized, 119,501 placed cells; 12,442 hold buffers
      - *First routed pass*
    * - ci-9a61f1b

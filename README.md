@@ -45,7 +45,7 @@ whole `signoff run` has not been made.
 | Scan shift through every chain | 17 of 17 chains, none of 64 bits wrong, on the netlist of the tree database; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must (final netlist not simulated) | base-r1 |
 | No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles | `make reset-xcheck` on 9a61f1b |
 | Global routing without overflow | 0 overflow | base-r1 |
-| Detailed routing without violations | 9 violations after iteration 20, still routing when the session ended (66,173 after iteration 0) | base-r1 |
+| Detailed routing without violations | 4 violations after iteration 26, still routing when the session ended (66,173 after iteration 0) | base-r1 |
 | Hold at sign-off, IR drop, DRC, LVS, power | not measured: no routed database | -- |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so
@@ -111,7 +111,7 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
 in `signoff/pending`, with the project's own open items.
 
 - No routed database exists yet. Detailed routing of base-r1 went from 66,173 violations after
-  its first iteration to 9 after its twentieth, and was stopped with the session, so hold and setup at sign-off, IR
+  its first iteration to 4 after its twenty-sixth, and was stopped with the session, so hold and setup at sign-off, IR
   drop, DRC, LVS, power, the whole `signoff run`, the scan shift and clock reports on the final
   netlist and the hand-off views are not measured. Nearly all the violations left after its
   fifth iteration sit in the 21.7 um slice between the top of context bank 4 and the
