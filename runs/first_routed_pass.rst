@@ -182,7 +182,7 @@ column east of the centre, so that their pin channel no longer stands over it.
 After iteration 7 the violations fell to 188, 147, 62, 43, 38 and then held at 37 for three
 iterations (8 to 15, 2 to 6 minutes each). The router's stubborn-tile iterations then took them
 to 10 (a first one of 15 minutes), to 9 after iteration 20 and to 4 after iterations 23 to 26,
-each iteration now taking under a minute to three. The run was still in its 28th iteration,
+each iteration now taking under a minute to three. The run was still in its 27th iteration,
 with 4 violations, when the session ended it, so no routed database of base-r1 was written.
 
 Repair on the routed database

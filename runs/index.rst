@@ -171,7 +171,7 @@ give the cause and fix of each run that decided something.
      - *Placed timing closure in the RTL*
    * - base-r1
      - 9a61f1b
-     - global placement; tree and repair; global routing; detailed routing, stopped at iteration 28
+     - global placement; tree and repair; global routing; detailed routing, stopped in iteration 27
      - -110.1 (placed); -23.4 (after the tree)
      - -1,927.6 (placed); -62.6 (after the tree)
      - -45.1 (TNS -1,439.2), after the tree
