@@ -36,4 +36,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_ste
 
 # detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export DETAILED_ROUTE_END_ITERATION = 64
+# base-r1 (12 threads) reached 4 violations at iteration 23 and kept them through iteration 26;
+# the stage ends after iteration 30, so that it ends within a working session (about 4 hours), and
+# what is left is read from 5_route_drc.rpt.
+export DETAILED_ROUTE_END_ITERATION = 30
