@@ -1376,10 +1376,40 @@ module hrq_tb;
     check_counters();
   endtask
 
+  // Write each QVEC row as the last core register access before rst_n alone. The write must not
+  // survive the reset, which returns the row to its reset value.
+  task automatic qvec_after_reset();
+    logic [31:0] value;
+    bit slverr;
+    bit aborted;
+    int vector;
+    int tries;
+    for (int q = 0; q < queue_count && !failed; q++) begin
+      vector = (q % model.num_vectors + 1 + $urandom_range(model.num_vectors - 2)) % model.num_vectors;
+      set_qvec(q, vector);
+      align_to_clk();
+      pulse_core_reset();
+      tries = 0;
+      do begin
+        u_apb.access(1'b0, ADDR_QVEC + 12'(4 * q), 32'd0, value, slverr, aborted);
+        tries++;
+      end while ((slverr || aborted) && tries < 20);
+      if (slverr || aborted)
+        fail($sformatf("QVEC[%0d] read still ends with pslverr %0d aborted %0d in access %0d after the core reset", q,
+                       slverr, aborted, tries));
+      else if (value[5:0] != 6'(q % model.num_vectors))
+        fail($sformatf("QVEC[%0d] %0d after the core reset that followed its write of %0d, expected the reset value %0d",
+                       q, value[5:0], vector, q % model.num_vectors));
+      wait_sweep();
+    end
+    $display("[%0d] every QVEC row back at its reset value after a core reset that followed its write", cycle);
+  endtask
+
   task automatic test_reset_core();
     int length;
-    max_cycles = 150000;
+    max_cycles = 200000;
     startup(64, 5);
+    qvec_after_reset();
     set_queue_enables('1);
     test_reuse_across_reset();
     set_queue_enables(low_mask(16));
@@ -1529,8 +1559,7 @@ module hrq_tb;
     bit aborted;
     logic [11:0] unmapped [9] = '{12'h008, 12'h00C, 12'h018, 12'h030, 12'h0FC, 12'h12C, 12'h1FC, 12'h300, 12'hFFC};
     int discarded;
-    longint entries;
-    max_cycles = 120000;
+    max_cycles = 250000;
     startup(64, 4);
 
     // registers after reset
@@ -1625,31 +1654,141 @@ module hrq_tb;
     idle_queue_activity(64'h5555_5555_5555_5555);
     idle_queue_activity(64'hAAAA_AAAA_AAAA_AAAA);
 
-    // a disabled queue stays active until the write response of its entry
-    set_queue_enables(low_mask(8));
-    traffic_to(0, 8);
-    u_memory.b_delay_min = 400;
-    u_memory.b_delay_max = 400;
-    entries = u_memory.entries_written;
-    submit(make_request(4, 0));
-    while (u_memory.entries_written == entries && !failed) @(posedge clk);
-    set_queue_enables(low_mask(8) & ~64'h10);
-    if (u_memory.outstanding == 0) fail("the write response came back before QUEUE_ACTIVE could be read");
-    u_apb.expect_read(ADDR_QUEUE_ACTIVE_LO, 32'hFF, 32'hFFFF_FFFF);
-    while (u_memory.outstanding != 0 && !failed) @(posedge clk);
-    wait_cycles(20);
-    u_apb.expect_read(ADDR_QUEUE_ACTIVE_LO, 32'hEF, 32'hFFFF_FFFF);
-    $display("[%0d] queue 4 read active while disabled until its write response", cycle);
-    u_memory.b_delay_min = 1;
-    u_memory.b_delay_max = 4;
+    // every disabled queue stays active until the write response of its entry
+    acknowledged_activity(0);
+    acknowledged_activity(32);
     set_queue_enables(low_mask(8));
     check_counters();
 
     // a disabled queue stays active while its entries wait in the coalescer
-    for (int others = 63; others <= 67; others++) held_entry_activity(others);
+    for (int others = 63; others <= 67; others++) begin
+      held_entry_activity(others, 1);
+      held_entry_activity(others, 2);
+    end
+    set_queue_enables(low_mask(8));
+    check_counters();
+
+    // every queue disabled while its entries stream out
+    set_queue_enables('0);
+    check_counters();
+    set_coalesce(1);
+    u_engine.auto_events = 1'b1;
+    for (int q = 0; q < queue_count; q++) disable_in_stream(q);
     set_queue_enables(low_mask(8));
     check_counters();
     check_interrupts_settled();
+  endtask
+
+  // Post one entry of each queue in a half and hold their write responses, then disable the
+  // half. The block keeps at most 32 bursts outstanding, so the queues go in two halves of 32.
+  task automatic acknowledged_activity(input int first);
+    logic [31:0] value;
+    logic [63:0] active;
+    logic [63:0] half;
+    longint entries;
+    int waited;
+    half = low_mask(32) << first;
+    set_queue_enables('1);
+    traffic_on = 1'b0;
+    u_engine.auto_events = 1'b1;
+    u_memory.b_ready_percent = 0;
+    entries = u_memory.entries_written;
+    for (int q = first; q < first + 32; q++) submit(make_request(q, 0));
+    waited = 0;
+    while (u_memory.entries_written < entries + 32 && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("cycle %0d: %0d of 32 entries written with their write responses held", cycle,
+                       u_memory.entries_written - entries));
+        return;
+      end
+    end
+    set_queue_enables(~half);
+    u_apb.read(ADDR_QUEUE_ACTIVE_LO, value);
+    active[31:0] = value;
+    u_apb.read(ADDR_QUEUE_ACTIVE_HI, value);
+    active[63:32] = value;
+    if (u_memory.outstanding != 32) fail($sformatf("%0d write responses outstanding, expected 32", u_memory.outstanding));
+    if (active != '1)
+      fail($sformatf("QUEUE_ACTIVE %h with the write responses of queues %h held, expected all set", active, half));
+    u_memory.b_ready_percent = 100;
+    while (u_memory.outstanding != 0 && !failed) @(posedge clk);
+    wait_cycles(20);
+    u_apb.read(ADDR_QUEUE_ACTIVE_LO, value);
+    active[31:0] = value;
+    u_apb.read(ADDR_QUEUE_ACTIVE_HI, value);
+    active[63:32] = value;
+    if (active != ~half)
+      fail($sformatf("QUEUE_ACTIVE %h after the write responses, expected the enable mask %h", active, ~half));
+    $display("[%0d] queues %0d to %0d read active while disabled until their write responses", cycle, first,
+             first + 31);
+  endtask
+
+  // Fill one lap of a queue's ring, so the next lap has phase 0, then hold posting until the
+  // next lap waits in the coalescing buffer. Release posting and disable the queue while its
+  // entries stream out at one every two cycles. The entry that passes its enable check as the
+  // enable falls is still written at its own tail with the ring's phase, and the rest are
+  // discarded.
+  task automatic disable_in_stream(input int queue);
+    longint entries;
+    int lap;
+    int posted;
+    int waited;
+
+    // give the queue a ring of 32 entries while it is idle
+    lap = SLOTS_PER_QUEUE;
+    if (ring_entries(model.qst1[queue]) != lap) configure_queue(queue, 4, 2);
+    set_queue_enables(64'd1 << queue);
+    traffic_to(queue, 1);
+    run_traffic(lap, 20000);
+    if (model.ring_tail[queue] != 0 || model.ring_phase[queue] != 1'b0)
+      fail($sformatf("queue %0d ring at entry %0d phase %0d after one lap", queue, model.ring_tail[queue],
+                     model.ring_phase[queue]));
+
+    // the next lap waits behind posting
+    u_memory.aw_ready_percent = 0;
+    for (int i = 0; i < lap; i++) submit(make_request(queue, 0));
+    waited = 0;
+    while (model.postable_records() != lap && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("cycle %0d: %0d of %0d records of queue %0d ready to post", cycle, model.postable_records(),
+                       lap, queue));
+        return;
+      end
+    end
+    wait_cycles(100);
+
+    // disable the queue in mid-stream
+    model.posting_uncertain[queue] = 1'b1;
+    entries = u_memory.entries_written;
+    u_memory.aw_ready_percent = 100;
+    u_apb.write((queue < 32) ? ADDR_QUEUE_ENABLE_LO : ADDR_QUEUE_ENABLE_HI, 32'd0);
+    queue_enable_mask = '0;
+    wait_cycles(40);
+    model.set_enabled(queue, 1'b0);
+    waited = 0;
+    while ((u_memory.outstanding != 0 || u_memory.unconsumed(queue) != 0) && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("cycle %0d: %0d write responses of queue %0d still outstanding", cycle, u_memory.outstanding,
+                       queue));
+        return;
+      end
+    end
+    wait_cycles(100);
+
+    // check that the enable fell inside the stream
+    posted = int'(u_memory.entries_written - entries);
+    if (posted <= 3 || posted >= lap)
+      fail($sformatf("queue %0d: %0d of %0d entries posted, so the enable did not fall while they streamed out",
+                     queue, posted, lap));
+    model.resolve_queue(queue);
+    $display("[%0d] queue %0d disabled in mid-stream: %0d of %0d entries posted, the last at entry %0d", cycle, queue,
+             posted, lap, posted - 1);
   endtask
 
   // exchange of a queue's request, counted in submission order from its oldest outstanding one
@@ -1661,11 +1800,12 @@ module hrq_tb;
     return int'(model.requests[id].exchange);
   endfunction
 
-  // Hold posting, fill the coalescing buffer with entries of queues 0 to 2, then finish two
-  // requests of queue 11 and disable it. The sweep of the count moves queue 11's entries through
-  // the coalescing buffer, the coalescer's registers and the reorder slots. With 65 others, one
-  // more than the buffer holds, both wait in the coalescer's output and spare registers.
-  task automatic held_entry_activity(input int others);
+  // Hold posting, fill the coalescing buffer with entries of queues 0 to 2, then finish one or
+  // two requests of queue 11 and disable it. The sweep of the count moves queue 11's entries
+  // through the coalescing buffer, the coalescer's registers and the reorder slots. At one count
+  // two records wait in the coalescer's output and spare registers, and a lone record waits in
+  // the output register with the spare register empty.
+  task automatic held_entry_activity(input int others, input int records);
     logic [31:0] value;
     logic [63:0] mask;
     int number;
@@ -1677,8 +1817,8 @@ module hrq_tb;
     traffic_on = 1'b0;
     u_memory.aw_ready_percent = 0;
     for (int i = 0; i < others; i++) submit(make_request(i % 3, 0));
-    for (int i = 0; i < 2; i++) submit(make_request(queue, 0));
-    wait_open(others + 2, 4000);
+    for (int i = 0; i < records; i++) submit(make_request(queue, 0));
+    wait_open(others + records, 4000);
 
     // finish the other queues first, then the tested queue once they have filled the coalescer
     for (int i = 0; i < others; i++) begin
@@ -1691,7 +1831,7 @@ module hrq_tb;
     end
     wait_script(4000);
     wait_cycles(100);
-    for (int i = 0; i < 2; i++) u_engine.finish_exchange(open_in_order(queue, i), 0);
+    for (int i = 0; i < records; i++) u_engine.finish_exchange(open_in_order(queue, i), 0);
     wait_script(4000);
     wait_cycles(100);
 
@@ -1700,14 +1840,14 @@ module hrq_tb;
     set_queue_enables(low_mask(8));
     u_apb.read(ADDR_QUEUE_ACTIVE_LO, value);
     if (value[queue] != 1'b1)
-      fail($sformatf("QUEUE_ACTIVE_LO %h with two records of disabled queue %0d behind %0d others, expected bit %0d set",
-                     value, queue, others, queue));
+      fail($sformatf("QUEUE_ACTIVE_LO %h with %0d records of disabled queue %0d behind %0d others, expected bit %0d set",
+                     value, records, queue, others, queue));
     u_memory.aw_ready_percent = 100;
     while (model.outstanding_records() != model.pending[queue].size() && !failed) @(posedge clk);
     wait_cycles(300);
     model.resolve_queue(queue);
     u_apb.expect_read(ADDR_QUEUE_ACTIVE_LO, 32'hFF, 32'hFFFF_FFFF);
-    $display("[%0d] queue %0d read active with its entries behind %0d others", cycle, queue, others);
+    $display("[%0d] queue %0d read active with %0d entries behind %0d others", cycle, queue, records, others);
   endtask
 
   // traffic on the queues of a mask, with QUEUE_ACTIVE and queue state read meanwhile

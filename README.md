@@ -17,7 +17,8 @@ latest measured figure and the run that made it (runs are described in `runs/ind
 base-r1 is commit 9a61f1b from synthesis to detailed routing, recorded in
 `runs/first_routed_pass.rst`; ci-9a61f1b is `.ci/run` on a clean clone of the same commit,
 which gave the same placed figures; fn-merge is `signoff run --only
-lock,design,bench,goals,coverage,mutants` on that RTL). No routed database exists yet, so the
+lock,design,bench,goals,coverage,mutants` on that RTL, and fn-aim the same after the bench's
+checks aimed at the mutant survivors). No routed database exists yet, so the
 whole `signoff run` has not been made.
 
 | Target (the specification's) | Measured | Run |
@@ -39,7 +40,7 @@ whole `signoff run` has not been made.
 | Constraints, port budgets, derates, exceptions | `signoff run --early` passes lock, placement, constrained, exceptions, sdc | ci-9a61f1b |
 | Testbench, twelve runs | all pass; on the synthesized netlist all twelve pass from three random starts and from all ones (`gatesim`'s item for the final netlist failed for want of it) | fn-merge; gs-synth |
 | Coverage 90% of lines and branches | 99.9% lines, 99.6% branches, one exclusion (the COALESCE clamp) | fn-merge, ci-9a61f1b |
-| Mutants 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | fn-merge, ci-9a61f1b |
+| Mutants 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | fn-aim |
 | Clock-pin slew at TT within 60 ps | 48.0 ps worst, no pin over 60 ps at SS, TT or FF (placement parasitics) | base-r1, after the tree |
 | Macros clocked 30 to 40 ps early (R11) | 7 of 24 `clk` macro pins in the window at FF; hold buffers 12,442 | base-r1, after the tree |
 | Scan shift through every chain | 17 of 17 chains, none of 64 bits wrong, on the netlist of the tree database; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must (final netlist not simulated) | base-r1 |
@@ -137,11 +138,14 @@ in `signoff/pending`, with the project's own open items.
   contexts with an `xc_ready` margin of two; the RTL gives initial contexts two entries of their
   own, holds each initial write one cycle, and registers the room check twice with a margin of
   three. The exchange model covers the sweep rule that the RTL follows.
-- Mutant survivors of the draw on 9a61f1b (fn-merge): 2 and 10 change nothing that the ports
-  show (an entry that may drain a cycle early, and a field of a free-list word that is never
-  read); 11 (the coalescer's output register left out of QUEUE_ACTIVE), 28 (one queue's tail
-  hold), and the control survivors 97, 100, 102 and 109 (posting's tail hold and phase terms,
-  the core registers' write strobe, and a queue gate's reset in posting's pending count) have
-  no test aimed at them yet.
+- Mutant survivors of the draw on 9a61f1b, after the checks aimed at the earlier survivors
+  (fn-aim): 2, 10 and 97. Survivor 10 loads a field of a free-list word that is never read.
+  Survivor 97 holds one queue's tail for a cycle while another queue's entry is in posting's
+  last stage; that stage is never busy two cycles running, and a disable and re-enable takes two
+  APB writes, so the tail has reset before the queue can be enabled again. Survivor 2 lets an
+  entry of bank 7's write buffer drain a cycle early; its data stays right, since reads get the
+  newest copy, but it leaves the `xc_ready` admission margin one entry short for about a cycle.
+  That this can never overflow the buffer has not been proved, and none of the twelve runs
+  reaches the early-drain condition (a probe in a scratch copy of the mutant saw none).
 - The ECO has not started. `signoff/hrq_eco.toml` holds its configuration; the SDC files do not
   yet read its `HRQ_LINK_PS` and `HRQ_POST_QUARTER` settings.
