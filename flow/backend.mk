@@ -40,3 +40,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # the stage ends after iteration 30, so that it ends within a working session (about 4 hours), and
 # what is left is read from 5_route_drc.rpt.
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# GDS
+# ram_1r1w_64x64 has a LEF abstract and no layout, like the kit's fake RAMs, so the merge keeps
+# its cell empty as well.
+export GDS_ALLOW_EMPTY = (fakeram.*|ram_1r1w_64x64)
