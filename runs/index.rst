@@ -189,3 +189,13 @@ give the cause and fix of each run that decided something.
      - --
      - 119,501 placed cells
      - *First routed pass*
+   * - base-r2
+     - 9a61f1b
+     - base-r1 after global routing; detailed routing bounded at 30 iterations; final, GDS and the whole sign-off run
+     - -394.7 (sign-off)
+     - -182,536.1 (sign-off)
+     - -133.0 (sign-off, 2,850 endpoints)
+     - 0
+     - 1 after iteration 30 (router); drc and lvs pass
+     - 138,276 final cells, 55.1% utilization
+     - *Routed pass and the first whole sign-off run*

@@ -7,47 +7,51 @@ returns the results to the host as 64-byte response entries in submission order,
 MSI-X interrupts. It is one flat ASAP7 block, clocked at 900 MHz, with 24 SRAM macros, laid out as
 a 4:1 strip between the host DMA engine (north) and the FC exchange engine (south).
 
-![Layout after the clock tree](runs/layout.png)
+![Final layout](runs/layout.png)
 
-The picture is the placement density of run base-r1 after the clock tree and its repair,
-written by `make layout-picture` (`scripts/layout_picture.tcl`).
+The picture is the placement density of the final layout of run base-r2, written by
+`make layout-picture LAYOUT_STAGE=6_final` (`scripts/layout_picture.tcl`).
 
 The design is **not signed off**. The table gives each target of the specification against the
-latest measured figure and the run that made it (runs are described in `runs/index.rst`:
-base-r1 is commit 9a61f1b from synthesis to detailed routing, recorded in
-`runs/first_routed_pass.rst`; ci-9a61f1b is `.ci/run` on a clean clone of the same commit,
-which gave the same placed figures; fn-merge is `signoff run --only
-lock,design,bench,goals,coverage,mutants` on that RTL, and fn-aim the same after the bench's
-checks aimed at the mutant survivors). No routed database exists yet, so the
-whole `signoff run` has not been made.
+latest measured figure and the run that made it (runs are described in `runs/index.rst`).
+base-r1 is commit 9a61f1b from synthesis to global routing (`runs/first_routed_pass.rst`), and
+base-r2 is the same database routed in detail, finished, streamed to GDS and put through
+`signoff run signoff/hrq.toml` whole (`runs/routed_signoff_pass.rst`). ci-9a61f1b is `.ci/run`
+on a clean clone of 9a61f1b. fn-merge is `signoff run --only
+lock,design,bench,goals,coverage,mutants` on the frozen RTL, and fn-aim the same after the
+bench's checks aimed at the mutant survivors.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Core clock 900 MHz: placed setup slack at SS no worse than -56 ps (5% of 1.111 ns) | -110.1 ps, TNS -1,927.6 ps (missed; `u_req.entry_queue` to `u_req.lookup_enable`) | base-r1, ci-9a61f1b |
+| Setup at sign-off, `func` | -394.7 ps at SS (1,684 endpoints), -29.0 ps at TT, +161.0 ps at FF (no repair after routing) | base-r2 |
 | Setup at SS after the clock tree and its repair | -23.4 ps, TNS -62.6 ps (placement parasitics) | base-r1 |
+| Hold at sign-off, `func` | -110.5, -125.3 and -133.0 ps at SS, TT and FF (up to 2,850 endpoints, nearly all scan inputs) | base-r2 |
 | Hold at FF after the clock tree and its repair | -45.1 ps, TNS -1,439.2 ps, 227 endpoints (placement parasitics) | base-r1 |
 | Completion events per cycle, at least 1.0 | 1.000 | fn-merge |
 | Request entries per cycle, at least 0.5 | 0.500 | fn-merge |
 | Response entries per cycle, at least 0.5 | 0.500 | fn-merge |
 | Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | reply-intake unit bench; fn-merge |
 | Size about 50,000 cells, `NUM_VECTORS` within 16 to 48 | `NUM_VECTORS` 16; 107,710 synthesized, 119,501 placed (a listed miss of the estimate; `signoff`'s size check passes at 1.5 times its planned 100,000) | base-r1 |
-| SLVT at most 28% of cells | 0.0% of 119,501 placed cells | base-r1 |
-| Starting utilization 50%, 4:1 strip | 50.0% (cells and macros over the core), core 608.90 x 152.55 um, die 613.01 x 156.87 um | base-r1 |
+| SLVT at most 28% of cells | 0.7% of 138,276 final cells (0.0% placed) | base-r2 |
+| Starting utilization 50%, 4:1 strip | 50.4% at the floorplan and 55.1% final (cells and macros over the core), core 608.90 x 152.55 um, die 613.01 x 156.87 um | base-r2 |
 | Layers M1 to M7 | M1 to M7, checked by `make check-floorplan` | ci-9a61f1b |
 | Exchange-engine port paths with 150 ps of setup slack (for the ECO) | `xc` in +567.5 ps, `xc_ready` out +357.0 ps, `xs` out +438.4 ps, `xs_ready` in +277.7 ps (placed) | base-r1 |
 | Loop stage and RAM read paths | loop +150.0 ps, fakeram_256x128 reads +106.9 ps, queue state reads +290.3 ps (placed) | base-r1 |
-| `post_wready` paths at SS (review finding R7) | +54.8 ps placed, +82.2 ps after the tree; routed not measured | base-r1 |
+| `post_wready` paths at SS (review finding R7) | +54.8 ps placed, +82.2 ps after the tree, +99.1 ps routed | base-r1, base-r2 |
 | Constraints, port budgets, derates, exceptions | `signoff run --early` passes lock, placement, constrained, exceptions, sdc | ci-9a61f1b |
-| Testbench, twelve runs | all pass; on the synthesized netlist all twelve pass from three random starts and from all ones (`gatesim`'s item for the final netlist failed for want of it) | fn-merge; gs-synth |
-| Coverage 90% of lines and branches | 99.9% lines, 99.6% branches, one exclusion (the COALESCE clamp) | fn-merge, ci-9a61f1b |
+| Testbench, twelve runs | all pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | base-r2 |
+| Coverage 90% of lines and branches | 99.9% lines, 99.6% branches, one exclusion (the COALESCE clamp) | fn-aim, base-r2 |
 | Mutants 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | fn-aim |
-| Clock-pin slew at TT within 60 ps | 48.0 ps worst, no pin over 60 ps at SS, TT or FF (placement parasitics) | base-r1, after the tree |
-| Macros clocked 30 to 40 ps early (R11) | 7 of 24 `clk` macro pins in the window at FF; hold buffers 12,442 | base-r1, after the tree |
-| Scan shift through every chain | 17 of 17 chains, none of 64 bits wrong, on the netlist of the tree database; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must (final netlist not simulated) | base-r1 |
-| No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles | `make reset-xcheck` on 9a61f1b |
+| Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps after the tree on placement parasitics | base-r2; base-r1 |
+| Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF | base-r2 |
+| Scan shift through every chain | 17 of 17 chains on the final netlist, none of 64 bits wrong; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must | base-r2 |
+| No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles | `make reset-xcheck`, base-r2 |
 | Global routing without overflow | 0 overflow | base-r1 |
-| Detailed routing without violations | 4 violations after iteration 26, still routing when the session ended (66,173 after iteration 0) | base-r1 |
-| Hold at sign-off, IR drop, DRC, LVS, power | not measured: no routed database | -- |
+| Detailed routing without violations | 1 router violation after iteration 30 (M4 spacing at the top of context bank 7); 66,173 after iteration 0 | base-r2 |
+| IR drop within 3% | passes (`signoff`'s ir, 224 source points at the assumed M8 crossings) | base-r2 |
+| DRC, LVS, power | drc passes (199 of 992 windows drawn), lvs passes, power passes | base-r2 |
+| Electrical (slew, capacitance) | 3,400 pins over the slew limit at SS (worst 1.545 ns), 2 outputs over the capacitance limit | base-r2 |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so
 those figures are estimates. `ram_1r1w_64x64`'s SS and FF views are scaled from its typical
@@ -73,7 +77,7 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make scan-shift`, `make scan-shift-broken` | The scan shift simulation through all 17 chains of the final netlist, and the same on a copy with one chain cut, which must fail. |
 | `make report-final`, `make report-final-bad` | Starting and final utilization and the threshold flavours, failing over 28% SLVT, and the same on a placement with a third of its cells swapped to SLVT, which must fail. |
 | `make power-sources` | Writes `signoff/power_sources.toml`, the IR-drop sources at the assumed M8 crossings. |
-| `make signoff` | Rebuilds the block from the checkout to the GDS, then runs the project's own scripts and `signoff run signoff/hrq.toml` whole. It has not yet run to its end: no routed database has been finished. |
+| `make signoff` | Rebuilds the block from the checkout to the GDS, then runs the project's own scripts and `signoff run signoff/hrq.toml` whole. In base-r2 its parts ran as separate commands, the sign-off run beside the scripts, and not as one `make signoff`. |
 | `make handoff` | The hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC. |
 | `make model` | The Murphi models of the exchange messages and the context pipeline (outside CI). |
 | `make reset-xcheck` | The four-state reset simulation in Icarus. |
@@ -111,23 +115,28 @@ floorplan has a core of 608.90 x 152.55 um inside a die of 613.01 x 156.87 um (b
 The design is flat, so its sign-off timing is flat timing. Misses that `signoff` judges stand
 in `signoff/pending`, with the project's own open items.
 
-- No routed database exists yet. Detailed routing of base-r1 went from 66,173 violations after
-  its first iteration to 4 after its twenty-sixth, and was stopped with the session, so hold and setup at sign-off, IR
-  drop, DRC, LVS, power, the whole `signoff run`, the scan shift and clock reports on the final
-  netlist and the hand-off views are not measured. Nearly all the violations left after its
-  fifth iteration sit in the 21.7 um slice between the top of context bank 4 and the
-  coalescing RAMs, under their pin channel; the next floorplan moves the coalescing pair off
-  that column.
+- The first whole `signoff run` (base-r2) is recorded in `runs/routed_signoff_pass.rst`. Its
+  largest classes of violation are hold on scan inputs (up to 2,850 endpoints at FF), setup at
+  SS (-394.7 ps, 1,684 endpoints), slew (3,400 pins at SS) and clock-pin slew (447 pins over
+  60 ps at TT). Each has one cause in common: the tree and the last repair were judged on
+  placement parasitics, the tree's leaf nets were routed on lower layers than the M5 wires it was
+  built for, and no repair has yet run on the routed database (`make route-repair`).
+- In `shift`, the reset inputs' bound of one core period from the port also counts their 2 ns
+  input delay, so recovery, setup into the bridge's synchronizers, removal and hold on them
+  miss; the `shift` constraints need another form for the reset paths.
+- Detailed routing leaves one violation, an M4 spacing error between `u_req.stage0_rdata[0]` and
+  the top edge of context bank 7. The deck-based drc and lvs checks pass.
+- The whole run failed `structure` (constant and unread ports not yet listed) and `crossings`
+  (no scheme listed). The lists now stand in `signoff/views.toml`, and `signoff run --only
+  structure` and `--only crossings` on base-r2 pass with them.
 - Placed setup slack of 9a61f1b is -110.1 ps, against the placed target of -56 ps: the worst path runs
   from `u_req.entry_queue` through six placement buffers, about 500 ps, to `u_req.lookup_enable`. The repair after
   the tree reached -23.4 ps at SS with placement parasitics.
-- The clock tree has 161.5 ps of skew at SS and 112.0 at FF, against 121.5 and 86.0 in pass2,
-  since the slew buffers that took every clock pin under 60 ps sit on some branches only. Only
-  7 of the 24 `clk` macro pins are in their 30 to 40 ps window at FF (R11), and queue state 0's
-  `pclk` write port is 147.8 ps late. Hold at FF is -45.1 ps after repair, on scan inputs behind
-  a branch about 100 ps late.
-- The M6 straps now run at 10.8 um; the IR drop of this grid is not measured.
+- The routed clock tree has 226.3 ps of `clk` skew at SS and 175.5 ps at FF. None of the 24
+  `clk` macro pins is in its 30 to 40 ps window at FF (R11): the coalescing RAMs are 29 ps early,
+  the free lists 38 to 39 ps late and the reorder slots 55 to 79 ps early.
 - `make route-repair` has not run on a routed database.
+- The hand-off views were written from base-r2 by `make handoff` as far as the session allowed; they have not been read by a top level.
 - The synthesized netlist holds about twice the specification's estimate of 50,000 cells. The
   context write buffers (nine write-back and two initial entries of 136 bits in each of eight
   banks) and their read and drain multiplexers account for most of it; `NUM_VECTORS` is at its
