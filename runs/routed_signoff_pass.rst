@@ -125,7 +125,11 @@ The whole sign-off run
 
 ``signoff run signoff/hrq.toml --record`` on base-r2 (cores 0 to 10, eleven jobs):
 
-SIGNOFF_VERDICT
+The run had given its result for 29 of its 34 checks after an hour, when the session's end
+stopped it: ``routing`` was still checking its tiles again in quarters where the first pass had
+found spacing markers (on M2 and M3, most of them on a tile's edge), and ``levels``, ``goals``,
+``faults`` and ``record`` had not reported. So the run gave no verdict line and wrote no
+``runs/signoff.csv``.
 
 What failed, by class:
 

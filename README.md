@@ -16,7 +16,8 @@ The design is **not signed off**. The table gives each target of the specificati
 latest measured figure and the run that made it (runs are described in `runs/index.rst`).
 base-r1 is commit 9a61f1b from synthesis to global routing (`runs/first_routed_pass.rst`), and
 base-r2 is the same database routed in detail, finished, streamed to GDS and put through
-`signoff run signoff/hrq.toml` whole (`runs/routed_signoff_pass.rst`). ci-9a61f1b is `.ci/run`
+`signoff run signoff/hrq.toml` whole (`runs/routed_signoff_pass.rst`), which gave 29 of its 34
+checks before the session's end stopped it in `routing`. ci-9a61f1b is `.ci/run`
 on a clean clone of 9a61f1b. fn-merge is `signoff run --only
 lock,design,bench,goals,coverage,mutants` on the frozen RTL, and fn-aim the same after the
 bench's checks aimed at the mutant survivors.
@@ -115,7 +116,9 @@ floorplan has a core of 608.90 x 152.55 um inside a die of 613.01 x 156.87 um (b
 The design is flat, so its sign-off timing is flat timing. Misses that `signoff` judges stand
 in `signoff/pending`, with the project's own open items.
 
-- The first whole `signoff run` (base-r2) is recorded in `runs/routed_signoff_pass.rst`. Its
+- The first whole `signoff run` (base-r2) is recorded in `runs/routed_signoff_pass.rst`. It was
+  stopped by the session's end while `routing` rechecked its tiles, before `levels`, `goals`,
+  `faults` and `record` reported, so it gave no verdict and wrote no `runs/signoff.csv`. Its
   largest classes of violation are hold on scan inputs (up to 2,850 endpoints at FF), setup at
   SS (-394.7 ps, 1,684 endpoints), slew (3,400 pins at SS) and clock-pin slew (447 pins over
   60 ps at TT). Each has one cause in common: the tree and the last repair were judged on
@@ -136,7 +139,7 @@ in `signoff/pending`, with the project's own open items.
   `clk` macro pins is in its 30 to 40 ps window at FF (R11): the coalescing RAMs are 29 ps early,
   the free lists 38 to 39 ps late and the reorder slots 55 to 79 ps early.
 - `make route-repair` has not run on a routed database.
-- The hand-off views were written from base-r2 by `make handoff` as far as the session allowed; they have not been read by a top level.
+- The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) were written from base-r2 by `make handoff`; they have not been read by a top level.
 - The synthesized netlist holds about twice the specification's estimate of 50,000 cells. The
   context write buffers (nine write-back and two initial entries of 136 bits in each of eight
   banks) and their read and drain multiplexers account for most of it; `NUM_VECTORS` is at its
