@@ -17,13 +17,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the 4:1 strip at 50% starting utilization, macros included:
-#   core area = (cell area + macro area) / 0.50
-#   height = sqrt(core area / 4) rounded up to whole rows, width = 4 x height rounded up to whole sites
-set core_target [expr {($cell_area + $macro_area) / 0.50}]
-set row_count [expr {int(ceil(sqrt($core_target / 4.0) / $::hrq_row_height))}]
+# Hold the outline of the RTL freeze
+# The strip was sized at the freeze to 50% starting utilization, macros included, from that
+# synthesis (core area = (cell area + macro area) / 0.50, a 4:1 strip in whole rows and sites).
+# Later syntheses keep it, so the outline that the top level plans with stays put.
+set row_count 565
+set site_count 11276
 set core_height [expr {$row_count * $::hrq_row_height}]
-set site_count [expr {int(ceil($core_target / $core_height / $::hrq_site_width))}]
 set core_width [expr {$site_count * $::hrq_site_width}]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
   $cell_area $macro_area $core_width $core_height \
@@ -139,6 +139,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep M4 wires off the macros' long edges
+# The macros' M4 obstruction covers the whole macro, and a wire on the first M4 track above a
+# column's top edge broke the spacing to it in base-r2 (context bank 7, the router's last
+# violation). A strip of 0.2 um, four M4 tracks, along each top and bottom edge holds wires clear.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set edge_strip [expr {round(0.2 * $dbu)}]
+set strips 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach {low high} [list [$box yMax] [expr {[$box yMax] + $edge_strip}] [expr {[$box yMin] - $edge_strip}] [$box yMin]] {
+    if {$low < round($core_ly * $dbu) || $high > round($core_uy * $dbu)} continue
+    odb::dbObstruction_create $block $m4 [$box xMin] $low [$box xMax] $high
+    incr strips
+  }
+}
+puts "Floorplan: $strips M4 strips along the macros' edges"
+
 # Give each interface its own stretch of edge
 # North, from the west: MSI-X in the eastern end of the western third, posting in the western
 # half of the middle third, host requests in the eastern third up to the free list RAMs.
@@ -163,6 +181,7 @@ set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn}] -region left:[
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region right:[expr {$band_ly + 2.0}]-[expr {$core_uy - 2.0}]
 
 # Hold the posting output registers at the western end of the middle third
+# The ECO moves the posting pins into the western quarter, within about 200 um of them.
 set posting {}
 foreach bterm [$block getBTerms] {
   if {![string match "post_*" [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
@@ -174,12 +193,25 @@ foreach bterm [$block getBTerms] {
 if {[llength $posting] == 0} {
   error "Floorplan: found no posting output registers under u_post"
 }
+# Size the region to its registers at half density, against the north edge from the western end
+# of the middle third, so that it takes no more of the north band than they need.
+set posting [lsort -unique $posting]
+set posting_area 0.0
+foreach register $posting {
+  set master [$register getMaster]
+  set posting_area [expr {$posting_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set posting_width 50.0
+set posting_rows [expr {max(4, int(ceil($posting_area / 0.5 / $posting_width / $::hrq_row_height)))}]
+set posting_ly [expr {$core_uy - $posting_rows * $::hrq_row_height}]
 set region [odb::dbRegion_create $block posting_outputs]
 odb::dbBox_create $region \
-  [expr {round(($core_lx + $third) * $dbu)}] [expr {round(($band_ly + 2.0) * $dbu)}] \
-  [expr {round(($core_lx + 1.5 * $third) * $dbu)}] [expr {round($core_uy * $dbu)}]
+  [expr {round(($core_lx + $third) * $dbu)}] [expr {round($posting_ly * $dbu)}] \
+  [expr {round(($core_lx + $third + $posting_width) * $dbu)}] [expr {round($core_uy * $dbu)}]
 set group [odb::dbGroup_create $region posting_outputs]
-foreach register [lsort -unique $posting] {
+foreach register $posting {
   $group addInst $register
 }
-puts "Floorplan: [llength [lsort -unique $posting]] posting output registers held under their pins"
+puts [format "Floorplan: posting region %.1f x %.2f um for %.1f um2 of registers" $posting_width \
+  [expr {$core_uy - $posting_ly}] $posting_area]
+puts "Floorplan: [llength $posting] posting output registers held at the western end of their pins"

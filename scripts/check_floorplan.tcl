@@ -43,6 +43,10 @@ report_item "utilization" [expr {$utilization >= 0.45 && $utilization <= 0.55}] 
   [format "%.1f%% of a %.1f x %.1f um core (target 50%%, 45 to 55 accepted)" [expr {100 * $utilization}] $core_width $core_height]
 report_item "aspect ratio" [expr {abs($core_width / $core_height - 4.0) < 0.1}] \
   [format "%.2f to 1 (target 4 to 1)" [expr {$core_width / $core_height}]]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+report_item "outline" [expr {abs($die_width - 613.008) < 0.001 && abs($die_height - 156.87) < 0.001 && $die_width * $die_height <= 96200.0}] \
+  [format "die %.3f x %.3f um, %.0f um2 (the RTL freeze's 613.008 x 156.870 um, at most 96,200 um2)" $die_width $die_height [expr {$die_width * $die_height}]]
 
 # Check the routing layers
 report_item "signal layers" [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}] \

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size, as a ceiling of twice the 50,000-cell estimate
-cells = 100000
+# planned size, as a ceiling of twice the 108,000 cells that the full RTL synthesizes to
+# at NUM_VECTORS 16 (the first estimate of 50,000 was low)
+cells = 216000
 
 [limits]
 ir_drop_pct = 3.0
@@ -111,3 +112,8 @@ min = 0.5
 [[goal]]
 figure = "bench_response_entries_per_cycle"
 min = 0.5
+
+# outline at RTL freeze: the 4:1 strip at 50% starting utilization, die 613.0 x 156.9 um
+[[goal]]
+figure = "die_area_um2"
+max = 96200
