@@ -35,6 +35,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # synthesis
 export ADDER_MAP_FILE =
 export SYNTH_MEMORY_MAX_BITS = 4096
+export SYNTH_CANONICALIZE_TCL = $(HRQ_ROOT)/flow/canonicalize.tcl
 
 # floorplan
 export CORE_UTILIZATION = 50
