@@ -78,8 +78,13 @@ $(STAMPS)/place_gp.$(PLACE_KEY): | $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 PLACED := $(RESULTS)/3_3_place_gp.odb
 CHECK = $(ORFS) DONT_USE_CELLS='$(PLACE_DONT_USE)' HRQ_ODB=$(PLACED) run
 
-flow-checks: place-gp
+.PHONY: flow-check-func flow-check-shift
+flow-checks: flow-check-func flow-check-shift
+
+flow-check-func: place-gp
 	$(CHECK) HRQ_MODE=func HRQ_SDC=$(CURDIR)/constraints/hrq_func.sdc RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func
+
+flow-check-shift: place-gp
 	$(CHECK) HRQ_MODE=shift HRQ_SDC=$(CURDIR)/constraints/hrq_shift.sdc RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift
 
 report-placed: place-gp
@@ -94,7 +99,11 @@ layout-image: place-gp
 cell-count: synth
 	$(CHECK) HRQ_ODB=$(RESULTS)/1_synth.odb RUN_SCRIPT=$(CURDIR)/scripts/count_cells.tcl RUN_LOG_NAME_STEM=count_cells
 
-ci-flow: flow-checks report-placed check-floorplan
+# placed checks, side by side
+# Each check loads the placed database in a session of its own. report-placed judges nothing, so
+# CI leaves it out.
+ci-flow: place-gp
+	$(MAKE) --no-print-directory -j 3 --keep-going --output-sync=target flow-checks check-floorplan
 
 # early sign-off on the placed database
 SIGNOFF_CONFIG ?= signoff/hrq.toml
