@@ -9,8 +9,8 @@ that exchange in an exchange-context table. The results go back to the host as
 tell the host that they are there. Software configures the block over APB.
 
 The block is one flat level, ``hrq``, in ASAP7. The core clock ``clk`` runs at
-900 MHz and the APB clock ``pclk`` at 100 MHz, asynchronous to it. The block is
-estimated at 50,000 placed cells and holds 24 SRAM macros. It is a 4:1 strip
+900 MHz and the APB clock ``pclk`` at 100 MHz, asynchronous to it. The block
+synthesizes to about 108,000 cells and holds 24 SRAM macros. It is a 4:1 strip
 between the host DMA engine, which abuts its north edge, and the FC exchange
 engine, which abuts its south edge.
 
@@ -124,8 +124,13 @@ the FF corner.
      - ``func`` and ``shift``, with full scan and clock gating
    * - SLVT cells
      - At most 28% of cells
+   * - Cells
+     - Planned size 108,000 synthesized cells at ``NUM_VECTORS`` 16, with the
+       specification's ceiling of 216,000
    * - Starting utilization
-     - 50%, macros included
+     - 50%, macros included, at the RTL freeze
+   * - Die area
+     - At most 96,200 um2, the outline of the RTL freeze
    * - Routing layers
      - M1 to M7
    * - Static IR drop
@@ -134,14 +139,18 @@ the FF corner.
 The RTL is frozen at commit 9a61f1b. From there on an RTL change needs a reason
 from a report, a review finding or a failing test. The frozen floorplan has a
 core of 608.90 x 152.55 um inside a die of 613.01 x 156.87 um (run base-r1 in
-*Sibuyan-HRQ runs*).
+*Sibuyan-HRQ runs*), 96,162 um2. The floorplan holds that outline from then
+on, so that the top level plans with a fixed block, and a later synthesis no
+longer resizes it.
 
 The parameter ``NUM_VECTORS`` (legal 16 to 48) sets the number of moderation
 vectors, which are held in flip-flops. It was set after the first synthesis to
-the value that comes nearest 50,000 cells. That synthesis (run base-gp1 in
-*Sibuyan-HRQ runs*) gave 107,042 cells at 32 vectors, so ``NUM_VECTORS`` is 16.
-The context write buffers and their read and drain multiplexers, not the
-vectors, account for most of the excess over the estimate.
+the value that comes nearest the first estimate of 50,000 cells. That synthesis
+(run base-gp1 in *Sibuyan-HRQ runs*) gave 107,042 cells at 32 vectors, so
+``NUM_VECTORS`` is 16, and the full RTL synthesizes to 107,710 cells at 16
+vectors (run base-r1). The context write buffers and their read and drain
+multiplexers, not the vectors, account for most of the excess over the first
+estimate, so the planned size is 108,000 cells.
 
 Request intake
 --------------
@@ -823,11 +832,68 @@ with the kit's delay cells rather than buffer chains, which avoids about
 18,000 hold buffers on some 3,600 macro inputs. These figures rest on the kit's
 typical-only RAM views and are estimates.
 
+The early clock was kept after the first routed pass. In base-r2 the macros
+were 21 to 84 ps early at FF at global route, with both free lists and two
+reorder slots 40 to 55 ps late, and yet its hold repair put one delay cell on
+the 3,568 macro data inputs, while the hold misses of sign-off run so-r2 were
+on scan inputs. Clocked with the registers, each input would need about 40 ps
+of delay at FF, two or three delay cells, or some 9,000 cells. The early clock
+costs the macros' write and address paths the same time, which the reorder
+slots, up to 143 ps early at SS, could not spare. The pins are therefore aimed
+at the window twice, before and after the slew buffers of the tree, and the
+offsets are measured at global route (``make report-grt-timing``).
+
 In ``shift`` mode both clocks run at 100 MHz. The flip-flops are stitched by
 location into sixteen chains on ``clk`` and one on ``pclk``, one domain to a
 chain, so no lockup latch is needed. The flip-flops of the reset synchronizers
 and of the two-flop synchronizers stay off the chains. ``test_mode`` bypasses
 the reset synchronizers, so the resets follow their pins during test.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the centre of the south edge and reaches 26,000 registers and
+22 macro clock pins over the whole strip. A BUFx16f at the pin drives the root.
+The tree builder lays an H-tree of BUFx8 and BUFx12 over the strip, with leaf
+clusters of at most ten sinks within 20 um. Its trunk nets, which drive only
+buffers and clock gates, route on M4 to M7 (M6 runs along the strip and crosses
+the macro columns). The global router keeps that rule for trunk nets only, and
+leaf nets route on the signal layers. In base-r2 they ran mostly on M3 and M2.
+
+The builder's wire estimate is therefore the mean of M2 and M3 in the platform's
+extraction figures, 41 ohm/um and 0.169 fF/um. A leaf cluster of ten flip-flops
+within 20 um then has about 60 um of wire, 10 fF of wire and 6 fF of clock pins.
+Its farthest sink sees about 0.8 kohm of wire, or about 7 ps of wire delay at
+SS, and the BUFx8 that drives it stays well within the slew budget below.
+
+A leaf net must not cross a macro. The tree builder clusters sinks without
+regard to the macros, so a gated branch whose registers sit in the channels on
+both sides of a column got one leaf net across it, which routed round the
+column's top at about twice its placed length. In base's global route, 73 of the
+74 nets with register clock pins over 60 ps crossed a macro. After the tree is
+built, the driver of such a net is moved to its largest group of sinks on one
+side, and each other group gets a copy of the driver, fed from the driver's own
+input. The trunk net that feeds the copies crosses the column on M6.
+
+.. list-table:: Clock budget for ``clk``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Budget
+   * - Slew at a register or macro clock pin
+     - 60 ps at TT (the specification's limit), built to 55 ps at SS
+   * - Arrival of a port register
+     - Within 5% of the period (56 ps) of the mean register arrival
+   * - Skew over all registers
+     - Within 110 ps at SS, so that every port register can meet the line above
+   * - Macro clock pins
+     - 30 to 40 ps ahead of the mean register arrival at FF (see below)
+
+The skew budget leaves hold repair to the paths between neighbouring
+registers on different branches. The scan chains are ordered after the tree is
+built, so that neighbours on a chain share a leaf net where they can, and the
+shift paths need no hold repair across branches.
 
 Memories
 --------
@@ -921,8 +987,10 @@ The macro area follows from the outlines:
 
 With a first estimate of 8,000 um2 of standard cells, scan included, the core
 at 50% utilization is (8,000 + 30,815.6) / 0.5 = 77,631 um2. A 4:1 strip of that
-area is 557 by 139 um. The first synthesis replaces the cell estimate, and the
-outline is recomputed from its area by the same formula.
+area is 557 by 139 um. The syntheses up to the RTL freeze replaced the cell
+estimate, and the outline was recomputed from their area by the same formula.
+At the freeze, 15,625 um2 of cells and 30,815.6 um2 of macros gave the core of
+608.90 x 152.55 um, which stays fixed.
 
 Bands
 ~~~~~

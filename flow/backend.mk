@@ -14,8 +14,10 @@ export PRE_CTS_TCL = $(HRQ_ROOT)/flow/clock.tcl
 export POST_CTS_TCL = $(HRQ_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HRQ_FUNC_SDC = $(HRQ_ROOT)/constraints/hrq_func.sdc
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 30 -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Leaf clusters of ten sinks within 20 um suit the leaf wires on M2 and M3 (see clock.tcl): with
+# about 60 um of wire at 41 ohm/um, the farthest sink sees about 7 ps of wire delay at SS.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware -sink_clustering_size 10 \
+  -sink_clustering_max_diameter 20 -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export HRQ_MACRO_OFFSET_PS = 30 40
 # Keep the flow's own hold margin small. The constraints already carry 10 ps of hold uncertainty,
 # and a further 10 ps put a delay cell in front of about half of the 24,800 scan inputs.
@@ -25,11 +27,12 @@ export HOLD_SLACK_MARGIN = 3
 export TNS_END_PERCENT = 5
 
 # global routing
-# Timing is repaired after the tree only. The flow's second repair on global-route parasitics is
-# left out, to keep this stage to routing and antenna repair.
+# Slew, capacitance, setup and hold are repaired again on the global routes' parasitics, since
+# base's global routes already loaded far more than the placement estimate that the repair after
+# the tree used (1,911 slew pins and -266.5 ps of setup at global route, grt-timing).
 export PRE_GLOBAL_ROUTE_TCL = $(HRQ_ROOT)/flow/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 # The router keeps its result when overflow remains, so that the congestion can be read from the
 # database, and the grt target fails on it instead.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -28,9 +28,11 @@ proc hrq_clock_port {net} {
 }
 
 if {![info exists ::hrq_macro_clocks]} {
-  # Estimate clock wires on M5
-  # The platform's clock wire estimate is 51 ohm/um, while the tree is routed on M5 and above at 19.
-  set_wire_rc -clock -layer M5
+  # Estimate clock wires on M2 and M3
+  # The global router keeps only the trunk nets on the clock layers, M4 to M7. Leaf nets, which
+  # carry most of the tree's wire, route on the signal layers, and base's routed leaves ran mostly
+  # on M3 and M2. The estimate is the mean of the two layers' figures in the platform's setRC.tcl.
+  set_wire_rc -clock -resistance 4.13e-02 -capacitance 1.69e-01
 
   # Take the macro clock pins off the tree
   # Left on, the tree builder gives the macros a tree of their own, clocked well apart from the flops.
@@ -186,6 +188,116 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
   puts "clock: split pass $pass, [llength $wide] wide tree nets halved"
 }
+
+# Keep each tree net on one side of the macros
+# The tree builder clusters sinks without regard to the macros, so a gated branch whose registers
+# sit in channels on both sides of a column gets one leaf net across it. Leaf nets route on the
+# signal layers, and such a net went round the column's top on M3, at about twice its placed length
+# (77 ps of wire delay on u_reorder.queue[20]'s leaf at SS). Each group of sinks on the far side
+# of a macro gets a copy of the net's driver at its centre, fed from the driver's own input, whose
+# net is a trunk net on M4 and above and crosses the column on M6.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
+# Return the region of a point: the macros to its west among those level with it
+proc hrq_macro_region {x y boxes} {
+  set west {}
+  set index 0
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    if {$y >= $ly && $y <= $uy && $ux <= $x} {
+      lappend west $index
+    }
+    incr index
+  }
+  set level 0
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    if {$y >= $ly && $y <= $uy} {
+      incr level
+    }
+  }
+  return "$level:[join $west ,]"
+}
+
+set side_copies 0
+set side_nets 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set groups [dict create]
+  lassign [hrq_pin_centre [$inst findITerm Y]] driver_x driver_y
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  foreach iterm [hrq_net_sinks $net] {
+    lassign [hrq_pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    dict lappend groups [hrq_macro_region $x $y $macro_boxes] $iterm
+  }
+  if {[dict size $groups] == 0} continue
+
+  # Leave a net whose pins' box overlaps no macro
+  set net_lx [tcl::mathfunc::min {*}$xs]
+  set net_ux [tcl::mathfunc::max {*}$xs]
+  set net_ly [tcl::mathfunc::min {*}$ys]
+  set net_uy [tcl::mathfunc::max {*}$ys]
+  set across 0
+  foreach box $macro_boxes {
+    lassign $box lx ly ux uy
+    if {$lx < $net_ux && $ux > $net_lx && $ly < $net_uy && $uy > $net_ly} {
+      set across 1
+    }
+  }
+  if {!$across} continue
+
+  # The largest group keeps the driver, which moves to its centre
+  set largest ""
+  dict for {region group} $groups {
+    if {$largest eq "" || [llength $group] > [llength [dict get $groups $largest]]} {
+      set largest $region
+    }
+  }
+  incr side_nets
+  dict for {region group} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+      lassign [hrq_pin_centre $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round($sum_x / [llength $group] * $dbu)}]
+    set y [expr {round($sum_y / [llength $group] * $dbu)}]
+    if {$region eq $largest} {
+      $inst setLocation $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "clkbuf_side_$side_copies"]
+    set copy_net [odb::dbNet_create $block "clknet_side_$side_copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr side_copies
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "clock: $side_nets tree nets across a macro, $side_copies driver copies for their far sides"
 
 # Collect the taps of each clock
 # A tap is a pin on a tree net ahead of every clock gate, so a macro never hangs from a gated branch.
@@ -350,65 +462,9 @@ proc hrq_tap_arrivals {hanger} {
   return [lmap point $reachable {hrq_pin_arrival [lindex $point 0] $port fast}]
 }
 
-# Aim each pin at its window
-# The offsets are set at the fast corner, where the RAMs' hold binds. Each round takes the tap point
-# and driver whose predicted arrival is nearest the aim, from the tap's own arrival and the driver
-# delay measured in the round before, then moves the driver there.
-set measured [dict create]
-for {set round 1} {$round <= 6} {incr round} {
-  set mean [dict create]
-  foreach port [dict keys $taps] {
-    dict set mean $port [hrq_mean_arrival $port fast]
-  }
-  set moved 0
-  foreach hanger $hangers {
-    lassign $hanger iterm buffer port x y reachable low high
-    set name [$buffer getName]
-    set target [expr {[dict get $mean $port] - ($low + $high) / 2.0}]
-    set master [[$buffer getMaster] getName]
-    if {[dict exists $measured $name]} {
-      lassign [dict get $measured $name] at_pin delay distance
-      set offset [expr {[dict get $mean $port] - $at_pin}]
-      if {$offset >= $low && $offset <= $high} continue
-    } else {
-      set delay 20.0
-      set distance 0.0
-    }
-    set scale [dict get $drivers $master]
-    set best ""
-    set best_miss 1e30
-    foreach point $reachable at_tap [hrq_tap_arrivals $hanger] {
-      foreach {candidate ratio} $drivers {
-        set predicted [expr {$at_tap + ($delay - $wire_ps_per_um * $distance) * $ratio / $scale + $wire_ps_per_um * [lindex $point 1]}]
-        if {abs($predicted - $target) < $best_miss} {
-          set best_miss [expr {abs($predicted - $target)}]
-          set best [list [lindex $point 0] $candidate [lindex $point 2] [lindex $point 3]]
-        }
-      }
-    }
-    lassign $best tap candidate tap_x tap_y
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL" && [$input getNet] eq [$tap getNet] && $candidate eq $master} continue
-    if {$candidate ne $master} {
-      $buffer swapMaster [[ord::get_db] findMaster $candidate]
-    }
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [$tap getNet]
-    $buffer setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    incr moved
-  }
-  if {$moved == 0} break
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  dict for {port value} $mean {
-    dict set mean $port [hrq_mean_arrival $port fast]
-  }
-
-  # Measure each driver
+# Measure each driver and count the pins outside their window
+proc hrq_measure_hangers {} {
+  upvar 1 hangers hangers measured measured mean mean
   set misses 0
   foreach hanger $hangers {
     lassign $hanger iterm buffer port x y reachable low high
@@ -422,9 +478,77 @@ for {set round 1} {$round <= 6} {incr round} {
       incr misses
     }
   }
-  puts "clock: round $round, $moved drivers moved, $misses pins outside their window at the fast corner"
-  if {$misses == 0} break
+  return $misses
 }
+
+# Aim each pin at its window
+# The offsets are set at the fast corner, where the RAMs' hold binds. Each round takes the tap point
+# and driver whose predicted arrival is nearest the aim, from the tap's own arrival and the driver
+# delay measured in the round before, then moves the driver there.
+proc hrq_aim_hangers {pass} {
+  upvar 1 hangers hangers taps taps measured measured drivers drivers wire_ps_per_um wire_ps_per_um \
+    block block dbu dbu mean mean
+  for {set round 1} {$round <= 6} {incr round} {
+    set mean [dict create]
+    foreach port [dict keys $taps] {
+      dict set mean $port [hrq_mean_arrival $port fast]
+    }
+    set moved 0
+    foreach hanger $hangers {
+      lassign $hanger iterm buffer port x y reachable low high
+      set name [$buffer getName]
+      set target [expr {[dict get $mean $port] - ($low + $high) / 2.0}]
+      set master [[$buffer getMaster] getName]
+      if {[dict exists $measured $name]} {
+        lassign [dict get $measured $name] at_pin delay distance
+        set offset [expr {[dict get $mean $port] - $at_pin}]
+        if {$offset >= $low && $offset <= $high} continue
+      } else {
+        set delay 20.0
+        set distance 0.0
+      }
+      set scale [dict get $drivers $master]
+      set best ""
+      set best_miss 1e30
+      foreach point $reachable at_tap [hrq_tap_arrivals $hanger] {
+        foreach {candidate ratio} $drivers {
+          set predicted [expr {$at_tap + ($delay - $wire_ps_per_um * $distance) * $ratio / $scale + $wire_ps_per_um * [lindex $point 1]}]
+          if {abs($predicted - $target) < $best_miss} {
+            set best_miss [expr {abs($predicted - $target)}]
+            set best [list [lindex $point 0] $candidate [lindex $point 2] [lindex $point 3]]
+          }
+        }
+      }
+      lassign $best tap candidate tap_x tap_y
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL" && [$input getNet] eq [$tap getNet] && $candidate eq $master} continue
+      if {$candidate ne $master} {
+        $buffer swapMaster [[ord::get_db] findMaster $candidate]
+      }
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [$tap getNet]
+      $buffer setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      incr moved
+    }
+    if {$moved == 0} break
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {port value} $mean {
+      dict set mean $port [hrq_mean_arrival $port fast]
+    }
+
+    set misses [hrq_measure_hangers]
+    puts "clock: aim pass $pass, round $round, $moved drivers moved, $misses pins outside their window at the fast corner"
+    if {$misses == 0} break
+  }
+}
+
+set measured [dict create]
+hrq_aim_hangers 1
 
 # Repeat the long clock pin wires
 # A pin more than 100 um from its driver, such as the queue state RAM's pclk write port across the
@@ -582,6 +706,16 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "clock: slew round $round, $inserted buffers on clock nets over $slew_limit_ps ps"
 }
 puts "clock: $slew_buffers buffers added for the clock slew"
+
+# Aim the hung pins again
+# The slew buffers move the mean and the arrivals of the branches they land on, so every pin is
+# measured and aimed once more.
+set mean [dict create]
+foreach port [dict keys $taps] {
+  dict set mean $port [hrq_mean_arrival $port fast]
+}
+puts "clock: [hrq_measure_hangers] pins outside their window after the slew buffers"
+hrq_aim_hangers 2
 
 # Report the macro offsets and the gated branches
 foreach port [dict keys $taps] {

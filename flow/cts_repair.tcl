@@ -3,6 +3,9 @@
 # Hang the macros back on the tree
 source $::env(HRQ_ROOT)/flow/clock.tcl
 
+# Order the scan chains along the tree's leaves
+source $::env(HRQ_ROOT)/flow/scan_reorder.tcl
+
 # Time the built tree
 # SDC_FILE is unset by this stage, so the functional constraints come in under a name of their own.
 # Sourced again with the tree built, they count the port budgets from the mean register arrival.

@@ -46,3 +46,39 @@ if {$clock_pins == 0} {
 }
 puts "report_grt_timing: worst clock-pin slew [format %.1f $worst] ps at $worst_pin, of $clock_pins register clock pins"
 puts "report_grt_timing: register clock pins over 60 ps $over"
+
+# The register tree's spread and the macro clock offsets at each corner
+# The offset is the mean register arrival less the macro's, so a positive offset is early. The
+# specification's window for the macros is 30 to 40 ps early.
+lassign [::clock_arrival::measure clk] name pins means
+if {[dict size $pins] == 0} {
+  error "report_grt_timing: clk reaches no register"
+}
+dict for {corner mean} $means {
+  set arrivals {}
+  dict for {pin corners} $pins {
+    lappend arrivals [dict get $corners $corner]
+  }
+  set early [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}]
+  set late [expr {[tcl::mathfunc::max {*}$arrivals] * 1e12}]
+  puts [format "report_grt_timing: clk at %s: %d registers, insertion mean %.1f ps, min %.1f, max %.1f, skew %.1f ps" \
+    $corner [llength $arrivals] [expr {$mean * 1e12}] $early $late [expr {$late - $early}]]
+  set within 0
+  set macros 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ne "clk" || [$iterm getNet] eq "NULL"} continue
+      set pin [sta::find_pin [$inst getName]/clk]
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $times clk $corner]} continue
+      set offset [expr {($mean - [dict get $times clk $corner]) * 1e12}]
+      incr macros
+      if {$offset >= 30.0 && $offset <= 40.0} {
+        incr within
+      }
+      puts [format "report_grt_timing: clk at %s: macro %s offset %.1f ps" $corner [$inst getName] $offset]
+    }
+  }
+  puts "report_grt_timing: clk at $corner: $within of $macros macro clock pins 30 to 40 ps early"
+}
