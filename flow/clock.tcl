@@ -301,28 +301,34 @@ puts "clock: $side_nets tree nets across a macro, $side_copies driver copies for
 
 # Collect the taps of each clock
 # A tap is a pin on a tree net ahead of every clock gate, so a macro never hangs from a gated branch.
-set taps [dict create]
-foreach port {clk pclk} {
-  set pending [list [[$block findBTerm $port] getNet]]
-  set found {}
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      if {[$iterm isInputSignal] && [$net getName] ne [[[$block findBTerm $port] getNet] getName]} {
-        lappend found [list $iterm {*}[hrq_pin_centre $iterm]]
+# The walk stops at the drivers of hung pins, so that no pin hangs from another's branch.
+proc hrq_collect_taps {} {
+  set block [ord::get_db_block]
+  set taps [dict create]
+  foreach port {clk pclk} {
+    set pending [list [[$block findBTerm $port] getNet]]
+    set found {}
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_pin_driver_* [$inst getName]]} continue
+        if {[$iterm isInputSignal] && [$net getName] ne [[[$block findBTerm $port] getNet] getName]} {
+          lappend found [list $iterm {*}[hrq_pin_centre $iterm]]
+        }
+        if {[$iterm isOutputSignal] || [[$inst findITerm Y] getNet] eq "NULL"} continue
+        set output [$inst findITerm Y]
+        lappend found [list $output {*}[hrq_pin_centre $output]]
+        lappend pending [$output getNet]
       }
-      if {[$iterm isOutputSignal] || [[$inst findITerm Y] getNet] eq "NULL"} continue
-      set output [$inst findITerm Y]
-      lappend found [list $output {*}[hrq_pin_centre $output]]
-      lappend pending [$output getNet]
     }
+    dict set taps $port $found
+    puts "clock: $port has [llength $found] tap points ahead of its clock gates"
   }
-  dict set taps $port $found
-  puts "clock: $port has [llength $found] tap points ahead of its clock gates"
+  return $taps
 }
+set taps [hrq_collect_taps]
 
 # Measure the branch below each clock gate at the fast corner
 # The tree builder clocks the gates on a tree of their own and balances it coarsely, so whole gated
@@ -405,6 +411,23 @@ proc hrq_reachable {points x y reach} {
   return [dict values $nearest]
 }
 
+# Return the tap points within reach of a pin, widening the reach until one is found
+proc hrq_reach {taps port x y reach name} {
+  set first $reach
+  set reachable [hrq_reachable [dict get $taps $port] $x $y $reach]
+  while {[llength $reachable] == 0 && $reach < 800.0} {
+    set reach [expr {2 * $reach}]
+    set reachable [hrq_reachable [dict get $taps $port] $x $y $reach]
+  }
+  if {[llength $reachable] == 0} {
+    error "clock: no tap of $port reaches $name"
+  }
+  if {$reach > $first} {
+    puts "clock: $name has its nearest tap within $reach um"
+  }
+  return $reachable
+}
+
 # Hang each macro clock pin and each off-centre gate from a driver of its own at a tap point
 # The driver sits on the tree net and carries the wire to the pin itself, so that no tree net is
 # stretched across the strip. Each entry carries its window of offsets from the mean.
@@ -417,18 +440,7 @@ foreach entry $entries {
   lassign $entry name pin port low high
   set iterm [[$block findInst $name] findITerm $pin]
   lassign [hrq_pin_centre $iterm] x y
-  set reach $reach_um
-  set reachable [hrq_reachable [dict get $taps $port] $x $y $reach]
-  while {[llength $reachable] == 0 && $reach < 800.0} {
-    set reach [expr {2 * $reach}]
-    set reachable [hrq_reachable [dict get $taps $port] $x $y $reach]
-  }
-  if {[llength $reachable] == 0} {
-    error "clock: no tap of $port reaches $name/$pin"
-  }
-  if {$reach > $reach_um} {
-    puts "clock: $name/$pin has its nearest tap within $reach um"
-  }
+  set reachable [hrq_reach $taps $port $x $y $reach_um $name/$pin]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $drivers 2]] "clock_pin_driver_$index"]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
@@ -710,6 +722,12 @@ puts "clock: $slew_buffers buffers added for the clock slew"
 # Aim the hung pins again
 # The slew buffers move the mean and the arrivals of the branches they land on, so every pin is
 # measured and aimed once more.
+# The taps are collected again, since the buffers removed above were taps and the slew buffers are.
+set taps [hrq_collect_taps]
+set hangers [lmap hanger $hangers {
+  lassign $hanger iterm buffer port x y reachable low high first_load
+  list $iterm $buffer $port $x $y [hrq_reach $taps $port $x $y $reach_um [[$iterm getInst] getName]] $low $high $first_load
+}]
 set mean [dict create]
 foreach port [dict keys $taps] {
   dict set mean $port [hrq_mean_arrival $port fast]
