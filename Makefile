@@ -124,11 +124,14 @@ power-sources: floorplan
 	  openroad -exit -no_init scripts/power_sources.tcl
 
 # The committed layout picture, runs/layout.png, from a stage's database
-LAYOUT_STAGE ?= 4_cts
+# A routed database is drawn with its macros, cells, wires and pins, a placed one as its
+# placement density.
+LAYOUT_STAGE ?= 6_final
+LAYOUT_IMAGE ?= $(CURDIR)/runs/layout.png
 .PHONY: layout-picture
 layout-picture:
-	HRQ_ODB=$(RESULTS)/$(LAYOUT_STAGE).odb HRQ_IMAGE=$(CURDIR)/runs/layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_picture.tcl
+	HRQ_ODB=$(RESULTS)/$(LAYOUT_STAGE).odb HRQ_IMAGE=$(LAYOUT_IMAGE) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(FLOW_CPUS) openroad -no_init -threads $(NUM_CORES) -exit scripts/layout_picture.tcl
 
 # utilization at the floorplan and on the final layout, and the threshold flavours
 .PHONY: report-final

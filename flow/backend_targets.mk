@@ -152,7 +152,7 @@ report-clock: $(if $(CLOCK_SPEF),spef)
 	done; exit $$status
 
 # scan shift simulation
-.PHONY: scan-shift scan-shift-broken
+.PHONY: scan-shift scan-shift-broken scan-shift-bad
 scan-shift:
 	scripts/scan_shift $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(CURDIR)/build/backend/scan_shift/$(FLOW_VARIANT)
 
@@ -160,31 +160,116 @@ scan-shift:
 scan-shift-broken:
 	scripts/scan_shift --cut 3:10 $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(CURDIR)/build/backend/scan_shift_broken/$(FLOW_VARIANT)
 
+# Swap the tenth and eleventh flops of chain 3 in a copy of the chain list, which the order check
+# must reject on chain 3 alone
+SCAN_SHIFT_BAD ?= $(CURDIR)/build/backend/scan_shift_bad/$(FLOW_VARIANT)
+scan-shift-bad:
+	@mkdir -p $(SCAN_SHIFT_BAD)
+	@rm -f $(SCAN_SHIFT_BAD)/status $(SCAN_SHIFT_BAD)/run.log
+	@{ scripts/scan_shift --swap 3:10 $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(SCAN_SHIFT_BAD) 2>&1; \
+	  echo $$? > $(SCAN_SHIFT_BAD)/status; } | tee $(SCAN_SHIFT_BAD)/run.log
+	@if [ "$$(cat $(SCAN_SHIFT_BAD)/status)" = 0 ]; then echo "scan-shift-bad: the swapped list passed"; exit 1; fi
+	@grep -q '^scan_shift: chain 3 order: .*, first at position 10, ' $(SCAN_SHIFT_BAD)/run.log && \
+	  grep -qx '16 passed, 1 failed' $(SCAN_SHIFT_BAD)/run.log || \
+	  { echo "scan-shift-bad: the check failed, but not on the order of chain 3 alone"; exit 1; }
+	@echo "scan-shift-bad: the swapped list was rejected, as it must be"
+
 # hand-off views
-VIEW = $(ORFS) HRQ_ODB=$(RESULTS)/6_final.odb HRQ_HANDOFF=$(HANDOFF) RUN_SCRIPT=$(CURDIR)/scripts/write_view.tcl
-.PHONY: handoff gds lef lib netlist spef sdc
+# REVISION picks the database, the folder and the constraint settings of the views. The base
+# (hrq) is taken from the flow's final database, which is built first; the ECO (hrq_eco) from
+# the ECO's own database, which must exist. HANDOFF_ODB and HANDOFF_OUT override either.
+REVISION ?= hrq
+ifeq ($(REVISION),hrq_eco)
+  HANDOFF_ODB ?= $(CURDIR)/build/eco/results/6_final.odb
+  HANDOFF_OUT ?= $(CURDIR)/build/handoff_eco
+  HANDOFF_FUNC_VARS ?= HRQ_LINK_PS=500 HRQ_POST_QUARTER=1
+  HANDOFF_SHIFT_VARS ?= HRQ_LINK_PS=500
+else ifeq ($(REVISION),hrq)
+  HANDOFF_OUT ?= $(HANDOFF)
+else
+  $(error REVISION is hrq or hrq_eco, not $(REVISION))
+endif
+HANDOFF_DATABASE = $(or $(HANDOFF_ODB),$(RESULTS)/6_final.odb)
+HANDOFF_SOURCE = $(if $(HANDOFF_ODB),handoff-source,final)
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_VIEWS = hrq.gds hrq.lef hrq.v $(foreach corner,$(HANDOFF_CORNERS),hrq_$(corner).lib hrq_$(corner).spef) \
+  hrq_func.sdc hrq_shift.sdc
+VIEW = $(ORFS) HRQ_ODB=$(HANDOFF_DATABASE) HRQ_HANDOFF=$(HANDOFF_OUT) HRQ_REVISION=$(REVISION) \
+  HRQ_FUNC_VARS='$(HANDOFF_FUNC_VARS)' HRQ_SHIFT_VARS='$(HANDOFF_SHIFT_VARS)' RUN_SCRIPT=$(CURDIR)/scripts/write_view.tcl
+.PHONY: handoff handoff-source gds lef lib netlist spef sdc
 handoff: gds lef lib netlist spef sdc
+	@missing=0; for view in $(HANDOFF_VIEWS); do \
+	  [ -s $(HANDOFF_OUT)/$$view ] || { echo "handoff: $(HANDOFF_OUT)/$$view is missing"; missing=1; }; \
+	done; [ $$missing = 0 ] && echo "handoff: $(words $(HANDOFF_VIEWS)) views of $(REVISION) in $(HANDOFF_OUT)"
 
-gds: final
-	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/hrq.gds
+handoff-source:
+	@[ -s $(HANDOFF_ODB) ] || { echo "handoff: $(HANDOFF_ODB) does not exist"; exit 1; }
+	@mkdir -p $(HANDOFF_OUT)
 
-lef: final
-	@mkdir -p $(HANDOFF)
-	$(VIEW) HRQ_VIEW=lef RUN_LOG_NAME_STEM=view_lef run
+gds: $(HANDOFF_SOURCE)
+	@mkdir -p $(HANDOFF_OUT)
+	cp $(HANDOFF_DATABASE:.odb=.gds) $(HANDOFF_OUT)/hrq.gds
 
-netlist: final
-	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.v $(HANDOFF)/hrq.v
+lef: $(HANDOFF_SOURCE)
+	@mkdir -p $(HANDOFF_OUT)
+	$(VIEW) HRQ_VIEW=lef RUN_LOG_NAME_STEM=view_$(REVISION)_lef run
 
-spef: final
-	@mkdir -p $(HANDOFF)
-	$(VIEW) HRQ_VIEW=spef RUN_LOG_NAME_STEM=view_spef run
+netlist: $(HANDOFF_SOURCE)
+	@mkdir -p $(HANDOFF_OUT)
+	$(VIEW) HRQ_VIEW=netlist RUN_LOG_NAME_STEM=view_$(REVISION)_netlist run
+
+# One extraction serves every corner's SPEF, since the kit has one set of extraction rules.
+spef: $(HANDOFF_SOURCE)
+	@mkdir -p $(HANDOFF_OUT)
+	$(VIEW) HRQ_VIEW=spef RUN_LOG_NAME_STEM=view_$(REVISION)_spef run
 
 # Each corner is written in a session of its own, with only that corner's Liberty loaded.
 lib: spef
-	$(foreach corner,SS TT FF,$(VIEW) HRQ_VIEW=lib HRQ_CORNER=$(corner) RUN_LOG_NAME_STEM=view_lib_$(corner) run &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),$(VIEW) HRQ_VIEW=lib HRQ_CORNER=$(corner) RUN_LOG_NAME_STEM=view_$(REVISION)_lib_$(corner) run &&) true
 
 sdc:
-	@mkdir -p $(HANDOFF)
-	cp constraints/hrq_func.sdc constraints/hrq_shift.sdc $(HANDOFF)/
+	@mkdir -p $(HANDOFF_OUT)
+	$(VIEW) HRQ_VIEW=sdc RUN_LOG_NAME_STEM=view_$(REVISION)_sdc run
+
+# views read as a top level
+# Each corner is timed twice, each time in a session of its own: flat (the netlist with its
+# SPEF) and as the abstract and timing model inside a wrapper. Every corner runs, and the target
+# then fails if any corner had a port over the tolerance (scripts/read_views.tcl).
+READ_VIEWS = $(HANDOFF_OUT)
+READ_VIEWS_WORK ?= $(CURDIR)/build/read_views/$(REVISION)
+READ_VIEWS_TOLERANCE_PS ?= 10
+READ = $(ORFS) HRQ_VIEWS=$(READ_VIEWS) HRQ_TOLERANCE_PS=$(READ_VIEWS_TOLERANCE_PS) RUN_SCRIPT=$(CURDIR)/scripts/read_views.tcl
+.PHONY: read-views read-views-bad
+read-views:
+	@mkdir -p $(READ_VIEWS_WORK)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  for side in flat model; do \
+	    echo "read-views: $(REVISION) $$corner $$side"; \
+	    $(READ) HRQ_WORK=$(READ_VIEWS_WORK) HRQ_CORNER=$$corner HRQ_SIDE=$$side \
+	      RUN_LOG_NAME_STEM=read_views_$(REVISION)_$${side}_$$corner run > $(READ_VIEWS_WORK)/$${side}_$$corner.log 2>&1 || status=1; \
+	    grep '^read_views:' $(READ_VIEWS_WORK)/$${side}_$$corner.log || status=1; \
+	  done; \
+	done; exit $$status
+
+# Write an FF model from the SDC with its driving cells left in, which read-views must reject
+# The drivers are then counted into the input arcs, so some input figures must be over the
+# tolerance, where the views of make handoff have none.
+READ_VIEWS_BAD ?= $(CURDIR)/build/read_views/$(REVISION)_bad
+read-views-bad:
+	@mkdir -p $(READ_VIEWS_BAD)
+	$(ORFS) HRQ_ODB=$(HANDOFF_DATABASE) HRQ_HANDOFF=$(READ_VIEWS_BAD) HRQ_SPEF=$(READ_VIEWS)/hrq.spef \
+	  HRQ_MODEL_SDC=$(READ_VIEWS)/hrq_func.sdc HRQ_VIEW=lib HRQ_CORNER=FF RUN_SCRIPT=$(CURDIR)/scripts/write_view.tcl \
+	  RUN_LOG_NAME_STEM=read_views_$(REVISION)_bad_lib run > $(READ_VIEWS_BAD)/lib_FF.log 2>&1
+	@status=0; for side in flat model; do \
+	  $(READ) HRQ_WORK=$(READ_VIEWS_BAD) HRQ_CORNER=FF HRQ_SIDE=$$side HRQ_LIB=$(READ_VIEWS_BAD)/hrq_FF.lib \
+	    RUN_LOG_NAME_STEM=read_views_$(REVISION)_bad_$$side run > $(READ_VIEWS_BAD)/$${side}_FF.log 2>&1 || status=1; \
+	  grep '^read_views:' $(READ_VIEWS_BAD)/$${side}_FF.log; \
+	done; \
+	if [ $$status = 0 ]; then echo "read-views-bad: the model with its driving cells passed"; exit 1; fi; \
+	counts=$$(sed -n 's/^read_views: over .* at FF: \([0-9]*\) of \([0-9]*\) input figures.*/\1 \2/p' $(READ_VIEWS_BAD)/model_FF.log); \
+	set -- $$counts; \
+	if [ $$# = 2 ] && [ $$1 -gt 0 ]; then \
+	  echo "read-views-bad: rejected, as it must be ($$1 of $$2 input figures over the tolerance)"; \
+	else \
+	  echo "read-views-bad: failed, but not on the input figures ($$counts)"; exit 1; \
+	fi

@@ -5,6 +5,44 @@ set handoff $::env(HRQ_HANDOFF)
 file mkdir $handoff
 puts "write_view: $view from $::env(HRQ_ODB)"
 
+# Return a mode's settings, NAME=VALUE words, as a dictionary
+proc mode_settings {variable} {
+  set settings [dict create]
+  if {[info exists ::env($variable)]} {
+    foreach word $::env($variable) {
+      if {![regexp {^([A-Za-z_]\w*)=(\S+)$} $word -> name value]} {
+        error "write_view: $variable holds '$word', not NAME=VALUE"
+      }
+      dict set settings $name $value
+    }
+  }
+  return $settings
+}
+
+# Constraints of each mode
+# A revision's settings (the ECO's link budget) are written at the head of its copy, as Tcl
+# variables, which the SDC reads ahead of the environment.
+if {$view eq "sdc"} {
+  foreach mode {func shift} variable {HRQ_FUNC_VARS HRQ_SHIFT_VARS} {
+    set source [open $::env(HRQ_ROOT)/constraints/hrq_$mode.sdc]
+    set constraints [read $source]
+    close $source
+    set out [open $handoff/hrq_$mode.sdc w]
+    set settings [mode_settings $variable]
+    if {[dict size $settings] > 0} {
+      puts $out "# Settings of revision $::env(HRQ_REVISION), written by make sdc"
+      dict for {name value} $settings {
+        puts $out "set ::$name $value"
+      }
+      puts $out ""
+    }
+    puts -nonewline $out $constraints
+    close $out
+    puts "write_view: wrote $handoff/hrq_$mode.sdc"
+  }
+  exit
+}
+
 # Abstract
 if {$view eq "lef"} {
   read_db $::env(HRQ_ODB)
@@ -13,8 +51,19 @@ if {$view eq "lef"} {
   exit
 }
 
+# Netlist without the physical-only cells
+if {$view eq "netlist"} {
+  set ::env(HRQ_CORNER) SS
+  source $::env(HRQ_ROOT)/scripts/corner_libs.tcl
+  source $::env(SCRIPTS_DIR)/util.tcl
+  read_db $::env(HRQ_ODB)
+  write_verilog -remove_cells [find_physical_only_masters] $handoff/hrq.v
+  puts "write_view: wrote $handoff/hrq.v"
+  exit
+}
+
 # Parasitics
-# The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
+# The kit has one set of extraction rules, so the corners' SPEF files are links to one extraction.
 if {$view eq "spef"} {
   set ::env(HRQ_CORNER) SS
   source $::env(HRQ_ROOT)/scripts/corner_libs.tcl
@@ -22,33 +71,73 @@ if {$view eq "spef"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $handoff/hrq.spef
-  puts "write_view: wrote $handoff/hrq.spef"
+  foreach corner {SS TT FF} {
+    file delete $handoff/hrq_$corner.spef
+    file link -hard $handoff/hrq_$corner.spef $handoff/hrq.spef
+  }
+  puts "write_view: wrote $handoff/hrq.spef, linked as hrq_SS.spef, hrq_TT.spef and hrq_FF.spef"
   exit
 }
 
 # Timing model at one corner
-# The model comes from the constraints without set_driving_cell, because the clock port's driving
-# cell would otherwise be counted into every arc and hide hold at the top.
+# The model comes from the constraints without set_driving_cell. write_timing_model would count
+# the clock port's driving cell into every arc, and the top adds its own driver.
 if {$view eq "lib"} {
   set corner $::env(HRQ_CORNER)
   source $::env(HRQ_ROOT)/scripts/corner_libs.tcl
   read_db $::env(HRQ_ODB)
-  set source [open $::env(HRQ_ROOT)/constraints/hrq_func.sdc]
-  set lines [split [read $source] "\n"]
-  close $source
-  set constraints $handoff/hrq_func_model.sdc
-  set out [open $constraints w]
-  puts $out "# Written by scripts/write_view.tcl from constraints/hrq_func.sdc without set_driving_cell"
-  foreach line $lines {
-    if {![string match "set_driving_cell*" $line]} {
-      puts $out $line
+
+  # Refuse a session that holds another corner's Liberty
+  set others [lsearch -all -inline -not {SS TT FF} $corner]
+  foreach library [get_libs *] {
+    set file [file tail [get_property $library filename]]
+    foreach other $others {
+      if {[regexp "_${other}(_|\\.)" $file]} {
+        error "write_view: $file of corner $other is loaded in the $corner session"
+      }
     }
   }
-  close $out
+
+  # Write the model's constraints
+  # HRQ_MODEL_SDC names constraints to be taken as they are, which read-views-bad uses.
+  if {[info exists ::env(HRQ_MODEL_SDC)] && $::env(HRQ_MODEL_SDC) ne ""} {
+    set constraints $::env(HRQ_MODEL_SDC)
+    puts "write_view: model constraints taken as they are from $constraints"
+  } else {
+    set source [open $::env(HRQ_ROOT)/constraints/hrq_func.sdc]
+    set lines [split [read $source] "\n"]
+    close $source
+    set constraints $handoff/hrq_func_model.sdc
+    set out [open $constraints w]
+    puts $out "# Written by scripts/write_view.tcl from constraints/hrq_func.sdc without set_driving_cell"
+    set dropped 0
+    foreach line $lines {
+      if {[regexp {^\s*set_driving_cell\M} $line]} {
+        incr dropped
+      } else {
+        puts $out $line
+      }
+    }
+    close $out
+    if {$dropped == 0} {
+      error "write_view: hrq_func.sdc has no set_driving_cell to leave out"
+    }
+  }
+  dict for {name value} [mode_settings HRQ_FUNC_VARS] {
+    set ::$name $value
+  }
+
+  # Time with the extracted wires
+  # The parasitics are read again after the constraints, because the port loads are timed wrongly
+  # until then.
+  set spef $handoff/hrq.spef
+  if {[info exists ::env(HRQ_SPEF)] && $::env(HRQ_SPEF) ne ""} {
+    set spef $::env(HRQ_SPEF)
+  }
   set ::clock_tree_built 1
-  read_spef $handoff/hrq.spef
+  read_spef $spef
   source $constraints
-  read_spef $handoff/hrq.spef
+  read_spef $spef
   write_timing_model -library_name hrq_$corner -cell_name hrq $handoff/hrq_$corner.lib
   puts "write_view: wrote $handoff/hrq_$corner.lib"
   exit
