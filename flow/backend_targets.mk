@@ -33,9 +33,11 @@ $(foreach pair,place_dp:3_5_place_dp scan:3_place cts:4_cts grt:5_1_grt route:5_
 # three cores for the checks beside them. Results repeat at a fixed thread count.
 BACKEND_CORES ?= 12
 BACKEND_CPUS ?= 0-11
-BACKEND = taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+STAGE_CPUS = $(BACKEND_CPUS)
+STAGE_CORES = $(BACKEND_CORES)
+BACKEND = taskset -c $(STAGE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(BACKEND_CORES) DONT_USE_CELLS='$(BACKEND_DONT_USE)'
+  NUM_CORES=$(STAGE_CORES) DONT_USE_CELLS='$(BACKEND_DONT_USE)'
 
 .PHONY: place-dp scan cts grt route final
 place-dp: $(STAMPS)/place_dp.$(PLACE_DP_KEY)
@@ -89,6 +91,12 @@ $(STAMPS)/grt.$(GRT_KEY): | $(STAMPS)/cts.$(CTS_KEY)
 	@touch $@
 
 # detailed routing and filler cells
+# Detailed routing runs on ten threads: on twelve, base-r1's first passes held 41 to 46 GB of the
+# machine's 47 GB, and rr-t1 was stopped at 48 GB. The router's memory grows with its threads.
+ROUTE_CORES ?= 10
+ROUTE_CPUS ?= 0-9
+$(STAMPS)/route.$(ROUTE_KEY): private STAGE_CPUS = $(ROUTE_CPUS)
+$(STAMPS)/route.$(ROUTE_KEY): private STAGE_CORES = $(ROUTE_CORES)
 $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/grt.$(GRT_KEY)
 	@echo "route: inputs changed, routing in detail"
 	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
