@@ -1040,7 +1040,9 @@ edge where they can, because rows under 14 um wide get no tap cell.
      -
      - about 100
 
-A context channel holds its two banks' address registers and write buffers. A
+A context channel holds its two banks' address registers, write buffers and
+sweep registers. Every bank steps the sweep with registers of its own, because a
+shared register would drive the write data selects of all eight banks. A
 bank's ten buffer entries of 137 bits are about 1,370 scan flip-flops of
 0.36 um2 (``SDFHx1_ASAP7_75t_R``), so with its compare and read mux a bank needs
 about 800 um2 beside it. Two banks in a channel 84 um high at 70% local density

@@ -271,15 +271,11 @@ module hrq_ctx_bank
       ram_we <= 1'b0;
       ram_addr <= '0;
       reading <= 1'b0;
-      sweep_writing <= 1'b0;
-      sweep_fetch <= 1'b0;
       drain_select <= '0;
     end else begin
       ram_ce <= sweep_read || sweep_write || read_valid || drain;
       ram_we <= sweep_write || drain;
       reading <= read_valid && !sweep_read && !sweep_write;
-      sweep_writing <= sweep_write;
-      sweep_fetch <= sweep_read;
       drain_select <= launch;
       if (sweep_read || sweep_write) begin
         ram_addr <= sweep_row;
@@ -288,6 +284,22 @@ module hrq_ctx_bank
       end else begin
         ram_addr <= drain_row;
       end
+    end
+  end
+
+  // Step the sweep in every bank
+  // The eight banks' copies have equal inputs. The keep attribute stops synthesis from merging
+  // them into one register, which would then drive the write data selects of all eight banks.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_writing <= 1'b0;
+      sweep_fetch <= 1'b0;
+      sweep_capture <= 1'b0;
+    end else begin
+      sweep_writing <= sweep_write;
+      sweep_fetch <= sweep_read;
+      sweep_capture <= sweep_fetch;
     end
   end
 
@@ -305,11 +317,9 @@ module hrq_ctx_bank
     if (rst) begin
       data_phase <= 1'b0;
       hit <= 1'b0;
-      sweep_capture <= 1'b0;
     end else begin
       data_phase <= reading;
       hit <= (reading || sweep_fetch) && |read_match;
-      sweep_capture <= sweep_fetch;
     end
   end
 

@@ -396,6 +396,9 @@ module hrq_reply_intake
   assign sweep_row = sweep_step[0] ? sweep_write_row : sweep_step[ROW_W:1];
 
   // hand the swept numbers to the free list
+  // The valid bit equals each bank's sweep write register, and the keep attribute holds it apart,
+  // so that it can sit by the free list.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_fl_valid <= 1'b0;
