@@ -32,7 +32,7 @@ module hrq_ctx_bank
 
   localparam int ENTRIES = WBUF_ENTRIES + INIT_ENTRIES;
 
-  // Entries 0 to 7 take write-backs and entries 8 and 9 take initial contexts,
+  // Entries 0 to 8 take write-backs and entries 9 and 10 take initial contexts,
   // so both writes can land in one cycle without a data mux in front of every entry.
   logic [ENTRIES-1:0]      entry_valid;
   logic [ROW_W-1:0]        entry_row [ENTRIES];
