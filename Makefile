@@ -117,6 +117,9 @@ clean-flow:
 # clock tree, routing and hand-off views
 include flow/backend_targets.mk
 
+# timing ECO on the routed base
+include flow/eco.mk
+
 # power sources at the assumed M8 crossings, written into the sign-off configuration
 .PHONY: power-sources
 power-sources: floorplan

@@ -48,11 +48,24 @@ set_output_delay {*}$clk_outside -max 400 [get_ports hreq_ready]
 set_output_delay {*}$clk_outside -min 0 [get_ports hreq_ready]
 
 # response posting
+# The ECO moves the posting pins into the western quarter of the north edge (HRQ_POST_QUARTER = 1,
+# a Tcl or environment variable). The specification gives both spans the same 400 ps, so the
+# setting is only checked here.
+set post_quarter 0
+if {[info exists ::HRQ_POST_QUARTER]} {
+  set post_quarter $::HRQ_POST_QUARTER
+} elseif {[info exists ::env(HRQ_POST_QUARTER)]} {
+  set post_quarter $::env(HRQ_POST_QUARTER)
+}
+if {$post_quarter ni {0 1}} {
+  error "hrq_shift.sdc: HRQ_POST_QUARTER is $post_quarter, not 0 or 1"
+}
+set post_ps 400
 set post_inputs [get_ports {post_awready post_wready post_bvalid post_bresp[*]}]
 set post_outputs [get_ports {post_awvalid post_awaddr[*] post_awlen[*] post_wvalid post_wdata[*] post_wlast post_bready}]
-set_input_delay {*}$clk_outside -max 400 $post_inputs
+set_input_delay {*}$clk_outside -max $post_ps $post_inputs
 set_input_delay {*}$clk_outside -min 0 $post_inputs
-set_output_delay {*}$clk_outside -max 400 $post_outputs
+set_output_delay {*}$clk_outside -max $post_ps $post_outputs
 set_output_delay {*}$clk_outside -min 0 $post_outputs
 
 # MSI-X requests
@@ -61,16 +74,29 @@ set_input_delay {*}$clk_outside -min 0 [get_ports msix_ready]
 set_output_delay {*}$clk_outside -max 450 [get_ports {msix_valid msix_vector[*]}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {msix_valid msix_vector[*]}]
 
+# exchange-engine link budget
+# The ECO raises both links to 500 ps through HRQ_LINK_PS, a Tcl or environment variable. Without
+# it the base's 400 ps stands.
+set link_ps 400
+if {[info exists ::HRQ_LINK_PS]} {
+  set link_ps $::HRQ_LINK_PS
+} elseif {[info exists ::env(HRQ_LINK_PS)]} {
+  set link_ps $::env(HRQ_LINK_PS)
+}
+if {![string is double -strict $link_ps] || $link_ps < 400} {
+  error "hrq_shift.sdc: HRQ_LINK_PS is $link_ps, not a budget of at least the specification's 400 ps"
+}
+
 # exchange start
-set_input_delay {*}$clk_outside -max 400 [get_ports xs_ready]
+set_input_delay {*}$clk_outside -max $link_ps [get_ports xs_ready]
 set_input_delay {*}$clk_outside -min 0 [get_ports xs_ready]
-set_output_delay {*}$clk_outside -max 400 [get_ports {xs_valid xs_data[*]}]
+set_output_delay {*}$clk_outside -max $link_ps [get_ports {xs_valid xs_data[*]}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {xs_valid xs_data[*]}]
 
 # completion events
-set_input_delay {*}$clk_outside -max 400 [get_ports {xc_valid xc_data[*]}]
+set_input_delay {*}$clk_outside -max $link_ps [get_ports {xc_valid xc_data[*]}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {xc_valid xc_data[*]}]
-set_output_delay {*}$clk_outside -max 400 [get_ports xc_ready]
+set_output_delay {*}$clk_outside -max $link_ps [get_ports xc_ready]
 set_output_delay {*}$clk_outside -min 0 [get_ports xc_ready]
 
 # configuration

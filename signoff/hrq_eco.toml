@@ -3,16 +3,32 @@ name = "hrq_eco"
 design = "design.json"
 patience = 4
 
-[files]
-synth = "build/flow/results/asap7/hrq/base/1_synth.v"
-odb = "build/eco/results/6_final.odb"
-gds = "build/eco/results/6_final.gds"
+# The ECO's build tree (make eco), which a trial can give elsewhere with -D eco_home=PATH
+[vars]
+eco_home = "build/eco"
 
-# the frozen base, which the ECO script edits
+[files]
+synth = "build/flow/results/asap7/hrq/base/1_2_yosys.v"
+odb = "$eco_home/results/6_final.odb"
+gds = "$eco_home/results/6_final.gds"
+
+# the routed base, which the ECO script edits
 [frozen]
 start = "build/flow/results/asap7/hrq/base/6_final.odb"
-keep = ["logic", "clock_tree", "outline", "ports"]
-reason = "the ECO moves the posting pins and resizes or buffers cells only"
+keep = ["logic", "clock_tree", "outline", "ports", "pins", "pin_order", "placement"]
+except = [
+  # The posting pins move into the western quarter of the north edge, the next top-level floorplan.
+  "post_*",
+  # These two stay in place, but the posting pins now come ahead of MSI-X on the edge, so each
+  # has another neighbour to its west.
+  "hreq_ready", "msix_valid",
+  # Cells resized to another footprint are legalized again. These are the ten that moved in
+  # trial eco-t1 on base-r2, as make eco-count lists them. A name that matches no change fails,
+  # so the list is taken again from eco-count on each routed base.
+  "_114894_", "_114985_", "_116328_", "_116628_", "_116785_", "_122558_",
+  "hold30350", "hold33014", "place22834", "place23667",
+]
+reason = "the posting pins move into the western quarter of the north edge, which reorders their neighbours, and cells resized to another footprint are legalized again"
 
 # operating modes, with the exchange-engine links at 500 ps
 [[mode]]
@@ -23,21 +39,11 @@ vars = { HRQ_LINK_PS = "500", HRQ_POST_QUARTER = "1" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/hrq_shift.sdc"]
-vars = { HRQ_LINK_PS = "500" }
+vars = { HRQ_LINK_PS = "500", HRQ_POST_QUARTER = "1" }
 
-# the revised exchange-engine budgets
-[[timing.port]]
-name = "xs_*"
-modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "xc_*"
-modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
+# exchange-engine budgets
+# The revised 500 ps reaches the constraints through HRQ_LINK_PS in both modes, and the ECO's
+# timing report prints the xs_ and xc_ delays as read (500 ps at every port, maximum, and 0 ps
+# minimum). The included limits give xs_* and xc_* 400 ps, and the first entry that matches a
+# port binds, so a 500 ps entry here would never be checked. None is kept, and the 400 ps
+# entries hold the delays to no less than the base's budget.

@@ -1,0 +1,215 @@
+# Sibuyan-HRQ timing ECO, edit session
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(HRQ_ROOT)/flow/setup.tcl
+source $::env(HRQ_ROOT)/eco/eco_report.tcl
+set ::eco_start [clock seconds]
+
+# Load the routed base
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(HRQ_ECO_START)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+eco_step "base loaded, [llength [$block getInsts]] instances"
+
+# Read the functional constraints with the tree built and the revised link budget
+set ::clock_tree_built 1
+read_sdc $::env(HRQ_FUNC_SDC)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Print the link delays as the session read them
+eco_link_delays $::env(REPORTS_DIR)/eco_func_loaded.sdc
+
+# Take the fill out of the rows
+# This comes ahead of the estimator, which would otherwise see the fill's supply pins go.
+remove_fillers
+
+# Annotate the base's extracted wires at both corners
+# The placement estimate comes first and sets up the estimator, so that each net that the ECO
+# touches is estimated again from its placement. The extracted wires then replace the estimate
+# on every net.
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(HRQ_ECO_START)/6_final.spef
+}
+eco_step "parasitics read"
+eco_report "base"
+
+# Record every instance before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Start the incremental router
+# The standing wires already take their tracks from the router, so the layer reserves of the
+# global-route stage are set to zero here. With them on top as well, the router was still in its
+# maze rounds after 30 minutes on 10,003 nets (trial eco-t1). Its rounds and verbosity are fixed
+# when it starts.
+source $::env(HRQ_ROOT)/flow/route.tcl
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+global_route -start_incremental -congestion_iterations 10 -allow_congestion -verbose
+eco_step "incremental router started"
+
+# Move the posting pins into the western quarter of the north edge
+# The bus moves as one piece by a whole number of M5 tracks, so every pin keeps its layer, size,
+# track, order and spacing, and its east edge stays inside the quarter. MSI-X starts 2 um east
+# of the quarter, where the floorplan placed it.
+set core [$block getCoreArea]
+set quarter_ux [expr {[$core xMin] + ([$core xMax] - [$core xMin]) / 4}]
+set pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set posting {}
+set east 0
+foreach bterm [$block getBTerms] {
+  if {![string match "post_*" [$bterm getName]]} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[[$box getTechLayer] getName] ne "M5"} {
+    error "eco: [$bterm getName] is on [[$box getTechLayer] getName], not M5"
+  }
+  lappend posting $bterm
+  set east [expr {max($east, [$box xMax])}]
+}
+set shift [expr {-(($east - $quarter_ux + $pitch - 1) / $pitch + 1) * $pitch}]
+foreach bterm $posting {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  odb::dbBox_destroy $box
+  odb::dbBox_create $bpin $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1
+}
+puts [format "eco: moved %d posting pins by %.3f um, east end at %.3f um, quarter ends at %.3f um" \
+  [llength $posting] [expr {double($shift) / $dbu}] [expr {double($east + $shift) / $dbu}] \
+  [expr {double($quarter_ux) / $dbu}]]
+
+# Take the wires off the posting nets and estimate them to their new pins
+# Each port is taken off its net and put back, which puts the net up for the incremental router.
+# The estimator is not told of a port's connections, so each net is estimated here.
+foreach bterm $posting {
+  set net [$bterm getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $bterm disconnect
+  $bterm connect $net
+  set timed [sta::find_net [$net getName]]
+  if {$timed eq "NULL" || $timed eq ""} {
+    error "eco: the timer has no net [$net getName]"
+  }
+  est::estimate_parasitic_net $timed
+}
+eco_step "posting pins moved"
+eco_report "pins moved"
+
+# Keep the clock tree out of the repair
+# Every clock net and every cell that drives one is left untouched, so the tree and every flop's
+# clock leaf stay as they are.
+set clock_nets {}
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend clock_nets [sta::find_net [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend clock_cells [sta::find_instance [[$iterm getInst] getName]]
+    }
+  }
+}
+if {[llength $clock_nets] == 0 || [llength $clock_cells] == 0} {
+  error "eco: found no clock net or clock cell to hold"
+}
+set_dont_touch $clock_nets
+set_dont_touch $clock_cells
+puts "eco: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
+
+# Repair by resizing and buffering only
+# Buffer removal, gate cloning and pin swaps change a net whose own cells stay as they were,
+# which the wire step below would miss. Setup repair is bounded as after the tree, where it
+# cycled for over 40 minutes on one clock gate enable.
+repair_design -verbose
+eco_step "slew and capacitance repaired"
+repair_timing_helper -setup -max_iterations 150 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+eco_step "setup repaired"
+repair_timing_helper -hold -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+eco_step "hold repaired"
+unset_dont_touch $clock_nets
+unset_dont_touch $clock_cells
+eco_report "repaired"
+
+# Return the master's name without its threshold flavour
+proc eco_footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+# Legalize the new and resized cells with every other cell locked where it stands
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  if {[eco_footprint [lindex [dict get $before $name] 0]] ne [eco_footprint [[$inst getMaster] getName]]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: $added cells added, $resized resized to another footprint, [llength $locked] locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_step "placed"
+
+# Take the wires off every net of an added, resized or moved cell
+set dirty [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set changed 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y orient
+    lassign [$inst getLocation] new_x new_y
+    set shifted [expr {$x != $new_x || $y != $new_y || $orient ne [$inst getOrient]}]
+    incr moved $shifted
+    set changed [expr {$shifted || [eco_footprint $master] ne [eco_footprint [[$inst getMaster] getName]]}]
+  }
+  if {!$changed} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set dirty [$net getName] $net
+  }
+}
+set unwired 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "eco: $moved cells moved, wires taken off $unwired of [dict size $dirty] nets"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
+eco_step "routed globally"
+
+# Write the placed database and the constraints as loaded
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_placed.sdc
+eco_step "placed database written"
