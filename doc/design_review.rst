@@ -204,3 +204,113 @@ shows the fix works.
      - A rule for software: per queue, the requests submitted minus the
        response records consumed never exceed the ring's entry count.
      - ``ring_limit``
+
+Findings from the first routed sign-off run
+-------------------------------------------
+
+R18 to R28 come from reading the first whole sign-off run on the routed block
+(so-r2, on base-r2's layout) and the flow that built it. Each fix went into the
+flow runs named in the last column, which are judged at global route
+(``make report-grt-timing``) before any detailed route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The clock tree misses its slew limit and port-register budget once
+       routed: ``clk`` skew 226.3 ps at SS, 447 clock pins over 60 ps at TT,
+       370 of 1,541 port registers off the mean arrival. At global route,
+       73 of the 74 nets with slow clock pins have sinks on both sides of a
+       macro column, and their leaf nets route round the column's top.
+     - Serious
+     - Leaf nets are kept on one side of the macros, the leaf clusters and the
+       builder's wire estimate follow the leaf layers (M2 and M3), and the
+       budget is derived in the specification's clock tree section.
+     - r3 at global route: one register clock pin over 60 ps against 490;
+       skew 385.3 ps at SS, not yet within budget
+   * - R19
+     - None of the 24 ``clk`` macro pins is in the 30 to 40 ps early window
+       (R11); the reorder slots are up to 143 ps early at SS at global route,
+       which takes that much setup from their address paths.
+     - Moderate
+     - The early clock is kept, since it costs one delay cell on 3,568 macro
+       inputs (base-r2), and the pins are aimed again after the tree's slew
+       buffers.
+     - r3 at global route: 5 of 22 in the window at FF; r4 after the tree:
+       15 of 24 (placement parasitics); not yet met
+   * - R20
+     - No repair ran on routed or global-route parasitics: 3,400 slew pins at
+       SS, setup -394.7 ps and hold -133.0 ps in so-r2.
+     - Serious
+     - Slew, capacitance, setup and hold are repaired on global-route
+       parasitics before the one detailed route.
+     - r3 at global route: 275 slew pins, setup -111.3 ps, hold -52.3 ps,
+       against 1,911, -266.5 and -128.0 unrepaired
+   * - R21
+     - Hold misses on up to 2,850 scan inputs at FF, between neighbours on
+       different leaf branches.
+     - Serious
+     - The chains are ordered after the tree so that neighbours share a leaf
+       (22,683 of 26,091 pairs on base's tree, against 7,353).
+     - Scan-order trial on base's tree; r3: 21,777 of 26,076 pairs, and
+       5,861 hold endpoints after the tree against 15,054 in ct1
+   * - R22
+     - Placed setup of -110.1 ps on ``u_req.entry_queue`` to
+       ``u_req.lookup_enable``, and routed -394.7 ps on
+       ``u_reply.free_push_valid`` to ``u_reorder.slot_addr``.
+     - Moderate
+     - Timing base's global route by start and end register groups found
+       that synthesis had merged the eight banks' sweep registers into one,
+       which started 290 of the 400 worst endpoints (-266.5 ps). Each bank now
+       keeps its own (``(* keep *)``, function unchanged). The two paths of
+       the report are placement and clock cures, not registers: request
+       intake's lookup reached +37.8 ps placed with its RTL unchanged, and a
+       register on the reorder crossing would stand at the centre and add a
+       cycle on the slot RAMs.
+     - ``bench`` (fn-sweep); placed in ws-p4, the sweep path +185.1 ps
+       against +114.0 ps in base-r1; not yet at global route
+   * - R23
+     - The posting region keeps about 100 by 66 um of the north band nearly
+       empty.
+     - Minor
+     - The region is sized to its registers at half density, 50 um along the
+       north edge at the western end of the middle third.
+     - r3, r4 (floorplan)
+   * - R24
+     - The router's last violation is an M4 wire on the first track above the
+       top edge of context bank 7.
+     - Moderate
+     - A 0.2 um M4 obstruction along each macro's top and bottom edges.
+     - Not yet covered (needs a detailed route)
+   * - R25
+     - The ``rtl`` check finds 7,063 of 26,723 registers unproved, with final
+       registers under synthesis's own names.
+     - Moderate
+     - Register arrays are mapped to flip-flops before synthesis, so every
+       synthesized flip-flop keeps an RTL name (26,241 of 26,241, wt-rtl).
+     - wt-rtl (names); the check needs a layout from r3 or r4
+   * - R26
+     - The pipeline Murphi model describes the plan's shared write buffer,
+       not the RTL's initial-context entries and the two-register
+       ``xc_ready`` with a margin of three.
+     - Moderate
+     - The model follows the RTL: five stages, nine write-back and two
+       initial-context entries, the initial write's hold register and the
+       two-register ``xc_ready``. It found no RTL fault.
+     - ``make model`` and ``make model-broken`` (15 broken variants fail)
+   * - R27
+     - CI takes about 27 minutes against an aim of 20.
+     - Minor
+     - ``goals`` leaves CI, and the placed checks run side by side.
+     - CI run of this change (see the README)
+   * - R28
+     - The layout picture is a placement density map.
+     - Minor
+     - ``make layout-picture`` draws the routed layout.
+     - ``runs/layout.png`` (base-r2)

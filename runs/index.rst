@@ -219,3 +219,43 @@ give the cause and fix of each run that decided something.
      - --
      - 5,805 cells added
      - *Timing repair on the routed database: first trial*
+   * - ct1
+     - 9a61f1b
+     - base-r2's global placement with the new clock tree; stopped in global routing's pin access
+     - -32.7 (after the tree)
+     - -431.9 (after the tree)
+     - -100.7 (after the tree)
+     - --
+     - --
+     - --
+     - *Clock tree for the strip, scan order and repair at global route*
+   * - r3
+     - 9a61f1b
+     - synthesis to global routing with repair on its parasitics: fixed outline, register arrays mapped first, new tree, scan order after the tree
+     - -111.3 (global-route parasitics)
+     - -22,258.9 (same)
+     - -52.3 (same)
+     - 0
+     - --
+     - 107,274 synthesized cells; 50.0% starting utilization
+     - *Clock tree for the strip, scan order and repair at global route*
+   * - r4
+     - 9a61f1b
+     - r3's global placement with the macro clock pins aimed again after the slew buffers; global routing stopped in its hold repair
+     - -6.9 (after the tree); -93.9 (resizer, after setup repair at global route)
+     - -24.8 (after the tree)
+     - -32.9 (after the tree)
+     - 0
+     - --
+     - --
+     - *Clock tree for the strip, scan order and repair at global route*
+   * - ws-p4
+     - 992f184
+     - global placement with each bank's sweep registers kept apart
+     - -45.9
+     - -106.1
+     - --
+     - --
+     - --
+     - --
+     - commit 992f184

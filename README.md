@@ -9,8 +9,8 @@ a 4:1 strip between the host DMA engine (north) and the FC exchange engine (sout
 
 ![Final layout](runs/layout.png)
 
-The picture is the placement density of the final layout of run base-r2, written by
-`make layout-picture LAYOUT_STAGE=6_final` (`scripts/layout_picture.tcl`).
+The picture is the routed layout of run base-r2 (macros outlined, cells in grey, M5 and M7
+wiring, pins on the edges), written by `make layout-picture` (`scripts/layout_picture.tcl`).
 
 The design is **not signed off**. The table gives each target of the specification against the
 latest measured figure and the run that made it (runs are described in `runs/index.rst`).
@@ -21,7 +21,9 @@ made again on base-r2 with `--record`, which gave the verdict SIGNOFF FAIL: 23 c
 `routing` failed, and `rtl`, `slack`, `clocks` and `electrical` are open. ci-9a61f1b is `.ci/run`
 on a clean clone of 9a61f1b. fn-merge is `signoff run --only
 lock,design,bench,goals,coverage,mutants` on the frozen RTL, and fn-aim the same after the
-bench's checks aimed at the mutant survivors.
+bench's checks aimed at the mutant survivors. fn-sweep is `signoff run --only
+lock,design,bench,coverage,mutants` on the RTL of 992f184. r3 and r4 are rebuilds
+with the fixes for so-r2's misses, judged at global route (`runs/clock_tree_for_the_strip.rst`).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -35,9 +37,10 @@ bench's checks aimed at the mutant survivors.
 | Request entries per cycle, at least 0.5 | 0.500 | fn-merge |
 | Response entries per cycle, at least 0.5 | 0.500 | fn-merge |
 | Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | reply-intake unit bench; fn-merge |
-| Size about 50,000 cells, `NUM_VECTORS` within 16 to 48 | `NUM_VECTORS` 16; 107,710 synthesized, 119,501 placed (a listed miss of the estimate; `signoff`'s size check passes at 1.5 times its planned 100,000) | base-r1 |
+| Planned size 108,000 synthesized cells (the specification's ceiling 216,000), `NUM_VECTORS` within 16 to 48 | `NUM_VECTORS` 16; 107,710 synthesized, 119,501 placed (base-r1), 138,276 final (base-r2); r3's synthesis, with register arrays mapped to flip-flops first, 107,274 cells in synthesis's statistics (107,476 for base by the same count) | base-r1, base-r2, r3 |
 | SLVT at most 28% of cells | 0.7% of 138,276 final cells (0.0% placed) | base-r2 |
 | Starting utilization 50%, 4:1 strip | 50.4% at the floorplan and 55.1% final (cells and macros over the core), core 608.90 x 152.55 um, die 613.01 x 156.87 um | base-r2 |
+| Die area at most 96,200 um2, the outline of the RTL freeze | 96,162 um2; the floorplan now holds that outline (r3: 50.0% at the floorplan) | base-r2, r3 |
 | Layers M1 to M7 | M1 to M7, checked by `make check-floorplan` | ci-9a61f1b |
 | Exchange-engine port paths with 150 ps of setup slack (for the ECO) | `xc` in +567.5 ps, `xc_ready` out +357.0 ps, `xs` out +438.4 ps, `xs_ready` in +277.7 ps (placed) | base-r1 |
 | Loop stage and RAM read paths | loop +150.0 ps, fakeram_256x128 reads +106.9 ps, queue state reads +290.3 ps (placed) | base-r1 |
@@ -69,23 +72,24 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 
 | Target | What it does |
 |---|---|
-| `make ci` | The landing checks: `signoff run --only lock,design,bench,goals,coverage,mutants` on cores of its own beside the flow through global placement with its checks, then `signoff run --early` on the placed database. This is the test command that `.ci/run` calls. |
+| `make ci` | The landing checks: `signoff run --only lock,design,bench,coverage,mutants` on cores of its own beside the flow through global placement, then the flow checks and the floorplan check on the flow's cores while `signoff run --early` reads the placed database on the other cores. It prints the bench's three throughput figures from the function report, and the whole run judges their goals, because the die area goal needs a layout. This is the test command that `.ci/run` calls. |
 | `make bench` | The testbench on the RTL through `signoff` (twelve runs). |
 | `make synth floorplan place-gp` | The flow stages through global placement. Each stage reruns only when the content of its inputs changes. |
-| `make ci-flow` | Global placement, then the flow checks, the placed timing report and the floorplan check. |
+| `make ci-flow` | Global placement, then the flow checks in `func` and `shift` and the floorplan check, side by side. The placed timing report, `make report-placed`, judges nothing and is not part of CI. |
 | `make early` | `signoff run --early` on the placed database. |
-| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree, global and detailed routing, and the GDS, on twelve threads pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
+| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics, detailed routing, and the GDS, on twelve threads pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
 | `make route-repair` | Slew, setup and hold repair on the routed database with extracted parasitics, the clock leaf nets with slow clock pins put up for routing again, placement of the changes (`flow/route_repair.tcl`, `flow/clock_reroute.tcl`), then in a second session global and detailed routing of the changed nets (`flow/route_repair_route.tcl`), and the final report and GDS again. Run in parts on a copy of base-r2 (rr-t1, `runs/route_repair_trial.rst`): the repair and the global route ran; detailed routing went over the whole die and past the machine's memory, and was stopped. Not part of `make signoff`. |
-| `make report-grt-timing` | Setup, hold, setup TNS, pins over their slew limit and the worst register clock-pin slew of the globally routed database, timed with its global routes' parasitics (`scripts/report_grt_timing.tcl`), so that a change to the tree, the layers or the repair can be judged before detailed routing. A report; it judges nothing. |
+| `make report-grt-timing` | Setup, hold, setup TNS, pins over their slew limit, the worst register clock-pin slew, the register clock pins over 60 ps, the `clk` insertion and skew and each macro's clock offset at both corners, of the globally routed database timed with its global routes' parasitics (`scripts/report_grt_timing.tcl`), so that a change to the tree, the layers or the repair can be judged before detailed routing. A report; it judges nothing. |
 | `make report-clock` | Skew, insertion delay, macro clock offsets, hold buffers and clock-pin slew at SS, TT and FF, each corner in a session of its own; fails on a clock pin over 60 ps. |
-| `make scan-shift`, `make scan-shift-broken` | The scan shift simulation through all 17 chains of the final netlist, and the same on a copy with one chain cut, which must fail. |
+| `make scan-shift`, `make scan-shift-broken`, `make scan-shift-bad` | The scan shift simulation through all 17 chains of the final netlist, the same on a copy with one chain cut, which must fail, and on a chain list with two flops of chain 3 swapped, which must fail on that chain's order. |
 | `make report-final`, `make report-final-bad` | Starting and final utilization and the threshold flavours, failing over 28% SLVT, and the same on a placement with a third of its cells swapped to SLVT, which must fail. |
 | `make power-sources` | Writes `signoff/power_sources.toml`, the IR-drop sources at the assumed M8 crossings. |
 | `make signoff` | Rebuilds the block from the checkout to the GDS, then runs the project's own scripts and `signoff run signoff/hrq.toml` whole. In base-r2 its parts ran as separate commands, the sign-off run beside the scripts, and not as one `make signoff`. |
-| `make handoff` | The hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC. |
+| `make handoff` | The hand-off views under `build/handoff/` (`REVISION=hrq_eco`: the ECO's, under `build/handoff_eco/`): GDS, LEF, Liberty at SS, TT and FF, each written in a session with that corner alone and from constraints without the clock port's driving cell, the netlist, SPEF for each corner and the SDC of each mode. It fails if a view is missing. |
+| `make read-views`, `make read-views-bad` | Reads a revision's views as a top level would (LEF and Liberty inside a wrapper, with the block's SDC) and compares the port timing of the model with the block's flat timing at each corner, failing over 10 ps (`scripts/read_views.tcl`); and the same on an FF model written with the driving cells left in, which must fail. |
 | `make model` | The Murphi models of the exchange messages and the context pipeline (outside CI). |
 | `make reset-xcheck` | The four-state reset simulation in Icarus. |
-| `make layout-picture` | Writes `runs/layout.png`, the placement density of a stage's database (`LAYOUT_STAGE`, default `4_cts`). |
+| `make layout-picture` | Writes `runs/layout.png`, a picture of a stage's database (`LAYOUT_STAGE`, default `6_final`): the routed layout with its macros, cells, wires and pins, or a placed database's density. |
 
 Build outputs go to `build/`, which is never committed.
 
@@ -97,7 +101,14 @@ the machine's 47 GB; a swap file kept it running.
 The RTL is frozen at commit 9a61f1b (the content of `rtl/` there), after the per-side merge of
 the context banks' read words that global routing called for. From here on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit. The frozen
-floorplan has a core of 608.90 x 152.55 um inside a die of 613.01 x 156.87 um (base-r1).
+floorplan has a core of 608.90 x 152.55 um inside a die of 613.01 x 156.87 um (base-r1), and the
+floorplan keeps that outline whatever a later synthesis gives (`make check-floorplan` fails any
+other).
+
+Since the freeze, the RTL has changed once in function-neutral form: each context bank keeps its
+own sweep registers (`(* keep *)`), since synthesis had merged the eight banks' copies into one
+register that started 290 of the 400 worst setup endpoints at SS on base's global route (commit
+992f184; the bench passes, events 1.000, request and response entries 0.500 per cycle).
 
 ## Repository
 
@@ -120,47 +131,58 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
 in `signoff/pending`, with the project's own open items.
 
 - The whole `signoff run` on base-r2 (so-r2, `runs/routed_signoff_pass.rst`, figures in
-  `runs/signoff.csv`) ended SIGNOFF FAIL: 23 checks pass; `routing` fails on the router's one
-  remaining violation; `rtl`, `slack`, `clocks` and `electrical` are open. Its largest classes of
-  violation are hold on scan inputs (up to 2,850 endpoints at FF), setup at SS (-394.7 ps, 1,684
-  endpoints), slew (3,400 pins at SS) and clock-pin slew (365 pins over 60 ps at TT). Each has one
-  cause in common: the tree and the last repair were judged on placement parasitics, the tree was
-  built on M5's wire resistance with leaf clusters up to 30 um across and its routed leaf wires
-  cost more, and no repair had run on the routed database (`make route-repair`). All four classes
-  already show at global route (`make report-grt-timing`, `runs/route_repair_trial.rst`).
-- In so-r2, `shift` also missed on the reset inputs: their bound of one core period from the
-  port counted their 2 ns input delay. The `shift` constraints now hold both resets released by
-  case analysis, as the tester holds them while the chains shift (an asserted reset would clear
-  the registers that the chains pass through), and the resets stay timed in `func`. With that,
-  `signoff run --only slack` on base-r2's layout (run wt-slack) gives `shift` the same misses as
-  `func` and no others: hold on scan inputs only, 31 of 39 items passing.
-- Detailed routing leaves one violation, an M4 spacing error between `u_req.stage0_rdata[0]` and
-  the top edge of context bank 7. The deck-based drc and lvs checks pass.
-- The first whole run failed `structure` (constant and unread ports not yet listed) and
-  `crossings` (no scheme listed). The lists now stand in `signoff/views.toml`, and both checks
-  pass with them in so-r2.
-- Placed setup slack of 9a61f1b is -110.1 ps, against the placed target of -56 ps: the worst path runs
-  from `u_req.entry_queue` through six placement buffers, about 500 ps, to `u_req.lookup_enable`. The repair after
-  the tree reached -23.4 ps at SS with placement parasitics.
-- The routed clock tree has 226.3 ps of `clk` skew at SS and 175.5 ps at FF. None of the 24
-  `clk` macro pins is in its 30 to 40 ps window at FF (R11): the coalescing RAMs are 29 ps early,
-  the free lists 38 to 39 ps late and the reorder slots 55 to 79 ps early.
+  `runs/signoff.csv`) ended SIGNOFF FAIL and is still the latest verdict: 23 checks pass;
+  `routing` fails on the router's one remaining violation; `rtl`, `slack`, `clocks` and
+  `electrical` are open. Its largest classes of violation are hold on scan inputs (up to 2,850
+  endpoints at FF), setup at SS (-394.7 ps, 1,684 endpoints), slew (3,400 pins at SS) and
+  clock-pin slew (365 pins over 60 ps at TT).
+- The fixes for those classes went into runs r3 and r4 (`runs/clock_tree_for_the_strip.rst`),
+  which have reached global routing and no further: leaf clock nets kept on one side of the
+  macros, leaf clusters and the tree's wire estimate for the leaf layers, scan chains ordered
+  along the tree's leaves, the macro clock pins aimed again after the tree's slew buffers (r4),
+  and repair on global-route parasitics. At global route r3 has no overflow and, with its
+  global routes' parasitics after the repair, setup -111.3 ps at SS (TNS -22,258.9 ps), hold
+  -52.3 ps, 275 pins over their slew limit against base's 1,911, and one register clock pin over
+  60 ps (61.4 ps) against 490. Its `clk` skew rose to 385.3 ps at SS and 263.1 ps at FF (base
+  174.1 and 148.1), which is not yet traced to a branch. r4 was stopped in its global routing's
+  hold repair. Neither has been routed in detail.
+- The macro clock offsets (R11) are not yet in their window. In r3 the free lists were 80 ps late
+  at FF after the tree; r4's second aim brought 15 of the 24 `clk` macro pins into 30 to 40 ps
+  early on placement parasitics, with the free lists, `u_qst1`'s read port and reorder slots 0, 1,
+  6 and 7 still short or late, since every tap within reach of the strip's ends is late.
+- The tree's one clock wire estimate (the mean of M2 and M3) fits the leaf nets, which route on
+  the signal layers, but not the trunk nets, which route on M4 to M7 at about a third of that
+  resistance, so the tree's trunk delays are overestimated until global route.
+- The RTL change that keeps each bank's sweep registers (992f184) came after r3 and r4 were
+  started, so neither has it; the next full run from synthesis does.
+- The `rtl` check has not run on a layout whose synthesis maps the register arrays first (r3 and
+  r4 do, but are not routed).
+- Detailed routing leaves one violation in base-r2, an M4 spacing error between
+  `u_req.stage0_rdata[0]` and the top edge of context bank 7. The floorplan now puts a 0.2 um M4
+  obstruction along every macro edge; no detailed route has run with it.
 - `make route-repair` has not yet given a routed database. In rr-t1 (`runs/route_repair_trial.rst`)
-  the repair on base-r2's extracted wires brought the resizer's estimates to -46.3 ps of setup
-  and +3.0 ps of hold (changed nets timed without wires), and the global route of the 11,522
-  changed nets had no overflow; detailed routing of the result redid the whole die, held 48 GB
-  early in its first pass, and was stopped.
-- The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) were written from base-r2 by `make handoff`; they have not been read by a top level.
-- The synthesized netlist holds about twice the specification's estimate of 50,000 cells. The
-  context write buffers (nine write-back and two initial entries of 136 bits in each of eight
-  banks) and their read and drain multiplexers account for most of it; `NUM_VECTORS` is at its
-  minimum of 16.
-- `make ci` took 29 minutes (ci-9a61f1b), against an aim of about 20. The flow through global
-  placement with its checks took 27 of them, and the function checks ran beside it.
-- The pipeline Murphi model describes a write buffer shared by write-backs and initial
-  contexts with an `xc_ready` margin of two; the RTL gives initial contexts two entries of their
-  own, holds each initial write one cycle, and registers the room check twice with a margin of
-  three. The exchange model covers the sweep rule that the RTL follows.
+  detailed routing of the repaired database redid the whole die and was stopped at 48 GB; the
+  route stage now runs on ten threads.
+- `make read-views` on base-r2's views (rv-1) fails on outputs only: the Liberty models' latest
+  clock-to-output is 7.0 to 17.7 ps earlier than flat timing at SS (30 of 488 output figures over
+  the 10 ps tolerance at SS, 11 at TT, 10 at FF), with the cause not yet found. Every input figure
+  is within it. The ECO's views have not been written.
+- The timing ECO is written (`make eco`, `flow/eco.mk`, `eco/`) and was tried on base-r2 (eco-t1):
+  the posting pins moved into the western quarter, the constraints read 500 ps on `xs_*` and `xc_*`,
+  the repair reached the resizer's estimates of -45.5 ps setup and +3.0 ps hold, and the changed
+  nets routed globally; its detailed route passed 24 GB a tenth of the way through its first pass
+  and was stopped, so it has no routed database, views or sign-off run. On base-r2 the count
+  script fails it at 4.61% added or resized against 4%, since 4,697 of its cells mend base-r2's own
+  hold misses; a closed base is needed first. Its `[frozen]` exceptions name trial cells.
+- `make ci` took 29 minutes (ci-9a61f1b) against an aim of about 20. CI now leaves `goals` and
+  the placed timing report out and runs the placed checks side by side; CI_ITEM
+- The pipeline Murphi model follows the RTL and finds no fault, but at the RTL's `xc_ready`
+  margin of three it has one entry of slack, which alone covers dropping either the two-cycle
+  no-drain rule or the late counting of dropped sources, so it does not show those rules are
+  needed (only the tracked row forwards). It shows a margin of two enough where the specification
+  counts three events.
+- The scan order after the tree adds wire: 74,260 um of chain wire in r3 against 58,840 um in the
+  stitched order.
 - Mutant survivors of the draw on 9a61f1b, after the checks aimed at the earlier survivors
   (fn-aim): 2, 10 and 97. Survivor 10 loads a field of a free-list word that is never read.
   Survivor 97 holds one queue's tail for a cycle while another queue's entry is in posting's
@@ -169,6 +191,6 @@ in `signoff/pending`, with the project's own open items.
   entry of bank 7's write buffer drain a cycle early; its data stays right, since reads get the
   newest copy, but it leaves the `xc_ready` admission margin one entry short for about a cycle.
   That this can never overflow the buffer has not been proved, and none of the twelve runs
-  reaches the early-drain condition (a probe in a scratch copy of the mutant saw none).
-- The ECO has not started. `signoff/hrq_eco.toml` holds its configuration; the SDC files do not
-  yet read its `HRQ_LINK_PS` and `HRQ_POST_QUARTER` settings.
+  reaches the early-drain condition (a probe in a scratch copy of the mutant saw none). On the
+  RTL of 992f184 the draw kills 28 of 30 and 19 of 20 again (fn-sweep); its survivors were not
+  read.
