@@ -27,6 +27,44 @@ proc hrq_clock_port {net} {
   return ""
 }
 
+# The macros' boxes, in um
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
+# Return the region of a point: the macros to its west among those level with it
+proc hrq_macro_region {x y boxes} {
+  set west {}
+  set index 0
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    if {$y >= $ly && $y <= $uy && $ux <= $x} {
+      lappend west $index
+    }
+    incr index
+  }
+  set level 0
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    if {$y >= $ly && $y <= $uy} {
+      incr level
+    }
+  }
+  return "$level:[join $west ,]"
+}
+
+# Return the centre of a pin in um
+proc hrq_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 if {![info exists ::hrq_macro_clocks]} {
   # Estimate clock wires on M2 and M3
   # The global router keeps only the trunk nets on the clock layers, M4 to M7. Leaf nets, which
@@ -51,6 +89,84 @@ if {![info exists ::hrq_macro_clocks]} {
     }
   }
   puts "clock: took [llength $::hrq_macro_clocks] macro clock pins off the tree"
+
+  # Clone each clock gate down to its leaf clusters
+  # The RTL gives each gated register group one gate, and a group such as a reply bank's entry
+  # holds 136 registers spread over the bank's channel. The tree builder gave each gated net a
+  # tree of its own, whose delay from the gate to its registers ran from 87 to 310 ps at SS in r3,
+  # against 520 to 760 ps of insertion at the free registers, and no aim of the gate's own clock pin
+  # balances that at both corners. Each gate's registers are therefore split, on each side of the
+  # macros, into clusters of at most the builder's leaf size and span, and each cluster gets a
+  # copy of the gate at its centre, with the gate's own clock, enable and test inputs. Every gated
+  # register then hangs one gate from a tree sink, as every free register hangs one leaf buffer.
+  set gate_cluster_size 10
+  set gate_cluster_span_um 20.0
+  proc hrq_bisect {items size span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && max($width, $height) <= $span} {
+      return [list $items]
+    }
+    set ordered [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $ordered] / 2}]
+    return [concat [hrq_bisect [lrange $ordered 0 [expr {$half - 1}]] $size $span] \
+      [hrq_bisect [lrange $ordered $half end] $size $span]]
+  }
+  set gates 0
+  set gate_copies 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set regions [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [hrq_pin_centre $iterm] x y
+      dict lappend regions [hrq_macro_region $x $y $macro_boxes] [list $iterm $x $y]
+    }
+    set clusters {}
+    dict for {region items} $regions {
+      lappend clusters {*}[hrq_bisect $items $gate_cluster_size $gate_cluster_span_um]
+    }
+    incr gates
+    set first 1
+    foreach cluster $clusters {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $cluster {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+      }
+      set x [expr {round($sum_x / [llength $cluster] * $dbu)}]
+      set y [expr {round($sum_y / [llength $cluster] * $dbu)}]
+      if {$first} {
+        $inst setLocation $x $y
+        set first 0
+        continue
+      }
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$gate_copies"]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy_$gate_copies"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach item $cluster {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr gate_copies
+    }
+  }
+  global_connect
+  detailed_placement
+  puts "clock: $gates clock gates, $gate_copies copies for their leaf clusters"
   return
 }
 
@@ -84,13 +200,6 @@ proc hrq_pin_arrival {iterm clock corner} {
   set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [expr {[dict get $times $clock $corner] * 1e12}]
-}
-
-# Return the centre of a pin in um
-proc hrq_pin_centre {iterm} {
-  set box [$iterm getBBox]
-  set dbu [[ord::get_db_block] getDefUnits]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
 # Strengthen the clock gates
@@ -195,43 +304,24 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # signal layers, and such a net went round the column's top on M3, at about twice its placed length
 # (77 ps of wire delay on u_reorder.queue[20]'s leaf at SS). Each group of sinks on the far side
 # of a macro gets a copy of the net's driver at its centre, fed from the driver's own input, whose
-# net is a trunk net on M4 and above and crosses the column on M6.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  }
-}
-
-# Return the region of a point: the macros to its west among those level with it
-proc hrq_macro_region {x y boxes} {
-  set west {}
-  set index 0
-  foreach box $boxes {
-    lassign $box lx ly ux uy
-    if {$y >= $ly && $y <= $uy && $ux <= $x} {
-      lappend west $index
-    }
-    incr index
-  }
-  set level 0
-  foreach box $boxes {
-    lassign $box lx ly ux uy
-    if {$y >= $ly && $y <= $uy} {
-      incr level
-    }
-  }
-  return "$level:[join $west ,]"
-}
-
+# net is a trunk net on M4 and above and crosses the column on M6. Trunk nets, which drive only
+# buffers, route on M4 to M7 and cross the columns on M6, so they are left as built.
 set side_copies 0
 set side_nets 0
+
+# Return 1 if a net drives a tree buffer
+proc hrq_trunk_net {net} {
+  foreach iterm [hrq_net_sinks $net] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || [hrq_trunk_net $net]} continue
   set groups [dict create]
   lassign [hrq_pin_centre [$inst findITerm Y]] driver_x driver_y
   set xs [list $driver_x]
@@ -299,6 +389,142 @@ detailed_placement
 estimate_parasitics -placement
 puts "clock: $side_nets tree nets across a macro, $side_copies driver copies for their far sides"
 
+# Balance the gated registers against the free ones
+# The tree builder balances the arrival at its sinks, which are the clock pins of the free
+# registers and of the gate copies, and not the gated registers behind the gates. Where the tree
+# parts into gated and free branches, the earlier kind of branch gets delay buffers until the two
+# means are nearest at SS and FF together. In the first trial, on r5's placement, the gated
+# registers came 22 to 25 ps early.
+proc hrq_register_classes {port} {
+  # Return a dict from each register clock pin (odb) to 1 (free) or 2 (gated), and a dict from each
+  # tree instance to the classes below it, ORed
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure $port] name pins means
+  set classes [dict create]
+  set below [dict create]
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set path {}
+    set class 1
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set class 2
+        lappend path $driver
+        set net [[$driver findITerm CLK] getNet]
+      } elseif {[string match BUF* $master]} {
+        lappend path $driver
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    dict set classes $iterm [list $class [dict get $corners slow] [dict get $corners fast]]
+    foreach inst $path {
+      set name [$inst getName]
+      dict set below $name [expr {([dict exists $below $name] ? [dict get $below $name] : 0) | $class}]
+    }
+  }
+  return [list $classes $below]
+}
+
+# Return the gated mean less the free mean at SS and FF, in ps
+proc hrq_gated_offset {classes} {
+  set sums [dict create 1,slow 0.0 1,fast 0.0 2,slow 0.0 2,fast 0.0 1 0 2 0]
+  dict for {iterm entry} $classes {
+    lassign $entry class slow fast
+    dict incr sums $class
+    dict set sums $class,slow [expr {[dict get $sums $class,slow] + $slow}]
+    dict set sums $class,fast [expr {[dict get $sums $class,fast] + $fast}]
+  }
+  if {[dict get $sums 1] == 0 || [dict get $sums 2] == 0} {
+    return {0.0 0.0}
+  }
+  return [lmap corner {slow fast} {expr {([dict get $sums 2,$corner] / [dict get $sums 2] - \
+    [dict get $sums 1,$corner] / [dict get $sums 1]) * 1e12}}]
+}
+
+# Return the clock pins of the branches of one class (1 free, 2 gated) where the tree parts,
+# walking down from the port
+proc hrq_class_branches {port below class} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set children {}
+    foreach iterm [hrq_net_sinks $net] {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $below $name]} {
+        lappend children [list $iterm [dict get $below $name]]
+      }
+    }
+    if {[llength $children] == 1 && [lindex $children 0 1] == 3} {
+      set inst [[lindex $children 0 0] getInst]
+      set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+      continue
+    }
+    return [lmap child $children {if {[lindex $child 1] != $class} continue; lindex $child 0}]
+  }
+  return {}
+}
+
+set balance_buffers 0
+lassign [hrq_register_classes clk] classes below
+lassign [hrq_gated_offset $classes] offset_slow offset_fast
+puts [format "clock: gated registers %.1f ps at SS and %.1f ps at FF later than free ones" $offset_slow $offset_fast]
+for {set round 1} {$round <= 6} {incr round} {
+  if {$offset_slow > 0.0 && $offset_fast > 0.0} {
+    set class 1
+  } elseif {$offset_slow < 0.0 && $offset_fast < 0.0} {
+    set class 2
+  } else {
+    break
+  }
+  set loads [hrq_class_branches clk $below $class]
+  if {[llength $loads] == 0} {
+    puts "clock: no branch of clk carries only [expr {$class == 1 ? {free} : {gated}}] registers"
+    break
+  }
+  lassign [hrq_pin_centre [lindex $loads 0]] x y
+  set pins [lmap iterm $loads {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+    -buffer_name clock_balance_buffer -net_name clock_balance_net -location [list $x $y]]
+  set name [get_full_name $buffer]
+  [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [hrq_register_classes clk] classes below
+  lassign [hrq_gated_offset $classes] next_slow next_fast
+  if {abs($next_slow) + abs($next_fast) >= abs($offset_slow) + abs($offset_fast)} {
+    # Take the last buffer out again, joining its loads to its input net
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [hrq_net_sinks $output] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    lassign [hrq_register_classes clk] classes below
+    break
+  }
+  set offset_slow $next_slow
+  set offset_fast $next_fast
+  incr balance_buffers
+}
+puts [format "clock: %d delay buffers where the tree parts, gated registers then %.1f ps at SS and %.1f ps at FF later" \
+  $balance_buffers $offset_slow $offset_fast]
+
 # Collect the taps of each clock
 # A tap is a pin on a tree net ahead of every clock gate, so a macro never hangs from a gated branch.
 # The walk stops at the drivers of hung pins, so that no pin hangs from another's branch.
@@ -329,64 +555,6 @@ proc hrq_collect_taps {} {
   return $taps
 }
 set taps [hrq_collect_taps]
-
-# Measure the branch below each clock gate at the fast corner
-# The tree builder clocks the gates on a tree of their own and balances it coarsely, so whole gated
-# branches land up to 50 ps from the mean. A branch's own delay from the gate's clock pin to its
-# registers stays fixed, so the gate is hung again like a macro, aimed so that its registers land
-# on the mean.
-set gate_tolerance_ps 6.0
-set gate_threshold_ps 10.0
-set register_gate [dict create]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set pending [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[string match BUF* [[$load getMaster] getName]]} {
-        lappend pending [[$load findITerm Y] getNet]
-      } else {
-        dict set register_gate [$load getName] $inst
-      }
-    }
-  }
-}
-set gate_arrivals [dict create]
-set gate_clock [dict create]
-foreach port {clk pclk} {
-  lassign [::clock_arrival::measure $port] name pins means
-  dict set mean $port [expr {[dict get $means fast] * 1e12}]
-  dict for {pin corners} $pins {
-    set register [[[sta::sta_to_db_pin $pin] getInst] getName]
-    if {[dict exists $register_gate $register]} {
-      set gate [dict get $register_gate $register]
-      dict lappend gate_arrivals $gate [expr {[dict get $corners fast] * 1e12}]
-      dict set gate_clock $gate $port
-    }
-  }
-}
-set gate_hangers {}
-dict for {gate arrivals} $gate_arrivals {
-  set port [dict get $gate_clock $gate]
-  set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set clock_pin [$gate findITerm CLK]
-  set lag [expr {$branch_mean - [hrq_pin_arrival $clock_pin $port fast]}]
-  if {abs($branch_mean - [dict get $mean $port]) > $gate_threshold_ps} {
-    lappend gate_hangers [list [$gate getName] CLK $port [expr {$lag - $gate_tolerance_ps}] [expr {$lag + $gate_tolerance_ps}]]
-  }
-}
-puts "clock: [llength $gate_hangers] of [dict size $gate_arrivals] gated branches more than $gate_threshold_ps ps from the mean at the fast corner"
-
-# Take those gates off the tree
-foreach entry $gate_hangers {
-  lassign $entry name pin port
-  [[$block findInst $name] findITerm $pin] disconnect
-}
 
 # Drivers for the hung clock pins, fastest first, with their delay relative to BUFx4 LVT
 # The wire from a driver to its pin adds about 0.3 ps/um at the fast corner. Weaker drivers broke
@@ -428,12 +596,11 @@ proc hrq_reach {taps port x y reach name} {
   return $reachable
 }
 
-# Hang each macro clock pin and each off-centre gate from a driver of its own at a tap point
+# Hang each macro clock pin from a driver of its own at a tap point
 # The driver sits on the tree net and carries the wire to the pin itself, so that no tree net is
 # stretched across the strip. Each entry carries its window of offsets from the mean.
 lassign $::env(HRQ_MACRO_OFFSET_PS) offset_low offset_high
 set entries [lmap entry $::hrq_macro_clocks {list {*}$entry $offset_low $offset_high}]
-lappend entries {*}$gate_hangers
 set hangers {}
 set index 0
 foreach entry $entries {
@@ -627,7 +794,13 @@ estimate_parasitics -placement
 # from the ports and, on every net whose own driver's input is within the limit, gives the sinks
 # over the limit a BUFx12 of their own: one sink gets it halfway along its wire, several get it at
 # their centre, grouped into 30 um squares. The check uses the slow corner, which the TT slew
-# stays under.
+# stays under. On trunk nets only sinks more than 100 um from their driver are mended: the
+# placement estimate gives every clock net the leaf layers' resistance, about twice that of M4 to
+# M7, where trunk nets route, and in r3 the buffers that it put on trunk nets added up to seven
+# stages to some branches and not to others. The long ones remain: where a branch point of the
+# builder falls on a macro, it is moved off to the near side, and in the first trial of the gate
+# copies one such buffer fed the leaves at the east end over 160 um, 115 ps of wire at SS.
+set trunk_reach_um 100.0
 set slew_limit_ps 55.0
 set slew_square_um 30.0
 
@@ -672,6 +845,7 @@ set slew_buffers 0
 for {set round 1} {$round <= 4} {incr round} {
   set inserted 0
   foreach net [hrq_clock_tree_nets] {
+    set trunk [hrq_trunk_net $net]
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -681,13 +855,14 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$driver eq ""} continue
     set driver_input [[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]]
     if {$driver_input ne "NULL" && [$driver_input getNet] ne "NULL" && [hrq_pin_slew $driver_input] > $slew_limit_ps} continue
+    lassign [hrq_pin_centre $driver] driver_x driver_y
     set squares [dict create]
     foreach iterm [hrq_net_sinks $net] {
       if {[hrq_pin_slew $iterm] <= $slew_limit_ps} continue
       lassign [hrq_pin_centre $iterm] x y
+      if {$trunk && abs($x - $driver_x) + abs($y - $driver_y) < $trunk_reach_um} continue
       dict lappend squares "[expr {int($x / $slew_square_um)}],[expr {int($y / $slew_square_um)}]" $iterm
     }
-    lassign [hrq_pin_centre $driver] driver_x driver_y
     dict for {square group} $squares {
       set sum_x 0.0
       set sum_y 0.0
