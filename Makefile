@@ -33,7 +33,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 content = $(shell cat $(1) /dev/null | sha1sum | cut -c1-16)
 SYNTH_KEY := $(call content,$(VERILOG_FILES) $(SDC_FILE) $(DESIGN_CONFIG) flow/canonicalize.tcl $(QST_DIR)/*.lib $(QST_DIR)/*.lef)-$(word 1,$(shell echo '$(SYNTH_DONT_USE)' | sha1sum))
 FLOORPLAN_KEY := $(word 1,$(shell echo $(SYNTH_KEY) $(call content,flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/place.tcl) '$(PLACE_DONT_USE)' | sha1sum))
-PLACE_KEY := $(word 1,$(shell echo $(FLOORPLAN_KEY) | sha1sum))
+PLACE_KEY := $(word 1,$(shell echo $(FLOORPLAN_KEY) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) | sha1sum))
 
 # Drop a stamp whose database is gone
 ifeq ($(wildcard $(RESULTS)/1_synth.odb),)

@@ -54,7 +54,10 @@ export REMOVE_ABC_BUFFERS = 0
 
 # placement
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 1
+# CI places without the timing-driven rounds (GPL_TIMING_DRIVEN=0 from its script), since it
+# judges the placed design's floorplan, constraints and taps and not its timing.
+GPL_TIMING_DRIVEN ?= 1
+export GPL_TIMING_DRIVEN
 # The columns leave only M6 for horizontal wires across the south band. Cell inflation cannot
 # relieve that, and each routability pass costs minutes, so placement is timing driven only.
 export GPL_ROUTABILITY_DRIVEN = 0
