@@ -214,13 +214,6 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
-# Split the tree's wide nets
-# The tree builder leaves some nets with sinks spread over 60 to 150 um, whose far sinks see
-# 70 to 140 ps of clock slew at SS. Each such net is halved along its long side, and the second
-# half gets a copy of the driver at its centre, fed from the driver's own input.
-set split_span_um 40.0
-set split_slew_ps 50.0
-
 # Return the input pins on a net
 proc hrq_net_sinks {net} {
   set sinks {}
@@ -231,6 +224,89 @@ proc hrq_net_sinks {net} {
   }
   return $sinks
 }
+
+# Return the nets of each clock's trees, from the port through buffers and clock gates
+proc hrq_clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending {}
+  foreach port {clk pclk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $nets
+}
+
+# Bring the branch points back to their sinks
+# The builder puts each branch point at the centre of its sinks, and where that centre falls on a
+# macro the legaliser moves the buffer off to a free site on the near side, which can be far from
+# its sinks. In r5 the level-6 buffer clkbuf_6_61__f_clk_regs stood at x = 464 um, west of the
+# request staging RAMs, and fed nine leaf buffers at x = 578 to 587 um over about 160 um: the 302
+# registers east of x = 560 um came 100 ps after the median at SS. Each tree buffer of the builder
+# more than 40 um from the centre of its sinks moves to that centre, and detailed placement puts
+# it on the nearest free site, which for sinks in a channel lies in that channel. The wire then
+# runs ahead of the buffer with one load at its end. Three passes let parents follow their moved
+# children.
+set rehome_um 40.0
+set rehomed 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moved 0
+  foreach net [hrq_clock_tree_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set sinks [hrq_net_sinks $net]
+    if {[llength $sinks] == 0} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+      lassign [hrq_pin_centre $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    lassign [hrq_pin_centre $driver] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $rehome_um} continue
+    [$driver getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr moved
+  }
+  if {$moved == 0} break
+  incr rehomed $moved
+  detailed_placement
+  puts "clock: branch pass $pass, $moved tree buffers moved to the centre of their sinks"
+}
+estimate_parasitics -placement
+
+# Split the tree's wide nets
+# The tree builder leaves some nets with sinks spread over 60 to 150 um, whose far sinks see
+# 70 to 140 ps of clock slew at SS. Each such net is halved along its long side, and the second
+# half gets a copy of the driver at its centre, fed from the driver's own input.
+set split_span_um 40.0
+set split_slew_ps 50.0
 
 # Return the worst slew at the input pins of a net, in ps
 proc hrq_worst_sink_slew {net} {
@@ -803,37 +879,6 @@ estimate_parasitics -placement
 set trunk_reach_um 100.0
 set slew_limit_ps 55.0
 set slew_square_um 30.0
-
-# Return the nets of each clock's trees, from the port through buffers and clock gates
-proc hrq_clock_tree_nets {} {
-  set block [ord::get_db_block]
-  set nets {}
-  set pending {}
-  foreach port {clk pclk} {
-    lappend pending [[$block findBTerm $port] getNet]
-  }
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
-        set output [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set output [[$inst findITerm GCLK] getNet]
-      } else {
-        continue
-      }
-      if {$output ne "NULL"} {
-        lappend pending $output
-      }
-    }
-  }
-  return $nets
-}
 
 # Return the worst slew at a pin over both corners, in ps
 proc hrq_pin_slew {iterm} {
