@@ -233,7 +233,8 @@ flow runs named in the last column, which are judged at global route
        builder's wire estimate follow the leaf layers (M2 and M3), and the
        budget is derived in the specification's clock tree section.
      - r3 at global route: one register clock pin over 60 ps against 490;
-       skew 385.3 ps at SS, not yet within budget
+       skew 385.3 ps at SS; r5 at global route: none over 60 ps, skew
+       259.1 ps at SS (R29), not yet within the budget of 110 ps
    * - R19
      - None of the 24 ``clk`` macro pins is in the 30 to 40 ps early window
        (R11); the reorder slots are up to 143 ps early at SS at global route,
@@ -251,7 +252,9 @@ flow runs named in the last column, which are judged at global route
      - Slew, capacitance, setup and hold are repaired on global-route
        parasitics before the one detailed route.
      - r3 at global route: 275 slew pins, setup -111.3 ps, hold -52.3 ps,
-       against 1,911, -266.5 and -128.0 unrepaired
+       against 1,911, -266.5 and -128.0 unrepaired; r5: 254 slew pins, 197
+       setup endpoints (-272.9 ps, on a path through a hold cell that drives
+       28 fF) and 151 hold endpoints (-33.6 ps)
    * - R21
      - Hold misses on up to 2,850 scan inputs at FF, between neighbours on
        different leaf branches.
@@ -259,7 +262,9 @@ flow runs named in the last column, which are judged at global route
      - The chains are ordered after the tree so that neighbours share a leaf
        (22,683 of 26,091 pairs on base's tree, against 7,353).
      - Scan-order trial on base's tree; r3: 21,777 of 26,076 pairs, and
-       5,861 hold endpoints after the tree against 15,054 in ct1
+       5,861 hold endpoints after the tree against 15,054 in ct1; r5: 21,666
+       of 26,098 pairs, 3,016 hold endpoints after the tree, 151 at global
+       route
    * - R22
      - Placed setup of -110.1 ps on ``u_req.entry_queue`` to
        ``u_req.lookup_enable``, and routed -394.7 ps on
@@ -274,7 +279,8 @@ flow runs named in the last column, which are judged at global route
        register on the reorder crossing would stand at the centre and add a
        cycle on the slot RAMs.
      - ``bench`` (fn-sweep); placed in ws-p4, the sweep path +185.1 ps
-       against +114.0 ps in base-r1; not yet at global route
+       against +114.0 ps in base-r1; r5 at global route: 197 setup
+       endpoints at SS, 171 of them in the context banks
    * - R23
      - The posting region keeps about 100 by 66 um of the north band nearly
        empty.
@@ -294,7 +300,9 @@ flow runs named in the last column, which are judged at global route
      - Moderate
      - Register arrays are mapped to flip-flops before synthesis, so every
        synthesized flip-flop keeps an RTL name (26,241 of 26,241, wt-rtl).
-     - wt-rtl (names); the check needs a layout from r3 or r4
+     - wt-rtl (names); rtl-r5cts: the check passes on r5's netlist after
+       the clock tree (83,207 points, 4 on random cycles); not yet on a
+       routed layout
    * - R26
      - The pipeline Murphi model describes the plan's shared write buffer,
        not the RTL's initial-context entries and the two-register
@@ -314,3 +322,32 @@ flow runs named in the last column, which are judged at global route
      - Minor
      - ``make layout-picture`` draws the routed layout.
      - ``runs/layout.png`` (base-r2)
+
+R29 comes from tracing r3's skew at global route (*Clock gates copied to the
+leaves*, in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - r3's ``clk`` skew is 385.3 ps at SS at global route. Each of the 187
+       clock gates has a tree of its own, whose delay from the gate to its
+       registers runs from 87 to 310 ps at SS; the gates, aimed at FF, leave
+       SS skewed; the slew mending on trunk nets adds up to seven stages to
+       some branches; and branch points that fell on the macros stand up to
+       160 um from their sinks.
+     - Serious
+     - Each gate is copied down to leaf clusters of ten within 20 um, the
+       tree is built from the port nets only, gated and free registers are
+       balanced where the tree parts, trunk slew is mended only beyond
+       100 um, and the builder's buffers far from their sinks move back to
+       them.
+     - r5 at global route: skew 259.1 ps at SS and 216.9 ps at FF, 151 hold
+       endpoints at FF; t2 and r6 for the branch points; not yet within
+       budget

@@ -866,6 +866,30 @@ within 20 um then has about 60 um of wire, 10 fF of wire and 6 fF of clock pins.
 Its farthest sink sees about 0.8 kohm of wire, or about 7 ps of wire delay at
 SS, and the BUFx8 that drives it stays well within the slew budget below.
 
+The RTL gives each gated register group one clock gate, and a group such as a
+reply bank's entry holds 136 registers spread over the bank's channel. Built as
+it stands, each gated net gets a tree of its own below its gate, whose delay from
+the gate to its registers ran from 87 to 310 ps at SS in r3, against free
+registers at 520 to 760 ps of insertion, and no placement of the gate's own
+clock pin balances that at both corners. Before the tree is built, each gate's
+registers are therefore split, on each side of the macros, into clusters of at
+most ten within 20 um, and each cluster gets a copy of the gate at its centre
+with the gate's own clock, enable and test inputs. The tree is then built from
+the port nets only, so that the gated nets, each one leaf cluster driven by its
+gate, get no tree of their own, and every gated register hangs one gate from a
+tree sink as every free register hangs one leaf buffer. The builder balances
+the arrival at the gates' clock pins, not at the registers behind them, so
+where the tree parts into gated and free branches the earlier kind gets delay
+buffers until the two means are nearest at SS and FF together.
+
+The builder puts each branch point at the centre of its sinks, and where that
+centre falls on a macro, legalisation moves the buffer off to a free site on
+the near side. In r5 a level-6 buffer west of the request staging RAMs fed the
+east end's leaves over about 160 um. After the tree is built, each of the
+builder's buffers more than 40 um from the centre of its sinks moves to that
+centre (up to three passes, so that parents follow their children), and
+detailed placement puts it on the nearest free site.
+
 A leaf net must not cross a macro. The tree builder clusters sinks without
 regard to the macros, so a gated branch whose registers sit in the channels on
 both sides of a column got one leaf net across it, which routed round the
@@ -873,7 +897,11 @@ column's top at about twice its placed length. In base's global route, 73 of the
 74 nets with register clock pins over 60 ps crossed a macro. After the tree is
 built, the driver of such a net is moved to its largest group of sinks on one
 side, and each other group gets a copy of the driver, fed from the driver's own
-input. The trunk net that feeds the copies crosses the column on M6.
+input. The trunk net that feeds the copies crosses the column on M6. Trunk nets,
+which drive only buffers, are left as built, and the slew of their sinks is
+mended only beyond 100 um from the driver: the placement estimate gives them the
+leaf layers' resistance, and in r3 the buffers that it put on trunk nets added
+up to seven stages to some branches and not to others.
 
 .. list-table:: Clock budget for ``clk``
    :header-rows: 1

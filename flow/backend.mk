@@ -34,6 +34,8 @@ export TNS_END_PERCENT = 5
 # base's global routes already loaded far more than the placement estimate that the repair after
 # the tree used (1,911 slew pins and -266.5 ps of setup at global route, grt-timing).
 export PRE_GLOBAL_ROUTE_TCL = $(HRQ_ROOT)/flow/route.tcl
+# Slew and capacitance repaired again after the flow's hold repair (see grt_repair.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(HRQ_ROOT)/flow/grt_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_INCREMENTAL_REPAIR = 0
 # The router keeps its result when overflow remains, so that the congestion can be read from the

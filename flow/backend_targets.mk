@@ -21,7 +21,7 @@ SCAN_KEY := $(call key,$(PLACE_DP_KEY) $(call content,scripts/scan_stitch.tcl))
 CTS_KEY := $(call key,$(SCAN_KEY) $(call content,flow/clock.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(HRQ_FUNC_SDC)) \
   $(call settings,CTS_ARGS HRQ_MACRO_OFFSET_PS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
-GRT_KEY := $(call key,$(CTS_KEY) $(call content,flow/route.tcl) $(call settings,MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS))
+GRT_KEY := $(call key,$(CTS_KEY) $(call content,flow/route.tcl flow/grt_repair.tcl) $(call settings,MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS))
 ROUTE_KEY := $(call key,$(GRT_KEY) $(call settings,MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION))
 FINAL_KEY := $(call key,$(ROUTE_KEY))
 

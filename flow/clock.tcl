@@ -225,6 +225,18 @@ proc hrq_net_sinks {net} {
   return $sinks
 }
 
+# Return the centre of a list of pins in um
+proc hrq_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [hrq_pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # Return the nets of each clock's trees, from the port through buffers and clock gates
 proc hrq_clock_tree_nets {} {
   set block [ord::get_db_block]
@@ -280,15 +292,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
     set sinks [hrq_net_sinks $net]
     if {[llength $sinks] == 0} continue
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $sinks {
-      lassign [hrq_pin_centre $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $sinks]}]
-    set y [expr {$sum_y / [llength $sinks]}]
+    lassign [hrq_centre $sinks] x y
     lassign [hrq_pin_centre $driver] driver_x driver_y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $rehome_um} continue
     [$driver getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -341,17 +345,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set ordered [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
     set half [expr {[llength $ordered] / 2}]
     set groups [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
-    set centres {}
-    foreach group $groups {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach iterm $group {
-        lassign [hrq_pin_centre $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    }
+    set centres [lmap group $groups {hrq_centre $group}]
     set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$split"]
     set copy_net [odb::dbNet_create $block "clknet_split_$split"]
     $copy_net setSigType CLOCK
@@ -433,15 +427,9 @@ foreach inst [$block getInsts] {
   }
   incr side_nets
   dict for {region group} $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $group {
-      lassign [hrq_pin_centre $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {round($sum_x / [llength $group] * $dbu)}]
-    set y [expr {round($sum_y / [llength $group] * $dbu)}]
+    lassign [hrq_centre $group] x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
     if {$region eq $largest} {
       $inst setLocation $x $y
       continue

@@ -259,3 +259,23 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - commit 992f184
+   * - t1, t2
+     - 992f184
+     - r5's placement, the tree step alone (no repair), without (t1) and with (t2) the branch points brought back to their sinks; ``clk`` skew 234.5 and 188.3 ps at SS (placement parasitics)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Clock gates copied to the leaves*
+   * - r5
+     - 992f184
+     - ea66220 from synthesis to global routing with repair on its parasitics, twelve threads: clock gates copied to the leaves, tree from the port nets, gated and free registers balanced; ``clk`` skew 259.1 ps at SS and 216.9 at FF, no clock pin over 60 ps
+     - -272.9 (global-route parasitics; a hold cell driving 28 fF)
+     - -6,341.2 (same)
+     - -33.6 (same, 151 endpoints)
+     - 0
+     - --
+     - --
+     - *Clock gates copied to the leaves*

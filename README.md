@@ -23,16 +23,21 @@ on a clean clone of 9a61f1b. fn-merge is `signoff run --only
 lock,design,bench,goals,coverage,mutants` on the frozen RTL, and fn-aim the same after the
 bench's checks aimed at the mutant survivors. fn-sweep is `signoff run --only
 lock,design,bench,coverage,mutants` on the RTL of 992f184. ci-7e4c304 is `.ci/run` on a clean clone of 7e4c304. r3 and r4 are rebuilds
-with the fixes for so-r2's misses, judged at global route (`runs/clock_tree_for_the_strip.rst`).
+with the fixes for so-r2's misses, judged at global route (`runs/clock_tree_for_the_strip.rst`). r5
+is main at ea66220 (RTL 992f184, clock gates copied to the leaves) from synthesis to global routing,
+t1 and t2 are trials of its tree step, r6 takes r5's placement with the branch points brought back
+to their sinks (7af7720), and rtl-r5cts is `signoff run --only rtl` on r5's netlist after the clock
+tree (`runs/gate_copies_tree.rst`).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Whole sign-off run, `signoff run signoff/hrq.toml` | SIGNOFF FAIL: 23 checks pass, `routing` fails, `rtl`, `slack`, `clocks` and `electrical` open (not signed off) | so-r2 |
 | Core clock 900 MHz: placed setup slack at SS no worse than -56 ps (5% of 1.111 ns) | -110.1 ps, TNS -1,927.6 ps (missed; `u_req.entry_queue` to `u_req.lookup_enable`) on 9a61f1b; -45.9 ps, TNS -106.1 ps on 992f184 (met; much of the gain is placement variation) | base-r1, ws-p4 |
 | Setup at sign-off, `func` | -394.7 ps at SS (1,684 endpoints), -29.0 ps at TT, +161.0 ps at FF (no repair after routing) | base-r2 |
-| Setup at SS after the clock tree and its repair | -23.4 ps, TNS -62.6 ps (placement parasitics) | base-r1 |
+| Setup at SS after the clock tree and its repair | -23.4 ps, TNS -62.6 ps (placement parasitics); -21.9 ps, TNS -94.7 ps in r5 | base-r1, r5 |
+| Setup and hold at global route, after the flow's repair | setup -272.9 ps at SS (TNS -6,341.2 ps, 197 endpoints; the worst through a hold cell driving 28 fF), hold -33.6 ps at FF (151 endpoints), 254 pins over their slew limit | r5 |
 | Hold at sign-off, `func` | -110.5, -125.3 and -133.0 ps at SS, TT and FF (up to 2,850 endpoints, nearly all scan inputs) | base-r2 |
-| Hold at FF after the clock tree and its repair | -45.1 ps, TNS -1,439.2 ps, 227 endpoints (placement parasitics) | base-r1 |
+| Hold at FF after the clock tree and its repair | -45.1 ps, TNS -1,439.2 ps, 227 endpoints (placement parasitics); -1.6 ps in r5 (74 hold buffers) | base-r1, r5 |
 | Completion events per cycle, at least 1.0 | 1.000 | fn-merge |
 | Request entries per cycle, at least 0.5 | 0.500 | fn-merge |
 | Response entries per cycle, at least 0.5 | 0.500 | fn-merge |
@@ -49,11 +54,13 @@ with the fixes for so-r2's misses, judged at global route (`runs/clock_tree_for_
 | Testbench, twelve runs | all pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | base-r2 |
 | Coverage 90% of lines and branches | 99.9% lines, 99.6% branches, one exclusion (the COALESCE clamp) | fn-aim, base-r2 |
 | Mutants 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | fn-aim |
-| Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps after the tree on placement parasitics | base-r2; base-r1 |
-| Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF | base-r2 |
+| Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps at SS on global-route parasitics (worst 56.6 ps) in r5 | base-r2; r5 |
+| `clk` skew within 110 ps at SS (the specification's clock tree budget) | 226.3 ps routed (base-r2); 259.1 ps at SS and 216.9 ps at FF at global route (r5, against 385.3 and 263.1 in r3) | base-r2, r5 |
+| Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF (base-r2); 5 of 22 at global route and 5 more within 10 ps of it (r5) | base-r2, r5 |
 | Scan shift through every chain | 17 of 17 chains on the final netlist, none of 64 bits wrong; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must | base-r2 |
 | No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles | `make reset-xcheck`, base-r2 |
-| Global routing without overflow | 0 overflow | base-r1 |
+| Global routing without overflow | 0 overflow | base-r1, r5 |
+| Final netlist equal to the RTL (`rtl`) | fails on base-r2 (7,063 of 26,723 registers unproved); passes on r5's netlist after the clock tree (83,207 compare points, 4 of them on random cycles) | so-r2, rtl-r5cts |
 | Detailed routing without violations | 1 router violation after iteration 30 (M4 spacing at the top of context bank 7), which `signoff`'s routing check fails on; 66,173 after iteration 0 | base-r2, so-r2 |
 | IR drop within 3% | passes (`signoff`'s ir, 224 source points at the assumed M8 crossings) | base-r2 |
 | DRC, LVS, power | drc passes (199 of 992 windows drawn), lvs passes, power passes | base-r2 |
@@ -72,12 +79,12 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 
 | Target | What it does |
 |---|---|
-| `make ci` | The landing checks: `signoff run --only lock,design,bench,coverage,mutants` on cores of its own beside the flow through global placement, then the flow checks and the floorplan check on the flow's cores while `signoff run --early` reads the placed database on the other cores. It prints the bench's three throughput figures from the function report, and the whole run judges their goals, because the die area goal needs a layout. This is the test command that `.ci/run` calls. |
+| `make ci` | The landing checks: `signoff run --only lock,design,bench,coverage,mutants` on cores of its own beside the flow through global placement (placed without the timing-driven rounds, `GPL_TIMING_DRIVEN=0`, since CI judges the placed floorplan, constraints and taps and not the placement's timing), then the flow checks and the floorplan check on the flow's cores while `signoff run --early` reads the placed database on the other cores. It prints the bench's three throughput figures from the function report, and the whole run judges their goals, because the die area goal needs a layout. This is the test command that `.ci/run` calls. |
 | `make bench` | The testbench on the RTL through `signoff` (twelve runs). |
 | `make synth floorplan place-gp` | The flow stages through global placement. Each stage reruns only when the content of its inputs changes. |
 | `make ci-flow` | Global placement, then the flow checks in `func` and `shift` and the floorplan check, side by side. The placed timing report, `make report-placed`, judges nothing and is not part of CI. |
 | `make early` | `signoff run --early` on the placed database. |
-| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics, detailed routing, and the GDS, on twelve threads pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
+| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics (slew and capacitance repaired once more after the flow's hold repair, `flow/grt_repair.tcl`, not yet run in a full stage), detailed routing, and the GDS, on twelve threads pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
 | `make route-repair` | Slew, setup and hold repair on the routed database with extracted parasitics, the clock leaf nets with slow clock pins put up for routing again, placement of the changes (`flow/route_repair.tcl`, `flow/clock_reroute.tcl`), then in a second session global and detailed routing of the changed nets (`flow/route_repair_route.tcl`), and the final report and GDS again. Run in parts on a copy of base-r2 (rr-t1, `runs/route_repair_trial.rst`): the repair and the global route ran; detailed routing went over the whole die and past the machine's memory, and was stopped. Not part of `make signoff`. |
 | `make report-grt-timing` | Setup, hold, setup TNS, pins over their slew limit, the worst register clock-pin slew, the register clock pins over 60 ps, the `clk` insertion and skew and each macro's clock offset at both corners, of the globally routed database timed with its global routes' parasitics (`scripts/report_grt_timing.tcl`), so that a change to the tree, the layers or the repair can be judged before detailed routing. A report; it judges nothing. |
 | `make report-clock` | Skew, insertion delay, macro clock offsets, hold buffers and clock-pin slew at SS, TT and FF, each corner in a session of its own; fails on a clock pin over 60 ps. |
@@ -137,26 +144,28 @@ in `signoff/pending`, with the project's own open items.
   endpoints at FF), setup at SS (-394.7 ps, 1,684 endpoints), slew (3,400 pins at SS) and
   clock-pin slew (365 pins over 60 ps at TT).
 - The fixes for those classes went into runs r3 and r4 (`runs/clock_tree_for_the_strip.rst`),
-  which have reached global routing and no further: leaf clock nets kept on one side of the
-  macros, leaf clusters and the tree's wire estimate for the leaf layers, scan chains ordered
-  along the tree's leaves, the macro clock pins aimed again after the tree's slew buffers (r4),
-  and repair on global-route parasitics. At global route r3 has no overflow and, with its
-  global routes' parasitics after the repair, setup -111.3 ps at SS (TNS -22,258.9 ps), hold
-  -52.3 ps, 275 pins over their slew limit against base's 1,911, and one register clock pin over
-  60 ps (61.4 ps) against 490. Its `clk` skew rose to 385.3 ps at SS and 263.1 ps at FF (base
-  174.1 and 148.1), which is not yet traced to a branch. r4 was stopped in its global routing's
-  hold repair. Neither has been routed in detail.
-- The macro clock offsets (R11) are not yet in their window. In r3 the free lists were 80 ps late
-  at FF after the tree; r4's second aim brought 15 of the 24 `clk` macro pins into 30 to 40 ps
-  early on placement parasitics, with the free lists, `u_qst1`'s read port and reorder slots 0, 1,
-  6 and 7 still short or late, since every tap within reach of the strip's ends is late.
+  and r3's skew at global route (385.3 ps at SS) was traced to the clock gates' own trees (87 to
+  310 ps from gate to register at SS), the slew buffers on trunk nets and branch points left far
+  from their sinks (`runs/gate_copies_tree.rst`). r5, with the gates copied to the leaves, the
+  tree built from the port nets only and gated and free registers balanced, has at global route
+  no overflow, no register clock pin over 60 ps, 254 pins over their slew limit, setup -272.9 ps
+  at SS (TNS -6,341.2 ps, 197 endpoints, against -22,258.9 ps in r3) and hold -33.6 ps at FF (151
+  endpoints), but 259.1 ps of `clk` skew at SS (216.9 ps at FF) against the budget of 110 ps. Its
+  worst setup path runs through a hold cell of the flow's hold repair that drives 28 fF (381 ps);
+  its hold misses are port registers behind `xs_ready` about 50 ps after the mean and the banks'
+  hit registers against their entries' gated leaves. r6 (r5's placement with the branch points
+  brought back to their sinks, 188.3 against 234.5 ps of skew at SS in the trials) had not reached
+  global route at this writing. No run since base-r2 has been routed in detail.
+- The macro clock offsets (R11) are not yet in their window: at r5's global route 5 of 22 `clk`
+  macro pins are 30 to 40 ps early at FF and 5 more within 10 ps of it; free list 1 and reorder slot 7
+  are 60 and 34 ps late, reorder slots 2 and 3 and context banks 0, 1 and 3 56 to 67 ps early. The
+  aim is made on placement parasitics, and the taps within reach of the strip's ends are late.
 - The tree's one clock wire estimate (the mean of M2 and M3) fits the leaf nets, which route on
   the signal layers, but not the trunk nets, which route on M4 to M7 at about a third of that
-  resistance, so the tree's trunk delays are overestimated until global route.
-- The RTL change that keeps each bank's sweep registers (992f184) came after r3 and r4 were
-  started, so neither has it; the next full run from synthesis does.
-- The `rtl` check has not run on a layout whose synthesis maps the register arrays first (r3 and
-  r4 do, but are not routed).
+  resistance, so the aims and balances made on placement parasitics shift at global route.
+- The `rtl` check passes on r5's netlist after the clock tree (rtl-r5cts), which shows the names
+  kept through synthesis and the gate copies; it has not run on a routed layout from that
+  synthesis.
 - Detailed routing leaves one violation in base-r2, an M4 spacing error between
   `u_req.stage0_rdata[0]` and the top edge of context bank 7. The floorplan now puts a 0.2 um M4
   obstruction along every macro edge; no detailed route has run with it.
