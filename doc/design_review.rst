@@ -315,8 +315,11 @@ flow runs named in the last column, which are judged at global route
    * - R27
      - CI takes about 27 minutes against an aim of 20.
      - Minor
-     - ``goals`` leaves CI, and the placed checks run side by side.
-     - CI run of this change (see the README)
+     - ``goals`` leaves CI, the placed checks run side by side, and CI
+       places without the timing-driven rounds, whose timing it does not
+       judge.
+     - ci-7e4c304: 1,757 s; with CI's placement left without the
+       timing-driven rounds, ci-d7eda99: 1,139 s
    * - R28
      - The layout picture is a placement density map.
      - Minor

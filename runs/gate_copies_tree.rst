@@ -253,3 +253,27 @@ The slew repair is kept, as ``POST_GLOBAL_ROUTE_TCL`` with the incremental route
 setup repair is left out, since its threshold swaps reached the paths into the RAMs' write data
 (the worst setup endpoint left was ``u_reply.bank[6]``'s ``wd_in[5]``) and cost 75 ps of hold.
 It first runs in the next global routing stage.
+
+t3 and r6
+---------
+
+- t3 repeated t2 with the tree step of 9a84f21, where one procedure gives the centre of a list of
+  pins to the branch-point, split and copy steps. Its counts matched t2's line for line through
+  the balance step (25, 8 and 2 buffers moved; 45, 17 and 13 nets split; 44 nets and 47 copies;
+  one balance buffer, 9.2 ps and -10.1 ps), and it was stopped in the aim rounds to free its cores.
+- r6 takes r5's global placement (``PLACED_FROM=r5``) with the branch-point step (r6-run at
+  7af7720), on seven threads pinned to cores 8 to 14. After its tree and repair (placement
+  parasitics): setup -10.9 ps (TNS -21.4 ps), hold -2.3 ps, 3,118 hold endpoints before the hold
+  repair and 50 hold buffers, 17 of 26 macro clock pins in their window at FF. Its global route
+  has no overflow (1,849,602 um); the flow's setup repair found 1,025 endpoints and ended at
+  -46.0 ps in the resizer's estimate, and its hold repair started on 865 endpoints. The stage had
+  not ended when this record was written, so r6 has no ``make report-grt-timing`` yet.
+
+CI
+--
+
+ci-d7eda99 is ``.ci/run`` on a clean clone of d7eda99 with an empty HOME, with CI's placement
+left without the timing-driven rounds (``GPL_TIMING_DRIVEN=0`` from ``scripts/ci``): 5 of 5 steps
+passed in 1,139 s. The flow through global placement took 971 s (synthesis 413 s, global
+placement 210 s against 729 s in ci-7e4c304), the function checks 470 s beside it, the early
+sign-off run 168 s and the placed checks 80 s.

@@ -279,3 +279,23 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - *Clock gates copied to the leaves*
+   * - r6
+     - 992f184
+     - r5's global placement with the branch points brought back to their sinks (7af7720), seven threads; global routing still running at this record
+     - -10.9 (after the tree)
+     - -21.4 (after the tree)
+     - -2.3 (after the tree)
+     - 0
+     - --
+     - --
+     - *Clock gates copied to the leaves*
+   * - ci-d7eda99
+     - 992f184
+     - global placement without the timing-driven rounds, with checks and the early sign-off run; ``.ci/run`` passed in 1,139 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Clock gates copied to the leaves*

@@ -22,7 +22,7 @@ made again on base-r2 with `--record`, which gave the verdict SIGNOFF FAIL: 23 c
 on a clean clone of 9a61f1b. fn-merge is `signoff run --only
 lock,design,bench,goals,coverage,mutants` on the frozen RTL, and fn-aim the same after the
 bench's checks aimed at the mutant survivors. fn-sweep is `signoff run --only
-lock,design,bench,coverage,mutants` on the RTL of 992f184. ci-7e4c304 is `.ci/run` on a clean clone of 7e4c304. r3 and r4 are rebuilds
+lock,design,bench,coverage,mutants` on the RTL of 992f184. ci-7e4c304 and ci-d7eda99 are `.ci/run` on clean clones of 7e4c304 and d7eda99. r3 and r4 are rebuilds
 with the fixes for so-r2's misses, judged at global route (`runs/clock_tree_for_the_strip.rst`). r5
 is main at ea66220 (RTL 992f184, clock gates copied to the leaves) from synthesis to global routing,
 t1 and t2 are trials of its tree step, r6 takes r5's placement with the branch points brought back
@@ -46,11 +46,11 @@ tree (`runs/gate_copies_tree.rst`).
 | SLVT at most 28% of cells | 0.7% of 138,276 final cells (0.0% placed) | base-r2 |
 | Starting utilization 50%, 4:1 strip | 50.4% at the floorplan and 55.1% final (cells and macros over the core), core 608.90 x 152.55 um, die 613.01 x 156.87 um | base-r2 |
 | Die area at most 96,200 um2, the outline of the RTL freeze | 96,162 um2; the floorplan now holds that outline (r3: 50.0% at the floorplan) | base-r2, r3 |
-| Layers M1 to M7 | M1 to M7, checked by `make check-floorplan`, which also holds the freeze's outline | ci-7e4c304 |
+| Layers M1 to M7 | M1 to M7, checked by `make check-floorplan`, which also holds the freeze's outline | ci-d7eda99 |
 | Exchange-engine port paths with 150 ps of setup slack (for the ECO) | `xc` in +567.5 ps, `xc_ready` out +357.0 ps, `xs` out +438.4 ps, `xs_ready` in +277.7 ps (placed) | base-r1 |
 | Loop stage and RAM read paths | loop +150.0 ps, fakeram_256x128 reads +106.9 ps, queue state reads +290.3 ps (placed) | base-r1 |
 | `post_wready` paths at SS (review finding R7) | +54.8 ps placed, +82.2 ps after the tree, +99.1 ps routed | base-r1, base-r2 |
-| Constraints, port budgets, derates, exceptions | `signoff run --early` passes lock, placement, constrained, exceptions, sdc | ci-7e4c304 |
+| Constraints, port budgets, derates, exceptions | `signoff run --early` passes lock, placement, constrained, exceptions, sdc | ci-d7eda99 |
 | Testbench, twelve runs | all pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | base-r2 |
 | Coverage 90% of lines and branches | 99.9% lines, 99.6% branches, one exclusion (the COALESCE clamp) | fn-aim, base-r2 |
 | Mutants 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | fn-aim |
@@ -183,11 +183,12 @@ in `signoff/pending`, with the project's own open items.
   and was stopped, so it has no routed database, views or sign-off run. On base-r2 the count
   script fails it at 4.61% added or resized against 4%, since 4,697 of its cells mend base-r2's own
   hold misses; a closed base is needed first. Its `[frozen]` exceptions name trial cells.
-- `make ci` took 29 minutes (ci-9a61f1b) against an aim of about 20. CI now leaves `goals` and
-  the placed timing report out and runs the placed checks side by side, yet `.ci/run` on a clean
-  clone of 7e4c304 took 1,757 s (29 minutes), since its flow through global placement took
-  1,596 s (global placement 729 s and its first pass 148 s, synthesis 410 s) against 1,232 s in
-  the last measured run.
+- CI time is now within its aim of about 20 minutes (this item is closed): `make ci` took 29
+  minutes in ci-9a61f1b, and with the placed checks side
+  by side and `goals` out it still took 1,757 s (ci-7e4c304), 1,596 s of it the flow through global
+  placement. CI now places without the timing-driven rounds, which it does not judge: `.ci/run`
+  on a clean clone of d7eda99 with an empty HOME passed (5 of 5 steps) in 1,139 s (ci-d7eda99),
+  the flow through global placement taking 971 s (global placement 210 s, synthesis 413 s).
 - The pipeline Murphi model follows the RTL and finds no fault, but at the RTL's `xc_ready`
   margin of three it has one entry of slack, which alone covers dropping either the two-cycle
   no-drain rule or the late counting of dropped sources, so it does not show those rules are
