@@ -7,9 +7,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The macro columns block M1 to M4 over the south band, so every horizontal wire across a column
 # runs on M6, or on M2 and M4 in the slice between the columns and the north macros. With the
 # stock 25% reduction on every layer, the east context wall overflowed. M6 carries no cell pins,
-# so all its tracks are given to the router, and M4 and M2 keep only 10% and 20% in reserve.
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3 0.25
+# so all its tracks are given to the router, and M4 keeps only 10% in reserve.
+# M2 and M3 carry the cells' pins, and base-r2's detailed route began with 66,173 violations,
+# 37,117 of them on M2 (16,053 end-of-line keep-outs, 9,816 rechecks, 6,506 shorts) and 16,300 on
+# M3. M2 and M3 therefore keep half and 40% in reserve: on r5's tree (trial g1) the global route
+# then had no overflow, 28% less demand on M2 and 15% less on M3 than r5's own (351,412 and
+# 517,572 against 489,444 and 608,575 in the router's units) and 1.9% more wire in all
+# (1,876,991 against 1,842,404 um). Not yet routed in detail.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.0

@@ -277,3 +277,13 @@ left without the timing-driven rounds (``GPL_TIMING_DRIVEN=0`` from ``scripts/ci
 passed in 1,139 s. The flow through global placement took 971 s (synthesis 413 s, global
 placement 210 s against 729 s in ci-7e4c304), the function checks 470 s beside it, the early
 sign-off run 168 s and the placed checks 80 s.
+
+Global route with more of M2 and M3 held back (g1)
+--------------------------------------------------
+
+base-r2's detailed route began with 66,173 violations, 37,117 of them on M2 and 16,300 on M3.
+Trial g1 routed r5's tree database globally with M2 and M3 adjustments of 0.50 and 0.40 (0.20 and
+0.25 before), six threads, global route only: no overflow, 1,876,991 um of wire (r5 1,842,404 um),
+M2 demand 351,412 against 489,444 and M3 517,572 against 608,575 (the router's units), usage
+25.8% in all. ``flow/route.tcl`` takes these adjustments for the next global route; no detailed
+route has run with them.
