@@ -299,3 +299,13 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - *Clock gates copied to the leaves*
+   * - g1
+     - 992f184
+     - r5's tree database routed globally only, with M2 and M3 adjustments of 0.50 and 0.40
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - *Clock gates copied to the leaves*

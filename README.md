@@ -155,7 +155,9 @@ in `signoff/pending`, with the project's own open items.
   its hold misses are port registers behind `xs_ready` about 50 ps after the mean and the banks'
   hit registers against their entries' gated leaves. r6 (r5's placement with the branch points
   brought back to their sinks, 188.3 against 234.5 ps of skew at SS in the trials) had not reached
-  global route at this writing. No run since base-r2 has been routed in detail.
+  global route at this writing. No run since base-r2 has been routed in detail. Global routing
+  now holds back half of M2 and 40% of M3 (trial g1: no overflow on r5's tree), against M2's share
+  of base-r2's first detailed-route violations (37,117 of 66,173); no run has used that yet.
 - The macro clock offsets (R11) are not yet in their window: at r5's global route 5 of 22 `clk`
   macro pins are 30 to 40 ps early at FF and 5 more within 10 ps of it; free list 1 and reorder slot 7
   are 60 and 34 ps late, reorder slots 2 and 3 and context banks 0, 1 and 3 56 to 67 ps early. The
