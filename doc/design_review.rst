@@ -352,5 +352,5 @@ leaves*, in ``runs/``).
        100 um, and the builder's buffers far from their sinks move back to
        them.
      - r5 at global route: skew 259.1 ps at SS and 216.9 ps at FF, 151 hold
-       endpoints at FF; t2 and r6 for the branch points; not yet within
-       budget
+       endpoints at FF; r6, with the branch points: 160.8 and 139.5 ps, hold
+       -5.8 ps; not yet within budget

@@ -266,8 +266,43 @@ t3 and r6
   parasitics): setup -10.9 ps (TNS -21.4 ps), hold -2.3 ps, 3,118 hold endpoints before the hold
   repair and 50 hold buffers, 17 of 26 macro clock pins in their window at FF. Its global route
   has no overflow (1,849,602 um); the flow's setup repair found 1,025 endpoints and ended at
-  -46.0 ps in the resizer's estimate, and its hold repair started on 865 endpoints. The stage had
-  not ended when this record was written, so r6 has no ``make report-grt-timing`` yet.
+  -46.0 ps in the resizer's estimate, and its hold repair started on 865 endpoints and ended at
+  -5.8 ps on ``u_reply.events_fit`` (36 hold buffers). The stage took 1 h 19 min. ``make
+  report-grt-timing`` (lines in ``runs/excerpts/r6_report_grt_timing.txt``):
+
+.. list-table:: Global-route parasitics after the flow's repair
+   :header-rows: 1
+
+   * - Figure
+     - r5
+     - r6
+   * - Setup at SS (ps), TNS (ps)
+     - -272.9, -6,341.2
+     - -186.6, -17,078.2
+   * - Hold (ps)
+     - -33.6
+     - -5.8
+   * - Pins over their slew limit
+     - 254
+     - 159
+   * - Register clock pins over 60 ps, worst
+     - 0, 56.6 ps
+     - 1, 82.8 ps (``u_reply.s3_event[80]``)
+   * - ``clk`` insertion at SS: mean, min, max (ps)
+     - 507.4, 432.2, 691.3
+     - 565.6, 495.6, 656.4
+   * - ``clk`` skew at SS and FF (ps)
+     - 259.1, 216.9
+     - 160.8, 139.5
+   * - ``clk`` macro pins 30 to 40 ps early at FF
+     - 5 of 22
+     - 1 of 22
+
+Bringing the branch points back took 98 ps off the skew at SS, and hold to -5.8 ps. The macro
+pins, aimed on placement parasitics, now land early at global route: 20 of the 22 are 38.5 to
+73.6 ps early at FF (median about 49 ps, against the window's 30 to 40; context bank 4, at
+38.5 ps, is the one in it), and reorder slots 0 and 1 are 12.2 and 7.5 ps late. Setup and the slew pins were not yet repaired again after the hold
+repair (``flow/grt_repair.tcl`` came after r6 started); r6's setup paths were not read.
 
 CI
 --
@@ -287,3 +322,7 @@ Trial g1 routed r5's tree database globally with M2 and M3 adjustments of 0.50 a
 M2 demand 351,412 against 489,444 and M3 517,572 against 608,575 (the router's units), usage
 25.8% in all. ``flow/route.tcl`` takes these adjustments for the next global route; no detailed
 route has run with them.
+
+ci-c20bebb, the same on c20bebb (the global routing adjustments and records since d7eda99),
+passed 5 of 5 steps in 1,179 s (the flow through global placement 1,032 s, the function checks
+459 s beside it, the early run 147 s, the placed checks 77 s).

@@ -281,10 +281,10 @@ give the cause and fix of each run that decided something.
      - *Clock gates copied to the leaves*
    * - r6
      - 992f184
-     - r5's global placement with the branch points brought back to their sinks (7af7720), seven threads; global routing still running at this record
-     - -10.9 (after the tree)
-     - -21.4 (after the tree)
-     - -2.3 (after the tree)
+     - r5's global placement with the branch points brought back to their sinks (7af7720), seven threads, to global routing with repair on its parasitics; ``clk`` skew 160.8 ps at SS and 139.5 at FF
+     - -186.6 (global-route parasitics); -10.9 after the tree
+     - -17,078.2 (same); -21.4 after the tree
+     - -5.8 (same); -2.3 after the tree
      - 0
      - --
      - --
