@@ -22,6 +22,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware 
   -sink_clustering_max_diameter 20 -macro_clustering_size 10 -macro_clustering_max_diameter 20 \
   -clk_nets {clk pclk} -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export HRQ_MACRO_OFFSET_PS = 30 40
+# The aim on placement parasitics is made this much later than the window (see clock.tcl)
+export HRQ_MACRO_AIM_SHIFT_PS = 14
 # Keep the flow's own hold margin small. The constraints already carry 10 ps of hold uncertainty,
 # and a further 10 ps put a delay cell in front of about half of the 24,800 scan inputs.
 export HOLD_SLACK_MARGIN = 3

@@ -663,8 +663,13 @@ proc hrq_reach {taps port x y reach name} {
 # Hang each macro clock pin from a driver of its own at a tap point
 # The driver sits on the tree net and carries the wire to the pin itself, so that no tree net is
 # stretched across the strip. Each entry carries its window of offsets from the mean.
+# The aim is made on placement parasitics, and in r6 the pins then landed about 14 ps earlier at
+# global route than aimed (median 49 ps early at FF against the window's 30 to 40). The aim is
+# shifted by HRQ_MACRO_AIM_SHIFT_PS, so that the window holds at global route.
 lassign $::env(HRQ_MACRO_OFFSET_PS) offset_low offset_high
-set entries [lmap entry $::hrq_macro_clocks {list {*}$entry $offset_low $offset_high}]
+set aim_shift $::env(HRQ_MACRO_AIM_SHIFT_PS)
+set entries [lmap entry $::hrq_macro_clocks {list {*}$entry [expr {$offset_low - $aim_shift}] \
+  [expr {$offset_high - $aim_shift}]}]
 set hangers {}
 set index 0
 foreach entry $entries {
