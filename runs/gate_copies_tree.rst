@@ -326,3 +326,36 @@ route has run with them.
 ci-c20bebb, the same on c20bebb (the global routing adjustments and records since d7eda99),
 passed 5 of 5 steps in 1,179 s (the flow through global placement 1,032 s, the function checks
 459 s beside it, the early run 147 s, the placed checks 77 s).
+
+Slew repair after the hold repair on r6's global route (r6g)
+------------------------------------------------------------
+
+r6g took r6's saved global route (r6-run at 7af7720) and applied ``flow/grt_repair.tcl`` of
+ab7a283 to it, in a session of its own, timed with the global routes' parasitics. The repair
+found 53 slew violations and put 61 buffers into 53 nets, resized 22 cells, and took 62 s, and
+detailed placement then moved no cell more than 14.3 um. In the resizer's estimate:
+
+.. list-table:: r6's global route before and after the slew repair
+   :header-rows: 1
+
+   * - Figure
+     - r6
+     - r6g
+   * - Setup at SS (ps)
+     - -186.6
+     - -92.9
+   * - Hold (ps)
+     - -5.8
+     - -5.8
+   * - Pins over their slew limit
+     - 159
+     - 0
+
+r6g's detailed route was started on ten threads and ended about a quarter of an hour in, when
+the machine it ran on was replaced, along with every database under ``build/``. It gave no
+routed figure. ``make report-grt-timing`` was not run on r6g, so its skew and macro offsets are
+r6's.
+
+r7 (branch ``r7-run``, 0aa4fb3) was r6 with the macro clock pins aimed 14 ps later and the M2 and
+M3 adjustments of g1. Its flow setup repair at global route ended at -83.8 ps against r6's
+-46.0 ps, and it was stopped before its global route was saved, so its tree was not judged.

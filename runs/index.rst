@@ -289,6 +289,26 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - *Clock gates copied to the leaves*
+   * - r6g
+     - 992f184
+     - r6's saved global route with the slew repair of ``flow/grt_repair.tcl`` (ab7a283); detailed route stopped with the machine
+     - -92.9 (resizer's global-route estimate)
+     - --
+     - -5.8 (same)
+     - 0
+     - --
+     - --
+     - *Clock gates copied to the leaves*
+   * - r7
+     - 992f184
+     - r6 with the macro pins aimed 14 ps later and g1's adjustments, stopped during global routing
+     - -83.8 (flow's setup repair at global route)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Clock gates copied to the leaves*
    * - ci-d7eda99
      - 992f184
      - global placement without the timing-driven rounds, with checks and the early sign-off run; ``.ci/run`` passed in 1,139 s
