@@ -411,8 +411,12 @@ folder.
 Each timing model is written in a session of its own with one corner's
 Liberty loaded, from the ``func`` constraints without ``set_driving_cell``
 (``hrq_func_model.sdc`` beside the models). A driver left in is counted into
-every arc, and your top adds its own. Note these properties of the models,
-which OpenSTA's ``write_timing_model`` gives them:
+every arc, and your top adds its own. Each input is instead given the
+transition that its SDC driver gives it (``set_input_transition``), because the
+model's clock-to-output tables take no clock transition: without it the tree's
+first stage is timed with an ideal edge. The clock transitions are printed in
+the log of each model. Note these properties of the models, which OpenSTA's
+``write_timing_model`` gives them:
 
 * They carry no on-chip variation. The tool sets the SDC's derates aside, so
   every arc is nominal. Your top's derates then apply to the clock-to-output
@@ -450,6 +454,21 @@ clock-to-output time is early at every output, by 7.0 to 17.7 ps at SS (median
 7.7 ps) and by 2.9 to 16.8 ps at FF. The offset is smallest at outputs with short
 wires inside the block and largest where a long wire lies behind the pin:
 ``xs_data[97]``, with 26.8 fF, is the worst at every corner.
+
+The cause was found in rv-2, on r8's database after the clock tree with
+placement parasitics (``estimate_parasitics -placement -spef_file``), where the
+models then written missed in the same way (78 of 488 outputs over 10 ps at SS,
+-12.3 to -7.2 ps, 3 at TT, none at FF). Without its driver, ``clk`` had no
+transition in the model's session, against 25.3 ps rising at SS in flat timing,
+and the mean register insertion fell from 547.9 to 531.2 ps. Your top's driver
+puts back its own delay (9.5 ps at SS), but not the slower first stage of the
+tree (7.2 ps), and that is the model's early offset. With each input given its
+driver's transition, rv-2 had no output and no input over 10 ps at any corner
+(outputs -5.2 to -0.1 ps at SS, -6.7 to 0.0 at FF; inputs -9.2 to +3.4 ps at
+SS). The ``apb_`` data inputs, whose long wires give them transitions of 135 to
+153 ps, come closest (15 hold figures at -8.2 to -9.2 ps at SS), since a
+transition at the pin times them a little more optimistically than their
+driver. The models of a routed layout have not yet been written this way.
 
 .. list-table:: rv-1, model minus flat, the largest difference of each group (ps)
    :header-rows: 1

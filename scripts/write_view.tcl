@@ -81,7 +81,8 @@ if {$view eq "spef"} {
 
 # Timing model at one corner
 # The model comes from the constraints without set_driving_cell. write_timing_model would count
-# the clock port's driving cell into every arc, and the top adds its own driver.
+# the clock port's driving cell into every arc, and the top adds its own driver. Each input keeps
+# its driver's transition instead.
 if {$view eq "lib"} {
   set corner $::env(HRQ_CORNER)
   source $::env(HRQ_ROOT)/scripts/corner_libs.tcl
@@ -100,6 +101,7 @@ if {$view eq "lib"} {
 
   # Write the model's constraints
   # HRQ_MODEL_SDC names constraints to be taken as they are, which read-views-bad uses.
+  set drivers {}
   if {[info exists ::env(HRQ_MODEL_SDC)] && $::env(HRQ_MODEL_SDC) ne ""} {
     set constraints $::env(HRQ_MODEL_SDC)
     puts "write_view: model constraints taken as they are from $constraints"
@@ -110,16 +112,15 @@ if {$view eq "lib"} {
     set constraints $handoff/hrq_func_model.sdc
     set out [open $constraints w]
     puts $out "# Written by scripts/write_view.tcl from constraints/hrq_func.sdc without set_driving_cell"
-    set dropped 0
     foreach line $lines {
       if {[regexp {^\s*set_driving_cell\M} $line]} {
-        incr dropped
+        lappend drivers $line
       } else {
         puts $out $line
       }
     }
     close $out
-    if {$dropped == 0} {
+    if {[llength $drivers] == 0} {
       error "write_view: hrq_func.sdc has no set_driving_cell to leave out"
     }
   }
@@ -137,6 +138,40 @@ if {$view eq "lib"} {
   set ::clock_tree_built 1
   read_spef $spef
   source $constraints
+
+  # Give the inputs their drivers' transitions
+  # The model's clock-to-output tables take no clock transition, so the clock ports are timed with
+  # the transition that the SDC's driving cell gives them, and the data inputs likewise, but
+  # without the cells' delay. OpenSTA has no command that removes a driving cell, so the cells are
+  # cleared through its Tcl layer once their transitions are read. The timing here must come
+  # before the second read_spef, or the model's output tables keep the SDC's set_load.
+  if {[llength $drivers] > 0} {
+    foreach line $drivers {
+      eval $line
+    }
+    sta::find_delays
+    set transitions {}
+    foreach port [all_inputs] {
+      set vertex [lindex [[sta::find_pin [get_full_name $port]] vertices] 0]
+      lappend transitions $port [sta::time_sta_ui [$vertex slew rise max]] \
+        [sta::time_sta_ui [$vertex slew fall max]]
+      sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+    }
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach pin [get_property $clock sources] {
+        lappend clock_ports [get_full_name $pin]
+      }
+    }
+    foreach {port rise fall} $transitions {
+      set_input_transition -rise $rise $port
+      set_input_transition -fall $fall $port
+      if {[get_full_name $port] in $clock_ports} {
+        puts [format "write_view: %s transition %.1f ps rise, %.1f ps fall" [get_full_name $port] $rise $fall]
+      }
+    }
+    puts "write_view: [expr {[llength $transitions] / 3}] inputs timed with their drivers' transitions"
+  }
   read_spef $spef
   write_timing_model -library_name hrq_$corner -cell_name hrq $handoff/hrq_$corner.lib
   puts "write_view: wrote $handoff/hrq_$corner.lib"

@@ -176,10 +176,13 @@ in `signoff/pending`, with the project's own open items.
 - `make route-repair` has not yet given a routed database. In rr-t1 (`runs/route_repair_trial.rst`)
   detailed routing of the repaired database redid the whole die and was stopped at 48 GB; the
   route stage now runs on ten threads.
-- `make read-views` on base-r2's views (rv-1) fails on outputs only: the Liberty models' latest
-  clock-to-output is 7.0 to 17.7 ps earlier than flat timing at SS (30 of 488 output figures over
-  the 10 ps tolerance at SS, 11 at TT, 10 at FF), with the cause not yet found. Every input figure
-  is within it. The ECO's views have not been written.
+- `make read-views` on base-r2's views (rv-1) failed on outputs only: the Liberty models' latest
+  clock-to-output was 7.0 to 17.7 ps earlier than flat timing at SS (30 of 488 output figures over
+  the 10 ps tolerance). rv-2, on r8's database after the clock tree with placement parasitics,
+  found the cause: without the SDC's driving cell the clock port had no transition in the model's
+  session, so the tree's first stage was timed 7.2 ps fast at SS. The models now give each input
+  its driver's transition, and rv-2 then had no figure over 10 ps at any corner. No routed
+  layout's views have been written that way yet. The ECO's views have not been written.
 - The timing ECO is written (`make eco`, `flow/eco.mk`, `eco/`) and was tried on base-r2 (eco-t1):
   the posting pins moved into the western quarter, the constraints read 500 ps on `xs_*` and `xc_*`,
   the repair reached the resizer's estimates of -45.5 ps setup and +3.0 ps hold, and the changed
