@@ -244,7 +244,8 @@ flow runs named in the last column, which are judged at global route
        inputs (base-r2), and the pins are aimed again after the tree's slew
        buffers.
      - r3 at global route: 5 of 22 in the window at FF; r4 after the tree:
-       15 of 24 (placement parasitics); not yet met
+       15 of 24 (placement parasitics); r8, aimed 14 ps later: 9 of 22 at
+       global route; not yet met
    * - R20
      - No repair ran on routed or global-route parasitics: 3,400 slew pins at
        SS, setup -394.7 ps and hold -133.0 ps in so-r2.
@@ -254,7 +255,9 @@ flow runs named in the last column, which are judged at global route
      - r3 at global route: 275 slew pins, setup -111.3 ps, hold -52.3 ps,
        against 1,911, -266.5 and -128.0 unrepaired; r5: 254 slew pins, 197
        setup endpoints (-272.9 ps, on a path through a hold cell that drives
-       28 fF) and 151 hold endpoints (-33.6 ps)
+       28 fF) and 151 hold endpoints (-33.6 ps); r6g, slew repaired again
+       after the hold repair: no slew pin, setup -92.9 ps; r8: no slew pin,
+       setup -154.7 ps, hold -3.7 ps
    * - R21
      - Hold misses on up to 2,850 scan inputs at FF, between neighbours on
        different leaf branches.
@@ -301,8 +304,9 @@ flow runs named in the last column, which are judged at global route
      - Register arrays are mapped to flip-flops before synthesis, so every
        synthesized flip-flop keeps an RTL name (26,241 of 26,241, wt-rtl).
      - wt-rtl (names); rtl-r5cts: the check passes on r5's netlist after
-       the clock tree (83,207 points, 4 on random cycles); not yet on a
-       routed layout
+       the clock tree (83,207 points, 4 on random cycles); rtl-r8grt: it
+       passes on r8's netlist after global routing and its repair (83,207
+       points, 4 on random cycles); not yet on a routed layout
    * - R26
      - The pipeline Murphi model describes the plan's shared write buffer,
        not the RTL's initial-context entries and the two-register
@@ -353,4 +357,6 @@ leaves*, in ``runs/``).
        them.
      - r5 at global route: skew 259.1 ps at SS and 216.9 ps at FF, 151 hold
        endpoints at FF; r6, with the branch points: 160.8 and 139.5 ps, hold
-       -5.8 ps; not yet within budget
+       -5.8 ps; r8: 148.2 ps at SS after the tree and 227.0 ps at global
+       route, where trunk nets carry two to three times their estimated
+       wire; not yet within budget

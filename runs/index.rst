@@ -309,6 +309,16 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - *Clock gates copied to the leaves*
+   * - r8
+     - 992f184
+     - main at 1d87d95 from synthesis on a fresh machine, twelve threads: macro pins aimed 14 ps later, g1's adjustments, the slew repair after the hold repair; ``clk`` skew 148.2 ps at SS after the tree and 227.0 at global route, 9 of 22 macro pins in their window at FF; detailed route on ten threads
+     - -154.7 (global-route parasitics); -2.0 after the tree
+     - -22,710.9 (same)
+     - -3.7 (same); -7.1 after the tree
+     - 0
+     - see *Rebuild with the aimed macro offsets*
+     - --
+     - *Rebuild with the aimed macro offsets and the held-back signal layers*
    * - ci-d7eda99
      - 992f184
      - global placement without the timing-driven rounds, with checks and the early sign-off run; ``.ci/run`` passed in 1,139 s

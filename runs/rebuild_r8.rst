@@ -1,0 +1,110 @@
+Rebuild with the aimed macro offsets and the held-back signal layers (r8)
+=========================================================================
+
+r8 is main at 1d87d95 built from synthesis in one run, twelve threads pinned to cores 0 to 11,
+on a fresh machine (no earlier database was left). It is the first full run with three changes
+that earlier trials judged one at a time: the macro clock pins aimed 14 ps later on placement
+parasitics, the global-routing adjustments of trial g1 (M2 0.50, M3 0.40), and the slew and
+capacitance repair after the flow's hold repair at global route (``flow/grt_repair.tcl``).
+
+Stage times: synthesis 5 min, floorplan 1.5 min, global placement 7 min (timing-driven),
+detailed placement and scan 3 min, the clock tree 24 min, global routing with its repair 1 h
+32 min (the route itself 16 min 16 s without overflow, 1,886,265 um; the hold repair 56 min).
+
+After the tree
+--------------
+
+``make report-clock CLOCK_STAGE=4_cts`` (placement parasitics, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion mean, min, max (ps)
+     - Skew (ps)
+     - Clock pins over 60 ps
+     - Setup, hold (ps)
+   * - SS
+     - 494.1, 439.8, 588.0
+     - 148.2
+     - 182 (worst 76.0 ps)
+     - -2.0, -14.5
+   * - TT
+     - 369.2, 331.6, 447.3
+     - 115.7
+     - 0
+     - +211.4, -8.9
+   * - FF
+     - 297.6, 267.7, 366.9
+     - 99.1
+     - 0
+     - +246.6, -7.1
+
+The aim step left 13 of the 26 macro clock pins in their shifted window at FF.
+
+At global route
+---------------
+
+The flow's setup repair on the global routes' parasitics took the worst setup slack from
+-248.7 to -83.8 ps (435 endpoints left). Its hold repair then found 1,381 endpoints (worst
+-151.4 ps at ``u_reply.bank[6].u_bank.hit_data[42]``), inserted 573 hold buffers and met hold,
+but the nets it touched were routed again and setup fell to -305.0 ps. ``flow/grt_repair.tcl``
+found 46 slew violations, put 48 buffers into them and brought setup back to -154.7 ps. ``make
+report-grt-timing`` (lines in ``runs/excerpts/r8_report_grt_timing.txt``, the stage's repair
+lines in ``runs/excerpts/r8_5_1_grt.txt``):
+
+.. list-table:: Global-route parasitics after the repair
+   :header-rows: 1
+
+   * - Figure
+     - r6
+     - r8
+   * - Setup at SS (ps), TNS (ps)
+     - -186.6, -17,078.2
+     - -154.7, -22,710.9
+   * - Hold (ps)
+     - -5.8
+     - -3.7
+   * - Pins over their slew limit
+     - 159
+     - 0
+   * - Register clock pins over 60 ps, worst
+     - 1, 82.8 ps
+     - 1, 131.0 ps (``u_reply.s3_event[80]``)
+   * - ``clk`` insertion at SS: mean, min, max (ps)
+     - 565.6, 495.6, 656.4
+     - 588.3, 532.9, 759.9
+   * - ``clk`` skew at SS and FF (ps)
+     - 160.8, 139.5
+     - 227.0, 189.1
+   * - ``clk`` macro pins 30 to 40 ps early at FF
+     - 1 of 22
+     - 9 of 22
+
+The aim shift put 9 of the 22 macro pins into their window at FF, against one in r6. The
+skew grew from 148.2 ps after the tree to 227.0 ps at global route. The latest registers are
+``u_reply.bank[6].u_bank.hit_data`` (805 ps at SS), entries 9 and 10 of bank 4 (751 to 756 ps)
+and ``u_req.u_start.entry0`` and ``entry1`` (747 ps). On their paths single tree stages slowed
+by 60 to 90 ps from the tree's estimate to the global route: ``clknet_split_37``, a net of
+seven pins within 62 by 9 um, has 11.0 fF of wire in the placement estimate and 37.7 fF on its
+global route, and ``clknet_split_18`` (three pins within 74 by 20 um) 13.6 and 36.8 fF. Both
+are trunk nets, which route on M4 to M7 only, and most of their guides lie on M4 and M5 beside
+the macro columns.
+
+The worst setup path, ``u_reply.bank[4].u_bank.ram_addr[1]`` to ``hit_data[127]`` at SS,
+carries three hold cells (HB4xp67) with 510 ps between them, one of them driving 13.3 fF at a
+transition of 316 ps. The hit registers take both the buffer-match path from the RAM address
+and the short path from the buffer entries' own registers, whose gated leaves arrive before
+the hit registers' free leaves: for ``entry[2].stored_data[42]`` to ``hit_data[42]`` of bank 6
+at FF with the derates, 63.6 ps after the tree (entry 3) and 215.8 ps at global route (338.7
+against 554.5 ps). Hold repair at the shared data pin then delays the long path as well. The next
+tree has to bring the entries' gated leaves and the hit registers together, and be judged on
+global-route parasitics.
+
+Detailed route
+--------------
+
+Detailed routing began at 05:26 on ten threads pinned to cores 0 to 9.
+Its first pass took 26 min and
+ended with 48,370 violations (base-r2: 66,173), 27,364 of them on M2 (base-r2: 37,117), at a
+peak of 42.3 GB (lines in ``runs/excerpts/r8_5_2_route.txt``).

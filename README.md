@@ -27,7 +27,10 @@ with the fixes for so-r2's misses, judged at global route (`runs/clock_tree_for_
 is main at ea66220 (RTL 992f184, clock gates copied to the leaves) from synthesis to global routing,
 t1 and t2 are trials of its tree step, r6 takes r5's placement with the branch points brought back
 to their sinks (7af7720), and rtl-r5cts is `signoff run --only rtl` on r5's netlist after the clock
-tree (`runs/gate_copies_tree.rst`).
+tree (`runs/gate_copies_tree.rst`). r8 is main at 1d87d95 rebuilt from synthesis on a fresh machine
+(`runs/rebuild_r8.rst`), and rv-2 reads the timing models written from r8's database after the
+clock tree (`doc/integration.rst`, *Reading the views at a top*). rtl-r8grt is `signoff run --only rtl`
+on r8's netlist after global routing and its repair.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -35,7 +38,7 @@ tree (`runs/gate_copies_tree.rst`).
 | Core clock 900 MHz: placed setup slack at SS no worse than -56 ps (5% of 1.111 ns) | -110.1 ps, TNS -1,927.6 ps (missed; `u_req.entry_queue` to `u_req.lookup_enable`) on 9a61f1b; -45.9 ps, TNS -106.1 ps on 992f184 (met; much of the gain is placement variation) | base-r1, ws-p4 |
 | Setup at sign-off, `func` | -394.7 ps at SS (1,684 endpoints), -29.0 ps at TT, +161.0 ps at FF (no repair after routing) | base-r2 |
 | Setup at SS after the clock tree and its repair | -23.4 ps, TNS -62.6 ps (placement parasitics); -21.9 ps, TNS -94.7 ps in r5 | base-r1, r5 |
-| Setup and hold at global route, after the flow's repair | setup -272.9 ps at SS (TNS -6,341.2 ps, 197 endpoints; the worst through a hold cell driving 28 fF), hold -33.6 ps at FF (151 endpoints), 254 pins over their slew limit (r5); setup -186.6 ps (TNS -17,078.2 ps), hold -5.8 ps, 159 slew pins (r6) | r5, r6 |
+| Setup and hold at global route, after the flow's repair | setup -272.9 ps at SS (TNS -6,341.2 ps, 197 endpoints; the worst through a hold cell driving 28 fF), hold -33.6 ps at FF (151 endpoints), 254 pins over their slew limit (r5); setup -186.6 ps (TNS -17,078.2 ps), hold -5.8 ps, 159 slew pins (r6); setup -154.7 ps (TNS -22,710.9 ps, through hold cells on the context banks' hit registers), hold -3.7 ps, no slew pin (r8) | r5, r6, r8 |
 | Hold at sign-off, `func` | -110.5, -125.3 and -133.0 ps at SS, TT and FF (up to 2,850 endpoints, nearly all scan inputs) | base-r2 |
 | Hold at FF after the clock tree and its repair | -45.1 ps, TNS -1,439.2 ps, 227 endpoints (placement parasitics); -1.6 ps in r5 (74 hold buffers) | base-r1, r5 |
 | Completion events per cycle, at least 1.0 | 1.000 | fn-merge |
@@ -54,13 +57,13 @@ tree (`runs/gate_copies_tree.rst`).
 | Testbench, twelve runs | all pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | base-r2 |
 | Coverage 90% of lines and branches | 99.9% lines, 99.6% branches, one exclusion (the COALESCE clamp) | fn-aim, base-r2 |
 | Mutants 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | fn-aim |
-| Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps at SS on global-route parasitics (worst 56.6 ps) in r5 | base-r2; r5 |
-| `clk` skew within 110 ps at SS (the specification's clock tree budget) | 226.3 ps routed (base-r2); at global route 259.1 ps at SS and 216.9 ps at FF (r5, against 385.3 and 263.1 in r3) and 160.8 and 139.5 ps with the branch points brought back (r6) | base-r2, r5, r6 |
-| Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF (base-r2); 5 of 22 at global route and 5 more within 10 ps of it (r5) | base-r2, r5 |
+| Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps at SS on global-route parasitics (worst 56.6 ps) in r5; one at SS in r8 (131.0 ps at `u_reply.s3_event[80]`) | base-r2; r5; r8 |
+| `clk` skew within 110 ps at SS (the specification's clock tree budget) | 226.3 ps routed (base-r2); at global route 259.1 ps at SS and 216.9 ps at FF (r5, against 385.3 and 263.1 in r3) and 160.8 and 139.5 ps with the branch points brought back (r6); 148.2 ps at SS after the tree and 227.0 at global route (r8) | base-r2, r5, r6, r8 |
+| Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF (base-r2); 5 of 22 at global route and 5 more within 10 ps of it (r5); 9 of 22 at global route with the aim 14 ps later (r8) | base-r2, r5, r8 |
 | Scan shift through every chain | 17 of 17 chains on the final netlist, none of 64 bits wrong; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must | base-r2 |
 | No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles | `make reset-xcheck`, base-r2 |
-| Global routing without overflow | 0 overflow | base-r1, r5 |
-| Final netlist equal to the RTL (`rtl`) | fails on base-r2 (7,063 of 26,723 registers unproved); passes on r5's netlist after the clock tree (83,207 compare points, 4 of them on random cycles) | so-r2, rtl-r5cts |
+| Global routing without overflow | 0 overflow (r8: 1,886,265 um with M2 and M3 held back) | base-r1, r5, r8 |
+| Final netlist equal to the RTL (`rtl`) | fails on base-r2 (7,063 of 26,723 registers unproved); passes on r5's netlist after the clock tree (83,207 compare points, 4 of them on random cycles) and on r8's after global routing (the same counts) | so-r2, rtl-r5cts, rtl-r8grt |
 | Detailed routing without violations | 1 router violation after iteration 30 (M4 spacing at the top of context bank 7), which `signoff`'s routing check fails on; 66,173 after iteration 0 | base-r2, so-r2 |
 | IR drop within 3% | passes (`signoff`'s ir, 224 source points at the assumed M8 crossings) | base-r2 |
 | DRC, LVS, power | drc passes (199 of 992 windows drawn), lvs passes, power passes | base-r2 |
@@ -157,9 +160,14 @@ in `signoff/pending`, with the project's own open items.
   brought back to their sinks) has at global route 160.8 ps of skew at SS and 139.5 ps at FF,
   hold -5.8 ps, setup -186.6 ps (TNS -17,078.2 ps, not yet read), 159 slew pins and one register
   clock pin over 60 ps (82.8 ps); its macro pins, aimed on placement parasitics, land 38.5 to
-  73.6 ps early at FF (1 of 22 in the window). No run since base-r2 has been routed in detail. Global routing
-  now holds back half of M2 and 40% of M3 (trial g1: no overflow on r5's tree), against M2's share
-  of base-r2's first detailed-route violations (37,117 of 66,173); no run has used that yet.
+  73.6 ps early at FF (1 of 22 in the window). Global routing now holds back half of M2 and 40%
+  of M3 (trial g1), against M2's share of base-r2's first detailed-route violations (37,117 of
+  66,173). r8, rebuilt from synthesis with these changes, had 148.2 ps of skew at SS after the
+  tree and 227.0 ps at global route, setup -154.7 ps and hold -3.7 ps there. Its trunk nets
+  carry two to three times the wire of the tree's estimate on their global routes, and the
+  context banks' buffer entries (gated leaves) arrive up to 216 ps before the hit registers
+  (free leaves) at FF, so that hold cells on the hit registers' data pins lie on their long
+  paths too. The next tree has to bring those leaves together and be judged at global route.
 - The macro clock offsets (R11) are not yet in their window: at r5's global route 5 of 22 `clk`
   macro pins are 30 to 40 ps early at FF and 5 more within 10 ps of it; free list 1 and reorder slot 7
   are 60 and 34 ps late, reorder slots 2 and 3 and context banks 0, 1 and 3 56 to 67 ps early. The
