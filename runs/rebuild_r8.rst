@@ -101,6 +101,77 @@ against 554.5 ps). Hold repair at the shared data pin then delays the long path 
 tree has to bring the entries' gated leaves and the hit registers together, and be judged on
 global-route parasitics.
 
+Trace of the skew at global route
+---------------------------------
+
+A probe timed r8's ``5_1_grt.odb`` twice, with the placement estimate (the tree builder's clock
+wire figures) and with the global routes' parasitics, and compared the wire capacitance of
+every clock net and of one signal net in 40 (probe scripts in the build area, not committed).
+A trunk net here is a clock net with no register clock pin, as the global router counts it, so
+the nets into the clock gate copies are trunk nets, routed on M4 to M7. A wall is a RAM column,
+or two back to back, in the south band; the central walls lie at x 254.8 to 271.5, 341.5 to
+358.2 and 406.1 to 439.5 um.
+
+.. list-table:: Wire capacitance, global route against the placement estimate
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Estimate (fF)
+     - Global route (fF)
+     - Ratio
+   * - ``clk`` trunk nets
+     - 605
+     - 3,366.6
+     - 4,415.1
+     - 1.31
+   * - of them across a wall, routed over its top
+     - 19
+     - 250.6
+     - 596.2
+     - 2.38
+   * - of them across a wall, through the band on M6
+     - 33
+     - 516.8
+     - 666.8
+     - 1.29
+   * - of them the builder's nets clear of the walls
+     - 181
+     - 1,320.5
+     - 1,463.2
+     - 1.11
+   * - ``clk`` leaf nets
+     - 3,410
+     - 8,626.0
+     - 10,158.9
+     - 1.18
+   * - Signal nets, one in 40
+     - 3,032
+     - 5,720.7
+     - 6,976.4
+     - 1.22
+
+The long trunk nets are real detours. The RAMs block M1 to M4, so over a wall M6 is the only
+horizontal layer, and over the central walls it carries 5.8 to 6.4 of its 8 to 9 tracks in each
+global routing cell; the router's overflow at its fifth congestion iteration lay on 548 cell
+edges, 529 of them over the wall at x 342. The nets that cannot cross there climb on M5 over the
+column's top and cross on M4 and M5 in the rows just north of it, which are nearly full too.
+``clknet_split_37`` runs 132 um of M5 for a box of 62 by 9 um. Every ``clk`` register has two to
+six such crossings on its clock path, and for 20,963 of 26,059 registers the path crosses the
+wall at x 342 more than once. With the stage delays of the crossing nets put back to their
+estimates, the spread of the late arrivals (a different measure from ``make report-clock``'s)
+would fall from 289.0 to 198.7 ps at SS and from 226.8 to 119.3 ps at FF. The 215.8 ps between
+bank 6's entry and hit registers at FF is 194.2 ps of added delay on the capture side, nearly
+all on four crossing nets (``net24246`` +28.8, ``clknet_split_18`` +56.3, ``clknet_3_5_0_clk_regs``
++27.3 and ``clknet_split_37`` +77.5 ps with the slew each passes on), against 38.0 ps on the
+launch side.
+
+The next tree therefore keeps its trunk nets out of the walls: the step that keeps leaf nets on
+one side of the macros applies to trunk nets too, with the far side fed by a buffer north of the
+column tops (y above 95 um, where M4 and M6 are 75 to 80% free), and the tree is judged on
+global-route parasitics before repair, with no trunk net over 1.5 times its estimate. These are
+upper bounds from arithmetic, not a routed result.
+
 Detailed route
 --------------
 

@@ -163,11 +163,13 @@ in `signoff/pending`, with the project's own open items.
   73.6 ps early at FF (1 of 22 in the window). Global routing now holds back half of M2 and 40%
   of M3 (trial g1), against M2's share of base-r2's first detailed-route violations (37,117 of
   66,173). r8, rebuilt from synthesis with these changes, had 148.2 ps of skew at SS after the
-  tree and 227.0 ps at global route, setup -154.7 ps and hold -3.7 ps there. Its trunk nets
-  carry two to three times the wire of the tree's estimate on their global routes, and the
-  context banks' buffer entries (gated leaves) arrive up to 216 ps before the hit registers
-  (free leaves) at FF, so that hold cells on the hit registers' data pins lie on their long
-  paths too. The next tree has to bring those leaves together and be judged at global route.
+  tree and 227.0 ps at global route, setup -154.7 ps and hold -3.7 ps there. The growth comes
+  from trunk nets that cross the central RAM walls: over a wall M6 is the only horizontal
+  layer and nearly full, so 19 of the 52 crossing nets route over the column tops at 2.4 times
+  their estimated wire. The context banks' buffer entries then lead their hit registers by up to
+  216 ps at FF, and the hold cells on the hit registers' data pins lie on their long paths too.
+  The next tree keeps trunk nets out of the walls, as it already keeps leaf nets
+  (`runs/rebuild_r8.rst`, *Trace of the skew at global route*).
 - The macro clock offsets (R11) are not yet in their window: at r5's global route 5 of 22 `clk`
   macro pins are 30 to 40 ps early at FF and 5 more within 10 ps of it; free list 1 and reorder slot 7
   are 60 and 34 ps late, reorder slots 2 and 3 and context banks 0, 1 and 3 56 to 67 ps early. The
