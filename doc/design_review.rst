@@ -293,10 +293,16 @@ flow runs named in the last column, which are judged at global route
      - r3, r4 (floorplan)
    * - R24
      - The router's last violation is an M4 wire on the first track above the
-       top edge of context bank 7.
+       top edge of context bank 7, where the request staging RAM 0 stands on
+       the column and its lowest pins lie within M4 spacing of the bank's
+       edge.
      - Moderate
-     - A 0.2 um M4 obstruction along each macro's top and bottom edges.
-     - Not yet covered (needs a detailed route)
+     - The staging RAMs stand 2.16 um (eight rows, 45 M4 tracks) above the
+       column band. A first fix, 0.2 um M4 strips along every macro's top and
+       bottom edge, is withdrawn: in r8 it left 18 violations, 7 of them
+       between a strip and the lowest pin of seven macros and 11 at the
+       staging RAM's pins over bank 7.
+     - r8 (the strips); the gap has not yet been routed
    * - R25
      - The ``rtl`` check finds 7,063 of 26,723 registers unproved, with final
        registers under synthesis's own names.
@@ -328,7 +334,7 @@ flow runs named in the last column, which are judged at global route
      - The layout picture is a placement density map.
      - Minor
      - ``make layout-picture`` draws the routed layout.
-     - ``runs/layout.png`` (base-r2)
+     - ``runs/layout.png`` (base-r2, and r8 since)
 
 R29 comes from tracing r3's skew at global route (*Clock gates copied to the
 leaves*, in ``runs/``).

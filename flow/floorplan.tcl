@@ -114,14 +114,17 @@ set third [expr {$core_width / 3.0}]
 set cqe_lx [hrq_snap [expr {$core_lx + 1.5 * $third}] $::hrq_site_width]
 set cqe_ux [place_pair {*}$cqe $cqe_lx [north_y $core_uy $wide_height] $wide_channel]
 
-# Stand the request staging RAMs on the column band, back to back with the free list RAMs
-# The strip above them keeps the host request registers at their pins.
+# Stand the request staging RAMs just above the column band, back to back with the free list RAMs
+# The strip above them keeps the host request registers at their pins. Set on the band itself,
+# the staging RAMs' lowest pins lay within M4 spacing of context bank 7's top edge, and their
+# wires broke it in base-r2 and r8. A gap of 2.16 um, eight rows and 45 M4 tracks, keeps the
+# pins on their tracks, and the rows' macro halo leaves it without cells.
 set req [hrq_macros $::hrq_wide_master u_req]
 set req_lx [expr {$free_lx - 2 * $wide_width - $wide_channel}]
 if {$req_lx < $cqe_ux + 20.0} {
   error "Floorplan: request staging RAMs at $req_lx um leave rows too short for taps beside the coalescing RAMs"
 }
-place_pair {*}$req $req_lx $band_ly $wide_channel
+place_pair {*}$req $req_lx [expr {$band_ly + 2.16}] $wide_channel
 
 # Put the request-side queue state RAM west of the staging RAMs, by request intake
 # Request intake reads it at 900 MHz, while its pclk write port has a 10 ns period to cross the strip.
@@ -138,24 +141,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
-
-# Keep M4 wires off the macros' long edges
-# The macros' M4 obstruction covers the whole macro, and a wire on the first M4 track above a
-# column's top edge broke the spacing to it in base-r2 (context bank 7, the router's last
-# violation). A strip of 0.2 um, four M4 tracks, along each top and bottom edge holds wires clear.
-set m4 [[[ord::get_db] getTech] findLayer M4]
-set edge_strip [expr {round(0.2 * $dbu)}]
-set strips 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach {low high} [list [$box yMax] [expr {[$box yMax] + $edge_strip}] [expr {[$box yMin] - $edge_strip}] [$box yMin]] {
-    if {$low < round($core_ly * $dbu) || $high > round($core_uy * $dbu)} continue
-    odb::dbObstruction_create $block $m4 [$box xMin] $low [$box xMax] $high
-    incr strips
-  }
-}
-puts "Floorplan: $strips M4 strips along the macros' edges"
 
 # Give each interface its own stretch of edge
 # North, from the west: MSI-X in the eastern end of the western third, posting in the western
