@@ -9,7 +9,7 @@ a 4:1 strip between the host DMA engine (north) and the FC exchange engine (sout
 
 ![Final layout](runs/layout.png)
 
-The picture is the routed layout of run base-r2 (macros outlined, cells in grey, M5 and M7
+The picture is the routed layout of run r8 (macros outlined, cells in grey, M5 and M7
 wiring, pins on the edges), written by `make layout-picture` (`scripts/layout_picture.tcl`).
 
 The design is **not signed off**. The table gives each target of the specification against the
@@ -177,12 +177,16 @@ in `signoff/pending`, with the project's own open items.
 - The tree's one clock wire estimate (the mean of M2 and M3) fits the leaf nets, which route on
   the signal layers, but not the trunk nets, which route on M4 to M7 at about a third of that
   resistance, so the aims and balances made on placement parasitics shift at global route.
-- The `rtl` check passes on r5's netlist after the clock tree (rtl-r5cts), which shows the names
-  kept through synthesis and the gate copies; it has not run on a routed layout from that
-  synthesis.
-- Detailed routing leaves one violation in base-r2, an M4 spacing error between
-  `u_req.stage0_rdata[0]` and the top edge of context bank 7. The floorplan now puts a 0.2 um M4
-  obstruction along every macro edge; no detailed route has run with it.
+- The `rtl` check passes on r5's netlist after the clock tree (rtl-r5cts) and on r8's after
+  global routing (rtl-r8grt), which shows the names kept through synthesis and the gate copies;
+  it has not run on a routed layout from that synthesis.
+- Detailed routing left one violation in base-r2, an M4 spacing error between
+  `u_req.stage0_rdata[0]` and the top edge of context bank 7. r8, with 0.2 um M4 strips along
+  every macro edge, routed in 1 h 48 min on ten threads (48,370 violations after the first pass,
+  against 66,173) and ended with 18: 11 at the staging RAM's lowest pins over bank 7, where the
+  RAM stood on the column, and 7 between a strip and the lowest pin of seven other macros. The
+  strips are gone, and the staging RAMs now stand 2.16 um above the column band; that floorplan
+  passes its check (fp9) but has not yet been routed.
 - `make route-repair` has not yet given a routed database. In rr-t1 (`runs/route_repair_trial.rst`)
   detailed routing of the repaired database redid the whole die and was stopped at 48 GB; the
   route stage now runs on ten threads.
