@@ -468,7 +468,12 @@ driver's transition, rv-2 had no output and no input over 10 ps at any corner
 SS). The ``apb_`` data inputs, whose long wires give them transitions of 135 to
 153 ps, come closest (15 hold figures at -8.2 to -9.2 ps at SS), since a
 transition at the pin times them a little more optimistically than their
-driver. The models of a routed layout have not yet been written this way.
+driver. On r8's routed views (rv-3) that hazard became real: every output is
+within 10 ps at every corner, but 23 input figures at SS, 19 at TT and 12 at FF
+are over the tolerance, all on ``apb_paddr`` and ``apb_pwdata``, where the
+model's hold requirement is up to 20.3 ps smaller than flat timing
+(``apb_pwdata[24]`` at SS). Until that is settled, time hold on the ``apb_``
+inputs (``pclk``, 10 ns) with 21 ps of margin when you use the models.
 
 .. list-table:: rv-1, model minus flat, the largest difference of each group (ps)
    :header-rows: 1

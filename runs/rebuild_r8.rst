@@ -175,7 +175,101 @@ upper bounds from arithmetic, not a routed result.
 Detailed route
 --------------
 
-Detailed routing began at 05:26 on ten threads pinned to cores 0 to 9.
-Its first pass took 26 min and
-ended with 48,370 violations (base-r2: 66,173), 27,364 of them on M2 (base-r2: 37,117), at a
-peak of 42.3 GB (lines in ``runs/excerpts/r8_5_2_route.txt``).
+Detailed routing ran on ten threads pinned to cores 0 to 9 and took 1 h 48 min (base-r2: 3 h
+55 min on twelve), at a peak of 44.0 GB. Its first pass ended with 48,370 violations (base-r2:
+66,173), 27,364 of them on M2 (base-r2: 37,117), and the count fell much faster than in
+base-r2 (lines in ``runs/excerpts/r8_5_2_route.txt`` and ``r8_5_2_iterations.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 10
+     - 20
+     - 29
+   * - base-r2
+     - 66,173
+     - 12,728
+     - 10,047
+     - 1,371
+     -
+     - 62
+     - 9
+     - 1
+   * - r8
+     - 48,370
+     - 6,859
+     - 5,375
+     - 149
+     - 30
+     - 19
+     - 18
+     - 18
+
+The 18 that remain (``runs/excerpts/r8_5_route_drc.txt``) are all at macro pins. Eleven lie at
+the lowest pins of request staging RAM 0 (``u_req.stage0_rdata[0]`` to ``[4]``, x = 499.27 um),
+which stood on the column band with those pins within M4 spacing of context bank 7's top edge,
+the spot of base-r2's last violation; the M4 strips along the macro edges turned that one into
+shorts against the strip. The other seven are each the lowest pin of another macro (coalescing
+RAMs, staging RAM 1, both queue state RAMs and both free lists) against the strip along its own
+edge. The strips are gone since, and the staging RAMs stand 2.16 um above the band (7e7ba53).
+
+Sign-off checks on the routed layout
+------------------------------------
+
+r8-routed is ``signoff run signoff/hrq.toml --only routing,antenna,slack,clocks,electrical,placement``
+on r8's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base-r2 (so-r2)
+     - r8
+   * - Setup at SS, ``func`` (ps), endpoints
+     - -394.7, 1,684
+     - -193.8, 1,648
+   * - Hold at FF (ps), endpoints
+     - -133.0, up to 2,850
+     - -18.9, 239
+   * - Hold at TT (ps)
+     - -125.3
+     - -1.2 (one endpoint)
+   * - Pins over the slew limit at SS, worst (ns)
+     - 3,400, 1.545
+     - 689, 0.426
+   * - Outputs without a port buffer
+     - 0
+     - 1 (``scan_out[15]``)
+   * - Placement
+     - passes
+     - passes
+   * - Port registers beyond 5% of the period from the mean at SS, worst
+     - 370 of 1,541, 97.6 ps late
+     - 91 of 1,546, 99.6 ps late (``u_req.xs_data[6]``)
+   * - Clock pins over 60 ps at TT
+     - 365
+     - 1 (137.8 ps at ``u_reply.s3_event[80]``)
+   * - Router violations
+     - 1
+     - 18
+
+The worst setup path ends at the enable of a clock gate copy (``u_reply.s5_oxid[7]`` to bank 2's
+entry 8), and the worst hold path is a buffer entry's scan output into bank 3's hit register,
+the pair that the skew at global route separates. ``scan_out[15]`` is driven straight from the
+QN of ``u_reorder.slot_we[7]``, which also feeds logic: its port buffer is gone, and whether the
+setup repair's buffer removal took it has not been checked. No repair has run on the routed
+database.
+
+rv-3 is ``make read-views`` on r8's routed views, written with each input given its driver's
+transition: no output over 10 ps at any corner, but 23 input figures over at SS, 19 at TT and 12
+at FF, all on ``apb_paddr`` and ``apb_pwdata`` (the model's hold requirement up to 20.3 ps smaller
+than flat timing). ``make scan-shift`` did not run on r8: its chain list was overwritten when a
+later ``make handoff`` started the stages again from the new floorplan (stopped during the
+tree), so the list no longer matches r8's netlist. ``make reset-xcheck`` and the whole sign-off
+run were not run on r8.

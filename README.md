@@ -30,16 +30,18 @@ to their sinks (7af7720), and rtl-r5cts is `signoff run --only rtl` on r5's netl
 tree (`runs/gate_copies_tree.rst`). r8 is main at 1d87d95 rebuilt from synthesis on a fresh machine
 (`runs/rebuild_r8.rst`), and rv-2 reads the timing models written from r8's database after the
 clock tree (`doc/integration.rst`, *Reading the views at a top*). rtl-r8grt is `signoff run --only rtl`
-on r8's netlist after global routing and its repair.
+on r8's netlist after global routing and its repair. r8-routed is `signoff run --only
+routing,antenna,slack,clocks,electrical,placement` on r8's routed layout, and rv-3 `make read-views`
+on its views.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Whole sign-off run, `signoff run signoff/hrq.toml` | SIGNOFF FAIL: 23 checks pass, `routing` fails, `rtl`, `slack`, `clocks` and `electrical` open (not signed off) | so-r2 |
 | Core clock 900 MHz: placed setup slack at SS no worse than -56 ps (5% of 1.111 ns) | -110.1 ps, TNS -1,927.6 ps (missed; `u_req.entry_queue` to `u_req.lookup_enable`) on 9a61f1b; -45.9 ps, TNS -106.1 ps on 992f184 (met; much of the gain is placement variation) | base-r1, ws-p4 |
-| Setup at sign-off, `func` | -394.7 ps at SS (1,684 endpoints), -29.0 ps at TT, +161.0 ps at FF (no repair after routing) | base-r2 |
+| Setup at sign-off, `func` | -394.7 ps at SS (1,684 endpoints), -29.0 ps at TT, +161.0 ps at FF (no repair after routing) (base-r2); -193.8 ps at SS (1,648 endpoints, worst into a clock gate copy's enable) (r8) | base-r2, r8-routed |
 | Setup at SS after the clock tree and its repair | -23.4 ps, TNS -62.6 ps (placement parasitics); -21.9 ps, TNS -94.7 ps in r5 | base-r1, r5 |
 | Setup and hold at global route, after the flow's repair | setup -272.9 ps at SS (TNS -6,341.2 ps, 197 endpoints; the worst through a hold cell driving 28 fF), hold -33.6 ps at FF (151 endpoints), 254 pins over their slew limit (r5); setup -186.6 ps (TNS -17,078.2 ps), hold -5.8 ps, 159 slew pins (r6); setup -154.7 ps (TNS -22,710.9 ps, through hold cells on the context banks' hit registers), hold -3.7 ps, no slew pin (r8) | r5, r6, r8 |
-| Hold at sign-off, `func` | -110.5, -125.3 and -133.0 ps at SS, TT and FF (up to 2,850 endpoints, nearly all scan inputs) | base-r2 |
+| Hold at sign-off, `func` | -110.5, -125.3 and -133.0 ps at SS, TT and FF (up to 2,850 endpoints, nearly all scan inputs) (base-r2); -1.2 ps at TT (1 endpoint) and -18.9 ps at FF (239 endpoints) (r8) | base-r2, r8-routed |
 | Hold at FF after the clock tree and its repair | -45.1 ps, TNS -1,439.2 ps, 227 endpoints (placement parasitics); -1.6 ps in r5 (74 hold buffers) | base-r1, r5 |
 | Completion events per cycle, at least 1.0 | 1.000 | fn-merge |
 | Request entries per cycle, at least 0.5 | 0.500 | fn-merge |
@@ -57,17 +59,17 @@ on r8's netlist after global routing and its repair.
 | Testbench, twelve runs | all pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | base-r2 |
 | Coverage 90% of lines and branches | 99.9% lines, 99.6% branches, one exclusion (the COALESCE clamp) | fn-aim, base-r2 |
 | Mutants 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | fn-aim |
-| Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps at SS on global-route parasitics (worst 56.6 ps) in r5; one at SS in r8 (131.0 ps at `u_reply.s3_event[80]`) | base-r2; r5; r8 |
+| Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps at SS on global-route parasitics (worst 56.6 ps) in r5; one at SS in r8 (131.0 ps at `u_reply.s3_event[80]`), and routed one at TT (137.8 ps, the same pin) | base-r2; r5; r8; r8-routed |
 | `clk` skew within 110 ps at SS (the specification's clock tree budget) | 226.3 ps routed (base-r2); at global route 259.1 ps at SS and 216.9 ps at FF (r5, against 385.3 and 263.1 in r3) and 160.8 and 139.5 ps with the branch points brought back (r6); 148.2 ps at SS after the tree and 227.0 at global route (r8) | base-r2, r5, r6, r8 |
 | Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF (base-r2); 5 of 22 at global route and 5 more within 10 ps of it (r5); 9 of 22 at global route with the aim 14 ps later (r8) | base-r2, r5, r8 |
 | Scan shift through every chain | 17 of 17 chains on the final netlist, none of 64 bits wrong; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must | base-r2 |
 | No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles | `make reset-xcheck`, base-r2 |
 | Global routing without overflow | 0 overflow (r8: 1,886,265 um with M2 and M3 held back) | base-r1, r5, r8 |
 | Final netlist equal to the RTL (`rtl`) | fails on base-r2 (7,063 of 26,723 registers unproved); passes on r5's netlist after the clock tree (83,207 compare points, 4 of them on random cycles) and on r8's after global routing (the same counts) | so-r2, rtl-r5cts, rtl-r8grt |
-| Detailed routing without violations | 1 router violation after iteration 30 (M4 spacing at the top of context bank 7), which `signoff`'s routing check fails on; 66,173 after iteration 0 | base-r2, so-r2 |
+| Detailed routing without violations | 1 router violation after iteration 30 (M4 spacing at the top of context bank 7), which `signoff`'s routing check fails on; 66,173 after iteration 0 (base-r2); 18 after 30 iterations, at the staging RAM's pins over bank 7 and the M4 strips along the macro edges, 48,370 after the first (r8) | base-r2, so-r2, r8, r8-routed |
 | IR drop within 3% | passes (`signoff`'s ir, 224 source points at the assumed M8 crossings) | base-r2 |
 | DRC, LVS, power | drc passes (199 of 992 windows drawn), lvs passes, power passes | base-r2 |
-| Electrical (slew, capacitance) | 3,400 pins over the slew limit at SS (worst 1.545 ns), 2 outputs over the capacitance limit | base-r2 |
+| Electrical (slew, capacitance) | 3,400 pins over the slew limit at SS (worst 1.545 ns), 2 outputs over the capacitance limit (base-r2); 689 pins over at SS (worst 0.426 ns), no capacitance miss, `scan_out[15]` without its port buffer (r8) | base-r2, r8-routed |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so
 those figures are estimates. `ram_1r1w_64x64`'s SS and FF views are scaled from its typical
@@ -191,12 +193,13 @@ in `signoff/pending`, with the project's own open items.
   detailed routing of the repaired database redid the whole die and was stopped at 48 GB; the
   route stage now runs on ten threads.
 - `make read-views` on base-r2's views (rv-1) failed on outputs only: the Liberty models' latest
-  clock-to-output was 7.0 to 17.7 ps earlier than flat timing at SS (30 of 488 output figures over
-  the 10 ps tolerance). rv-2, on r8's database after the clock tree with placement parasitics,
-  found the cause: without the SDC's driving cell the clock port had no transition in the model's
-  session, so the tree's first stage was timed 7.2 ps fast at SS. The models now give each input
-  its driver's transition, and rv-2 then had no figure over 10 ps at any corner. No routed
-  layout's views have been written that way yet. The ECO's views have not been written.
+  clock-to-output was 7.0 to 17.7 ps earlier than flat timing at SS. rv-2, on r8's database after
+  the clock tree, found the cause: without the SDC's driving cell the clock port had no
+  transition in the model's session, so the tree's first stage was timed 7.2 ps fast at SS. The
+  models now give each input its driver's transition. On r8's routed views (rv-3) every output
+  is then within 10 ps at every corner, but 23 input figures at SS, 19 at TT and 12 at FF are
+  over it, all on `apb_` inputs with long wires, where a transition at the pin times the hold
+  requirement up to 20.3 ps smaller than the driver does. The ECO's views have not been written.
 - The timing ECO is written (`make eco`, `flow/eco.mk`, `eco/`) and was tried on base-r2 (eco-t1):
   the posting pins moved into the western quarter, the constraints read 500 ps on `xs_*` and `xc_*`,
   the repair reached the resizer's estimates of -45.5 ps setup and +3.0 ps hold, and the changed
