@@ -273,3 +273,11 @@ than flat timing). ``make scan-shift`` did not run on r8: its chain list was ove
 later ``make handoff`` started the stages again from the new floorplan (stopped during the
 tree), so the list no longer matches r8's netlist. ``make reset-xcheck`` and the whole sign-off
 run were not run on r8.
+
+``make report-clock`` on r8's final layout with its extracted parasitics (one corner a session,
+``runs/excerpts/r8_report_clock_final.txt``): ``clk`` skew 227.1 ps at SS, 202.7 at TT and 185.8
+at FF (insertion at SS 540.7 to 767.8 ps), as at global route. 401 clock network pins are over
+60 ps at SS, 92 at TT and 51 at FF, the worst the input of leaf buffer ``clkbuf_leaf_210_clk``
+(317.7 ps at SS); signoff's clocks check, which reads register clock pins, finds one at TT. 6 of
+the 24 ``clk`` macro pins are 30 to 40 ps early at FF, and the hold repair left 7,594 hold
+buffers (base-r2: 12,442).

@@ -60,8 +60,8 @@ on its views.
 | Coverage 90% of lines and branches | 99.9% lines, 99.6% branches, one exclusion (the COALESCE clamp) | fn-aim, base-r2 |
 | Mutants 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | fn-aim |
 | Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps at SS on global-route parasitics (worst 56.6 ps) in r5; one at SS in r8 (131.0 ps at `u_reply.s3_event[80]`), and routed one at TT (137.8 ps, the same pin) | base-r2; r5; r8; r8-routed |
-| `clk` skew within 110 ps at SS (the specification's clock tree budget) | 226.3 ps routed (base-r2); at global route 259.1 ps at SS and 216.9 ps at FF (r5, against 385.3 and 263.1 in r3) and 160.8 and 139.5 ps with the branch points brought back (r6); 148.2 ps at SS after the tree and 227.0 at global route (r8) | base-r2, r5, r6, r8 |
-| Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF (base-r2); 5 of 22 at global route and 5 more within 10 ps of it (r5); 9 of 22 at global route with the aim 14 ps later (r8) | base-r2, r5, r8 |
+| `clk` skew within 110 ps at SS (the specification's clock tree budget) | 226.3 ps routed (base-r2); at global route 259.1 ps at SS and 216.9 ps at FF (r5, against 385.3 and 263.1 in r3) and 160.8 and 139.5 ps with the branch points brought back (r6); 148.2 ps at SS after the tree, 227.0 at global route and 227.1 routed (r8) | base-r2, r5, r6, r8 |
+| Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF (base-r2); 5 of 22 at global route and 5 more within 10 ps of it (r5); 9 of 22 at global route with the aim 14 ps later and 6 of 24 routed, with 7,594 hold buffers (r8) | base-r2, r5, r8 |
 | Scan shift through every chain | 17 of 17 chains on the final netlist, none of 64 bits wrong; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must | base-r2 |
 | No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles | `make reset-xcheck`, base-r2 |
 | Global routing without overflow | 0 overflow (r8: 1,886,265 um with M2 and M3 held back) | base-r1, r5, r8 |
