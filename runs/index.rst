@@ -319,6 +319,16 @@ give the cause and fix of each run that decided something.
      - see *Rebuild with the aimed macro offsets*
      - --
      - *Rebuild with the aimed macro offsets and the held-back signal layers*
+   * - ci-c853e84
+     - 992f184
+     - global placement without the timing-driven rounds, with checks and the early sign-off run; ``.ci/run`` passed in 782 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Rebuild with the aimed macro offsets and the held-back signal layers*
    * - ci-d7eda99
      - 992f184
      - global placement without the timing-driven rounds, with checks and the early sign-off run; ``.ci/run`` passed in 1,139 s

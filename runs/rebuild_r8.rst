@@ -281,3 +281,7 @@ at FF (insertion at SS 540.7 to 767.8 ps), as at global route. 401 clock network
 (317.7 ps at SS); signoff's clocks check, which reads register clock pins, finds one at TT. 6 of
 the 24 ``clk`` macro pins are 30 to 40 ps early at FF, and the hold repair left 7,594 hold
 buffers (base-r2: 12,442).
+
+ci-c853e84 is ``.ci/run`` on a clean clone of c853e84 with an empty HOME, run while r8's clock
+report shared the machine: 5 of 5 steps passed in 782 s (the flow through global placement
+689 s, the function checks 371 s beside it, the early run 93 s, the placed checks 41 s).

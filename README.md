@@ -213,6 +213,7 @@ in `signoff/pending`, with the project's own open items.
   placement. CI now places without the timing-driven rounds, which it does not judge: `.ci/run`
   on a clean clone of d7eda99 with an empty HOME passed (5 of 5 steps) in 1,139 s (ci-d7eda99),
   the flow through global placement taking 971 s (global placement 210 s, synthesis 413 s).
+  ci-c853e84, on a clean clone of c853e84, passed in 782 s.
 - The pipeline Murphi model follows the RTL and finds no fault, but at the RTL's `xc_ready`
   margin of three it has one entry of slack, which alone covers dropping either the two-cycle
   no-drain rule or the late counting of dropped sources, so it does not show those rules are
