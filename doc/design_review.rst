@@ -234,7 +234,10 @@ flow runs named in the last column, which are judged at global route
        budget is derived in the specification's clock tree section.
      - r3 at global route: one register clock pin over 60 ps against 490;
        skew 385.3 ps at SS; r5 at global route: none over 60 ps, skew
-       259.1 ps at SS (R29), not yet within the budget of 110 ps
+       259.1 ps at SS (R29), not yet within the budget of 110 ps; r8
+       routed (r8-routed): one register clock pin over 60 ps at TT against
+       447, 91 of 1,546 port registers off the mean against 370, skew
+       227.1 ps at SS
    * - R19
      - None of the 24 ``clk`` macro pins is in the 30 to 40 ps early window
        (R11); the reorder slots are up to 143 ps early at SS at global route,
@@ -267,7 +270,7 @@ flow runs named in the last column, which are judged at global route
      - Scan-order trial on base's tree; r3: 21,777 of 26,076 pairs, and
        5,861 hold endpoints after the tree against 15,054 in ct1; r5: 21,666
        of 26,098 pairs, 3,016 hold endpoints after the tree, 151 at global
-       route
+       route; r8 routed: hold -18.9 ps at FF on 239 endpoints against 2,850
    * - R22
      - Placed setup of -110.1 ps on ``u_req.entry_queue`` to
        ``u_req.lookup_enable``, and routed -394.7 ps on
