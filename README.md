@@ -89,7 +89,7 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make synth floorplan place-gp` | The flow stages through global placement. Each stage reruns only when the content of its inputs changes. |
 | `make ci-flow` | Global placement, then the flow checks in `func` and `shift` and the floorplan check, side by side. The placed timing report, `make report-placed`, judges nothing and is not part of CI. |
 | `make early` | `signoff run --early` on the placed database. |
-| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics (slew and capacitance repaired once more after the flow's hold repair, `flow/grt_repair.tcl`, not yet run in a full stage), detailed routing, and the GDS, on twelve threads pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
+| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics (slew and capacitance repaired once more after the flow's hold repair, `flow/grt_repair.tcl`, first run in full in r8), detailed routing, and the GDS, on twelve threads pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
 | `make route-repair` | Slew, setup and hold repair on the routed database with extracted parasitics, the clock leaf nets with slow clock pins put up for routing again, placement of the changes (`flow/route_repair.tcl`, `flow/clock_reroute.tcl`), then in a second session global and detailed routing of the changed nets (`flow/route_repair_route.tcl`), and the final report and GDS again. Run in parts on a copy of base-r2 (rr-t1, `runs/route_repair_trial.rst`): the repair and the global route ran; detailed routing went over the whole die and past the machine's memory, and was stopped. Not part of `make signoff`. |
 | `make report-grt-timing` | Setup, hold, setup TNS, pins over their slew limit, the worst register clock-pin slew, the register clock pins over 60 ps, the `clk` insertion and skew and each macro's clock offset at both corners, of the globally routed database timed with its global routes' parasitics (`scripts/report_grt_timing.tcl`), so that a change to the tree, the layers or the repair can be judged before detailed routing. A report; it judges nothing. |
 | `make report-clock` | Skew, insertion delay, macro clock offsets, hold buffers and clock-pin slew at SS, TT and FF, each corner in a session of its own; fails on a clock pin over 60 ps. |
