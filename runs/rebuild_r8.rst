@@ -285,3 +285,4 @@ buffers (base-r2: 12,442).
 ci-c853e84 is ``.ci/run`` on a clean clone of c853e84 with an empty HOME, run while r8's clock
 report shared the machine: 5 of 5 steps passed in 782 s (the flow through global placement
 689 s, the function checks 371 s beside it, the early run 93 s, the placed checks 41 s).
+ci-a5f0db5, the same on a5f0db5 with the machine otherwise idle, passed 5 of 5 steps in 601 s.
