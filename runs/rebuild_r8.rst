@@ -262,8 +262,9 @@ on r8's final database:
 The worst setup path ends at the enable of a clock gate copy (``u_reply.s5_oxid[7]`` to bank 2's
 entry 8), and the worst hold path is a buffer entry's scan output into bank 3's hit register,
 the pair that the skew at global route separates. ``scan_out[15]`` is driven straight from the
-QN of ``u_reorder.slot_we[7]``, which also feeds logic: its port buffer is gone, and whether the
-setup repair's buffer removal took it has not been checked. No repair has run on the routed
+QN of ``u_reorder.slot_we[7]``, which also feeds logic: its port buffer is already gone in the
+database after the tree (``4_cts.odb``), so it was lost between placement and the tree's repair;
+the step that took it has not been traced. No repair has run on the routed
 database.
 
 rv-3 is ``make read-views`` on r8's routed views, written with each input given its driver's
