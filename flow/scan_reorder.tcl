@@ -365,7 +365,28 @@ dict for {index flops} $scan_ordered {
   set end [scan_end_load $index]
   $end disconnect
   $end connect $previous
+
+  # Give a scan output port that the last flop drives directly a buffer of its own
+  # The chain's last flop also drives functional logic, and the placement's port buffers were
+  # taken off when the chains were stitched. In r8 the resizer buffered the long ones but left
+  # scan_out[15] on its flop's QN net beside an INVx1 to the end, where the electrical sign-off
+  # found a port meeting logic with no buffer between.
+  if {[string match *dbBTerm $end]} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+    $end disconnect
+    $end connect $port_net
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    lassign [scan_centre $end] x y
+    set dbu [$block getDefUnits]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts "scan_reorder: scan_out\[$index\] gets a port buffer of its own"
+  }
 }
+global_connect
 
 # Walk the new chains and report them
 foreach name {pairs shared_before inner_before ends_before shared_after inner_after ends_after} {
