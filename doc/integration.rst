@@ -408,14 +408,28 @@ folder.
      - ``make sdc``
      - Constraints of each mode. The ECO's copies begin with its settings.
 
-Each timing model is written in a session of its own with one corner's
-Liberty loaded, from the ``func`` constraints without ``set_driving_cell``
-(``hrq_func_model.sdc`` beside the models). A driver left in is counted into
-every arc, and your top adds its own. Each input is instead given the
-transition that its SDC driver gives it (``set_input_transition``), because the
-model's clock-to-output tables take no clock transition: without it the tree's
-first stage is timed with an ideal edge. The clock transitions are printed in
-the log of each model. Note these properties of the models, which OpenSTA's
+Each timing model is written in a session of its own with one corner's Liberty
+loaded, from the ``func`` constraints. Your top drives each input pin of a
+model through the pin's capacitance as one lumped load, while inside the block
+a long wire can lie behind the pin, which shields the driver and slows the edge
+on its way to the first cell. The SDC's driving cells are therefore applied
+last (``hrq_func_model.sdc`` beside the models holds the rest of the
+constraints), and each wire from an input is timed twice from its driver:
+through the extracted parasitics, as in flat timing, and into the lumped load.
+The model keeps the difference on the wire, so a top that drives the pin with
+the SDC's ``BUFx2_ASAP7_75t_R`` gets the block's flat timing there. The clock
+ports then lose their driving cell, which ``write_timing_model`` would count
+into every arc while your top adds its own, and keep the transition that it
+gives them instead (24.8 ps rising at SS), since the model's clock-to-output
+tables take no clock transition. The setup and hold values are scalars, so
+with another driver the first cell's delay stays that of the SDC's edge. With
+the driver swapped for ``BUFx4_ASAP7_75t_R`` or ``BUFx12_ASAP7_75t_R`` on both
+sides, SS models written this way but with the clock ports' drivers left in
+stayed within 5.0 and 7.8 ps of flat timing at every input (the largest on
+``apb_`` both times), where rv-3's models were 24.2 and 23.4 ps off; that
+trial was not repeated with the clock drivers taken off. The log of each model
+prints the clock ports' wires and transitions and the range of the differences
+(0.0 to 11.0 ps at SS in rv-4). Note these properties of the models, which OpenSTA's
 ``write_timing_model`` gives them:
 
 * They carry no on-chip variation. The tool sets the SDC's derates aside, so
@@ -472,8 +486,23 @@ driver. On r8's routed views (rv-3) that hazard became real: every output is
 within 10 ps at every corner, but 23 input figures at SS, 19 at TT and 12 at FF
 are over the tolerance, all on ``apb_paddr`` and ``apb_pwdata``, where the
 model's hold requirement is up to 20.3 ps smaller than flat timing
-(``apb_pwdata[24]`` at SS). Until that is settled, time hold on the ``apb_``
-inputs (``pclk``, 10 ns) with 21 ps of margin when you use the models.
+(``apb_pwdata[24]`` at SS).
+
+The cause lay in how those models timed a long wire behind an input. With a
+transition set at the pin, OpenSTA times such a wire as a step. At
+``apb_pwdata[24]`` at SS, whose wire to its input buffer has an Elmore delay
+of 32.0 ps, that gave 22.2 ps of wire delay and raised the slew at the buffer
+from 169.7 to 240.1 ps, against 188.1 ps in flat timing, so the buffer took
+5.8 ps longer. The top's driver saw the pin's 27.6 fF as one lumped load
+(70.7 ps), so driver and wire took 92.9 ps in the model against 78.4 ps in
+flat timing, 14.5 ps more. Together that is the 20.3 ps. The models are now
+written with each input wire timed from its driver, as described under
+Hand-off views. rv-4 read r8's routed views again with models written that
+way and passed at every corner. The judged input figures are within -0.9 to
++3.5 ps at SS and -0.3 to +1.5 ps at FF (``apb_pwdata[24]``'s hold requirement
+within 0.2 ps), and the outputs within -4.2 to -0.1 ps at SS and -5.9 to
+-0.1 ps at FF. Written with the clock ports' drivers left in, the same models
+differed from these by 1.3 ps at most, and passed too.
 
 .. list-table:: rv-1, model minus flat, the largest difference of each group (ps)
    :header-rows: 1
@@ -639,14 +668,17 @@ the block by its models, make up for the rest of what rv-1 found:
   (``build/read_views/hrq/differences_CORNER.tsv``).
 * Time ``rst_n`` and ``presetn`` into the block flat, as the block bounds them.
 
-``make read-views-bad`` writes an FF model from the constraints with their
-driving cells left in and reads it in the same way, and it must fail on the input
-requirements, where the views of ``make handoff`` have none over the tolerance.
-In rv-bad-1 on base-r2, 25 of the 890 judged input figures were over 10 ps (23
-of ``apb_``, up to 15.7 ps, and both of ``xs_ready``, 17.1 ps), and the target
-passed. The clock driver by itself moves every arc by only about 7.5 ps at FF
-(the outputs of rv-bad-1 against those of rv-1), so a model written with the
-clock port's driver alone left in would pass this check.
+``make read-views-bad`` writes an FF model from the constraints as they are,
+so that each driving cell is counted into every arc with no wire corrected, and
+reads it in the same way. It must fail on the input requirements, where the
+views of ``make handoff`` have none over the tolerance. In rv-bad-1 on base-r2,
+25 of the 890 judged input figures were over 10 ps (23 of ``apb_``, up to
+15.7 ps, and both of ``xs_ready``, 17.1 ps), and the target passed. In
+rv-bad-2 on r8's routed views, beside rv-4, 82 were over (``apb_`` up to
+33.5 ps), and the target passed. The clock driver by itself moves every arc
+by only about 7.5 ps at FF (the outputs of rv-bad-1 against those of rv-1), so
+a model written with the clock port's driver alone left in would pass this
+check.
 
 ECO revision
 ------------

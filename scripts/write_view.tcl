@@ -80,9 +80,9 @@ if {$view eq "spef"} {
 }
 
 # Timing model at one corner
-# The model comes from the constraints without set_driving_cell. write_timing_model would count
-# the clock port's driving cell into every arc, and the top adds its own driver. Each input keeps
-# its driver's transition instead.
+# The top drives each pin of the model through the pin's lumped capacitance and adds that delay of
+# its own driver. The model's arcs therefore carry each input wire's delay from the SDC's driver,
+# less that driver's delay into the lumped load.
 if {$view eq "lib"} {
   set corner $::env(HRQ_CORNER)
   source $::env(HRQ_ROOT)/scripts/corner_libs.tcl
@@ -139,38 +139,73 @@ if {$view eq "lib"} {
   read_spef $spef
   source $constraints
 
-  # Give the inputs their drivers' transitions
-  # The model's clock-to-output tables take no clock transition, so the clock ports are timed with
-  # the transition that the SDC's driving cell gives them, and the data inputs likewise, but
-  # without the cells' delay. OpenSTA has no command that removes a driving cell, so the cells are
-  # cleared through its Tcl layer once their transitions are read. The timing here must come
-  # before the second read_spef, or the model's output tables keep the SDC's set_load.
+  # Time each input wire from its driver
+  # The driving cells are applied last and timed twice: into the lumped load that the top gives
+  # the pin (lumped_cap), and through the extracted network as in flat timing (dmp_ceff_elmore).
+  # Each wire keeps the difference, which the top's driver completes. A transition set at the pin
+  # instead times a long wire as a step, at 0.69 of its Elmore delay with 2.2 times that delay
+  # added to the slew, and leaves the top's driver without the wire's shielding. The timing here
+  # must come before the second read_spef, or the model's output tables keep the SDC's set_load.
   if {[llength $drivers] > 0} {
     foreach line $drivers {
       eval $line
     }
-    sta::find_delays
-    set transitions {}
+    set wires {}
     foreach port [all_inputs] {
-      set vertex [lindex [[sta::find_pin [get_full_name $port]] vertices] 0]
-      lappend transitions $port [sta::time_sta_ui [$vertex slew rise max]] \
-        [sta::time_sta_ui [$vertex slew fall max]]
-      sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+      lappend wires {*}[get_timing_edges -from $port]
     }
+    set delays [dict create]
+    foreach calculator {lumped_cap dmp_ceff_elmore} {
+      set_delay_calculator $calculator
+      sta::find_delays
+      foreach wire $wires {
+        foreach figure {delay_max_rise delay_max_fall delay_min_rise delay_min_fall} {
+          dict set delays $wire $figure $calculator [get_property $wire $figure]
+        }
+      }
+    }
+
+    # Annotate the wires
     set clock_ports {}
     foreach clock [all_clocks] {
       foreach pin [get_property $clock sources] {
         lappend clock_ports [get_full_name $pin]
       }
     }
-    foreach {port rise fall} $transitions {
-      set_input_transition -rise $rise $port
-      set_input_transition -fall $fall $port
-      if {[get_full_name $port] in $clock_ports} {
-        puts [format "write_view: %s transition %.1f ps rise, %.1f ps fall" [get_full_name $port] $rise $fall]
+    set shifts {}
+    dict for {wire figures} $delays {
+      set port [get_full_name [get_property $wire from_pin]]
+      set load [get_property $wire to_pin]
+      dict for {figure values} $figures {
+        set shift [expr {[dict get $values dmp_ceff_elmore] - [dict get $values lumped_cap]}]
+        lappend shifts $shift
+        lassign [split $figure _] - min_max edge
+        set_assigned_delay -net -$edge -$min_max -from [get_ports $port] -to $load $shift
+        if {$port in $clock_ports && $figure eq "delay_max_rise"} {
+          puts [format "write_view: %s to %s %.1f ps rising, %.1f ps into the lumped load" $port \
+            [get_full_name $load] [dict get $values dmp_ceff_elmore] [dict get $values lumped_cap]]
+        }
       }
     }
-    puts "write_view: [expr {[llength $transitions] / 3}] inputs timed with their drivers' transitions"
+    puts [format "write_view: %d wires of %d inputs timed from their drivers, %+.1f to %+.1f ps %s" \
+      [dict size $delays] [llength [all_inputs]] [::tcl::mathfunc::min {*}$shifts] \
+      [::tcl::mathfunc::max {*}$shifts] "beyond the lumped load"]
+
+    # Take the driving cells off the clock ports
+    # write_timing_model would count a clock port's driving cell into every arc, and the top adds
+    # its own driver. The model's clock-to-output tables take no clock transition, so each clock
+    # port keeps the transition that its driver gives it. OpenSTA has no command that removes a
+    # driving cell, so it is cleared through its Tcl layer.
+    sta::find_delays
+    foreach port $clock_ports {
+      set vertex [lindex [[sta::find_pin $port] vertices] 0]
+      set rise [sta::time_sta_ui [$vertex slew rise max]]
+      set fall [sta::time_sta_ui [$vertex slew fall max]]
+      sta::set_drive_cell_cmd NULL NULL [get_ports $port] NULL 0 0 NULL rise_fall all
+      set_input_transition -rise $rise [get_ports $port]
+      set_input_transition -fall $fall [get_ports $port]
+      puts [format "write_view: %s without its driving cell, transition %.1f ps rising, %.1f ps falling" $port $rise $fall]
+    }
   }
   read_spef $spef
   write_timing_model -library_name hrq_$corner -cell_name hrq $handoff/hrq_$corner.lib

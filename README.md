@@ -31,8 +31,8 @@ tree (`runs/gate_copies_tree.rst`). r8 is main at 1d87d95 rebuilt from synthesis
 (`runs/rebuild_r8.rst`), and rv-2 reads the timing models written from r8's database after the
 clock tree (`doc/integration.rst`, *Reading the views at a top*). rtl-r8grt is `signoff run --only rtl`
 on r8's netlist after global routing and its repair. r8-routed is `signoff run --only
-routing,antenna,slack,clocks,electrical,placement` on r8's routed layout, and rv-3 `make read-views`
-on its views.
+routing,antenna,slack,clocks,electrical,placement` on r8's routed layout, and rv-3 and rv-4 `make
+read-views` on its views, rv-4 with the models of the current `scripts/write_view.tcl`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -97,7 +97,7 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make report-final`, `make report-final-bad` | Starting and final utilization and the threshold flavours, failing over 28% SLVT, and the same on a placement with a third of its cells swapped to SLVT, which must fail. |
 | `make power-sources` | Writes `signoff/power_sources.toml`, the IR-drop sources at the assumed M8 crossings. |
 | `make signoff` | Rebuilds the block from the checkout to the GDS, then runs the project's own scripts and `signoff run signoff/hrq.toml` whole. In base-r2 its parts ran as separate commands, the sign-off run beside the scripts, and not as one `make signoff`. |
-| `make handoff` | The hand-off views under `build/handoff/` (`REVISION=hrq_eco`: the ECO's, under `build/handoff_eco/`): GDS, LEF, Liberty at SS, TT and FF, each written in a session with that corner alone and from constraints without the clock port's driving cell, the netlist, SPEF for each corner and the SDC of each mode. It fails if a view is missing. |
+| `make handoff` | The hand-off views under `build/handoff/` (`REVISION=hrq_eco`: the ECO's, under `build/handoff_eco/`): GDS, LEF, Liberty at SS, TT and FF, each written in a session with that corner alone, with each input wire timed from its SDC driver and the clock ports' driving cells taken off, the netlist, SPEF for each corner and the SDC of each mode. It fails if a view is missing. |
 | `make read-views`, `make read-views-bad` | Reads a revision's views as a top level would (LEF and Liberty inside a wrapper, with the block's SDC) and compares the port timing of the model with the block's flat timing at each corner, failing over 10 ps (`scripts/read_views.tcl`); and the same on an FF model written with the driving cells left in, which must fail. |
 | `make model` | The Murphi models of the exchange messages and the context pipeline (outside CI). |
 | `make reset-xcheck` | The four-state reset simulation in Icarus. |
@@ -196,10 +196,16 @@ in `signoff/pending`, with the project's own open items.
   clock-to-output was 7.0 to 17.7 ps earlier than flat timing at SS. rv-2, on r8's database after
   the clock tree, found the cause: without the SDC's driving cell the clock port had no
   transition in the model's session, so the tree's first stage was timed 7.2 ps fast at SS. The
-  models now give each input its driver's transition. On r8's routed views (rv-3) every output
-  is then within 10 ps at every corner, but 23 input figures at SS, 19 at TT and 12 at FF are
-  over it, all on `apb_` inputs with long wires, where a transition at the pin times the hold
-  requirement up to 20.3 ps smaller than the driver does. The ECO's views have not been written.
+  models then gave each input its driver's transition. On r8's routed views (rv-3) every output
+  was within 10 ps at every corner, but 23 input figures at SS, 19 at TT and 12 at FF were
+  over it, all on `apb_` inputs with long wires, where a transition at the pin timed the hold
+  requirement up to 20.3 ps smaller than the driver does. The models now time each input wire
+  from the SDC's driver and keep the difference from the lumped load on the wire, and the clock
+  ports lose their driving cell and keep its transition. rv-4 (`make read-views` on r8's routed
+  views with models written that way) passed at SS, TT and FF: every judged input within -0.9 to
+  +3.5 ps and every output within -5.9 to -0.1 ps (`doc/integration.rst`, *Reading the views at
+  a top*). The models are exact for the SDC's `BUFx2_ASAP7_75t_R` at the top; other drivers were
+  tried at SS only. The views of the release layout and of the ECO have not been written.
 - The timing ECO is written (`make eco`, `flow/eco.mk`, `eco/`) and was tried on base-r2 (eco-t1):
   the posting pins moved into the western quarter, the constraints read 500 ps on `xs_*` and `xc_*`,
   the repair reached the resizer's estimates of -45.5 ps setup and +3.0 ps hold, and the changed
