@@ -17,7 +17,8 @@ export HRQ_FUNC_SDC = $(HRQ_ROOT)/constraints/hrq_func.sdc
 # Leaf clusters of ten sinks within 20 um suit the leaf wires on M2 and M3 (see clock.tcl): with
 # about 60 um of wire at 41 ohm/um, the farthest sink sees about 7 ps of wire delay at SS.
 # The gate copies (see clock.tcl) are the builder's macro sinks and get the same clusters. Only the
-# port nets are named, so that the gated nets, each a leaf cluster driven by its gate, get no tree.
+# nets named grow a tree, so that the gated nets, each a leaf cluster driven by its gate, get none;
+# clock.tcl puts the taps of its trunk in place of clk before the builder runs.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware -sink_clustering_size 10 \
   -sink_clustering_max_diameter 20 -macro_clustering_size 10 -macro_clustering_max_diameter 20 \
   -clk_nets {clk pclk} -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

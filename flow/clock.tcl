@@ -65,6 +65,18 @@ proc hrq_pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Return the centre of a list of pins in um
+proc hrq_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [hrq_pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 if {![info exists ::hrq_macro_clocks]} {
   # Estimate clock wires on M2 and M3
   # The global router keeps only the trunk nets on the clock layers, M4 to M7. Leaf nets, which
@@ -167,6 +179,105 @@ if {![info exists ::hrq_macro_clocks]} {
   global_connect
   detailed_placement
   puts "clock: $gates clock gates, $gate_copies copies for their leaf clusters"
+
+  # Build the trunk of clk along the north band
+  # The RAM columns stand as walls from the south edge to the band, and a tree net between two
+  # channels can cross a wall only on M6 or round its top. The builder clusters sinks without
+  # regard to the walls, and in r8 the trunk nets that crossed a wall routed over the column tops
+  # at 2.4 times their estimated wire, which gave most of the skew at global route. Here the
+  # sinks of clk are parted by region, one group for each channel and one for each stretch of the
+  # band, and each group gets a tap buffer at the channel's mouth or on the band's trunk line.
+  # A binary tree of buffers on that line, fed from the port by a riser up the centre channel,
+  # drives the taps, and the builder then grows a tree below each tap only (CTS_ARGS -clk_nets).
+  set wall_top 0.0
+  foreach box $macro_boxes {
+    lassign $box lx ly ux uy
+    # The RAM columns stand on the south edge; the staging RAMs above them are not walls
+    if {$ly < 10.0 && $uy > $wall_top} {
+      set wall_top $uy
+    }
+  }
+  set ::hrq_trunk_y [expr {$wall_top + 3.0}]
+  set band_bin_um 60.0
+  set port_net [[$block findBTerm clk] getNet]
+  set tap_groups [dict create]
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [hrq_pin_centre $iterm] x y
+    if {$y < $wall_top} {
+      set key "channel [hrq_macro_region $x $y $macro_boxes]"
+    } else {
+      set key "band [expr {int($x / $band_bin_um)}]"
+    }
+    dict lappend tap_groups $key $iterm
+  }
+  set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set taps {}
+  set tap_nets {}
+  set index 0
+  dict for {key group} $tap_groups {
+    lassign [hrq_centre $group] x y
+    set tap [odb::dbInst_create $block $tap_master "clktap_$index"]
+    set tap_net [odb::dbNet_create $block "clktapnet_$index"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    $tap setLocation [expr {round($x * $dbu)}] [expr {round($::hrq_trunk_y * $dbu)}]
+    $tap setPlacementStatus PLACED
+    lappend taps [list $x $tap]
+    lappend tap_nets [$tap_net getName]
+    puts [format "clock: tap %d for %s, %d sinks, at x %.1f um" $index $key [llength $group] $x]
+    incr index
+  }
+
+  # Return a new trunk buffer at x on the trunk line, fed from a net
+  set ::hrq_trunk_count 0
+  proc hrq_trunk_buffer {master net x} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set buffer [odb::dbInst_create $block $master "clktrunk_$::hrq_trunk_count"]
+    set out [odb::dbNet_create $block "clktrunknet_$::hrq_trunk_count"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($::hrq_trunk_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr ::hrq_trunk_count
+    return $out
+  }
+
+  # Drive a list of taps ({x inst}, sorted by x) from a net by halving it
+  proc hrq_trunk_split {master net taps} {
+    if {[llength $taps] <= 2} {
+      foreach tap $taps {
+        [[lindex $tap 1] findITerm A] connect $net
+      }
+      return
+    }
+    set half [expr {[llength $taps] / 2}]
+    foreach part [list [lrange $taps 0 [expr {$half - 1}]] [lrange $taps $half end]] {
+      set sum 0.0
+      foreach tap $part {
+        set sum [expr {$sum + [lindex $tap 0]}]
+      }
+      hrq_trunk_split $master [hrq_trunk_buffer $master $net [expr {$sum / [llength $part]}]] $part
+    }
+  }
+
+  # Feed the trunk from the port by a riser at the port's x
+  set port_box [[$block findBTerm clk] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set root_net [hrq_trunk_buffer $trunk_master $port_net $port_x]
+  hrq_trunk_split $trunk_master $root_net [lsort -real -index 0 $taps]
+  global_connect
+  detailed_placement
+  regsub {\{clk pclk\}} $::env(CTS_ARGS) "\{$tap_nets pclk\}" ::env(CTS_ARGS)
+  puts "clock: [llength $taps] taps of clk on a trunk of $::hrq_trunk_count buffers at y [format %.2f $::hrq_trunk_y] um"
+  puts "clock: the builder grows trees below: $::env(CTS_ARGS)"
   return
 }
 
@@ -225,17 +336,6 @@ proc hrq_net_sinks {net} {
   return $sinks
 }
 
-# Return the centre of a list of pins in um
-proc hrq_centre {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [hrq_pin_centre $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
 
 # Return the nets of each clock's trees, from the port through buffers and clock gates
 proc hrq_clock_tree_nets {} {
@@ -452,6 +552,114 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 puts "clock: $side_nets tree nets across a macro, $side_copies driver copies for their far sides"
+
+# Balance the branches of the taps
+# The builder balances the tree below each tap on its own, and parts it into a tree for the
+# registers and one for the clock gate copies, which it does not balance against each other
+# (up to 97 ps apart at SS in the first trial). The taps' trees also differ in size and depth, as
+# the trunk's branches differ in length. Each branch that a tap drives is balanced against the
+# latest: each round gives every branch whose registers come earlier on average, at SS and at FF,
+# one more delay buffer in front of it.
+proc hrq_clock_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+proc hrq_tap_means {} {
+  # Return a dict from each tap branch's first instance to its registers' mean arrival at SS and FF, in ps
+  lassign [::clock_arrival::measure clk] name pins means
+  set sums [dict create]
+  dict for {pin corners} $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set tap ""
+    set branch ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} break
+      if {[string match clktap_* [$driver getName]]} {
+        set tap [$driver getName]
+        break
+      }
+      if {![string match clock_tap_delay* [$driver getName]]} {
+        set branch [$driver getName]
+      }
+      set net [[$driver findITerm [hrq_clock_input $driver]] getNet]
+    }
+    if {$tap eq "" || $branch eq ""} continue
+    set tap $branch
+    if {![dict exists $sums $tap]} {
+      dict set sums $tap {0.0 0.0 0}
+    }
+    lassign [dict get $sums $tap] slow fast count
+    dict set sums $tap [list [expr {$slow + [dict get $corners slow]}] [expr {$fast + [dict get $corners fast]}] [incr count]]
+  }
+  set result [dict create]
+  dict for {tap entry} $sums {
+    lassign $entry slow fast count
+    dict set result $tap [list [expr {$slow / $count * 1e12}] [expr {$fast / $count * 1e12}]]
+  }
+  return $result
+}
+
+# Return the spread of the tap means at SS and FF, and their latest, in ps
+proc hrq_tap_spread {tap_means} {
+  set slows [lmap entry [dict values $tap_means] {lindex $entry 0}]
+  set fasts [lmap entry [dict values $tap_means] {lindex $entry 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$slows] - [tcl::mathfunc::min {*}$slows]}] \
+    [expr {[tcl::mathfunc::max {*}$fasts] - [tcl::mathfunc::min {*}$fasts]}] \
+    [tcl::mathfunc::max {*}$slows] [tcl::mathfunc::max {*}$fasts]]
+}
+
+set tap_delay_buffers 0
+set tap_step_slow 18.0
+set tap_step_fast 10.0
+set tap_means [hrq_tap_means]
+if {[dict size $tap_means] > 0} {
+  lassign [hrq_tap_spread $tap_means] spread_slow spread_fast
+  puts [format "clock: %d tap branches, their register means spread %.1f ps at SS and %.1f ps at FF" \
+    [dict size $tap_means] $spread_slow $spread_fast]
+  for {set round 1} {$round <= 16} {incr round} {
+    lassign [hrq_tap_spread $tap_means] spread_slow spread_fast latest_slow latest_fast
+    set padded {}
+    dict for {tap entry} $tap_means {
+      lassign $entry slow fast
+      if {$latest_slow - $slow < 0.75 * $tap_step_slow || $latest_fast - $fast < 0.75 * $tap_step_fast} continue
+      set inst [$block findInst $tap]
+      set input [hrq_clock_input $inst]
+      lassign [hrq_pin_centre [$inst findITerm $input]] x y
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [sta::find_pin $tap/$input]] \
+        -buffer_name clock_tap_delay -net_name clock_tap_delay_net -location [list $x $y]]
+      [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+      lappend padded $tap
+      incr tap_delay_buffers
+    }
+    if {[llength $padded] == 0} break
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set next_means [hrq_tap_means]
+    # Measure the step of one delay buffer from the taps just padded
+    set sum_slow 0.0
+    set sum_fast 0.0
+    foreach tap $padded {
+      set sum_slow [expr {$sum_slow + [lindex [dict get $next_means $tap] 0] - [lindex [dict get $tap_means $tap] 0]}]
+      set sum_fast [expr {$sum_fast + [lindex [dict get $next_means $tap] 1] - [lindex [dict get $tap_means $tap] 1]}]
+    }
+    set tap_step_slow [expr {max(5.0, $sum_slow / [llength $padded])}]
+    set tap_step_fast [expr {max(3.0, $sum_fast / [llength $padded])}]
+    set tap_means $next_means
+    set last_slow $spread_slow
+    lassign [hrq_tap_spread $tap_means] spread_slow spread_fast
+    puts [format "clock: tap round %d, %d branches delayed by %.1f ps at SS and %.1f ps at FF, spread then %.1f and %.1f ps" \
+      $round [llength $padded] $tap_step_slow $tap_step_fast $spread_slow $spread_fast]
+    # Stop once a round no longer narrows the spread at SS
+    if {$spread_slow >= $last_slow} break
+  }
+}
+puts "clock: $tap_delay_buffers delay buffers in front of the tap branches"
 
 # Balance the gated registers against the free ones
 # The tree builder balances the arrival at its sinks, which are the clock pins of the free
