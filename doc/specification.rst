@@ -854,11 +854,35 @@ Clock tree
 
 ``clk`` enters at the centre of the south edge and reaches 26,000 registers and
 22 macro clock pins over the whole strip. A BUFx16f at the pin drives the root.
-The tree builder lays an H-tree of BUFx8 and BUFx12 over the strip, with leaf
-clusters of at most ten sinks within 20 um. Its trunk nets, which drive only
-buffers and clock gates, route on M4 to M7 (M6 runs along the strip and crosses
-the macro columns). The global router keeps that rule for trunk nets only, and
-leaf nets route on the signal layers. In base-r2 they ran mostly on M3 and M2.
+The RAM columns stand as walls from the south edge up to the north band, and a
+clock net between two channels can cross a wall only on M6, which the signal
+nets crossing the strip nearly fill, or round the column's top. In r8, whose
+tree the builder laid over the whole strip, the trunk nets that crossed a wall
+routed over the column tops at 2.4 times their estimated wire, and most of the
+skew at global route (227.0 ps at SS) came from them.
+
+The trunk therefore runs along the north band, 3 um above the columns' tops.
+The sinks of ``clk`` (free registers and clock gate copies) are parted into one
+group for each channel between the columns and one for each 60 um of the band,
+and each group gets a tap, a BUFx12 on the trunk line at the group's centre in
+x. A binary tree of BUFx16f on the same line, fed from the port buffer by a
+riser up the centre channel, drives the taps: each node halves its taps by x
+and stands at the centre of its half. The tree builder then grows a tree below
+each tap only, with leaf clusters of at most ten sinks within 20 um of BUFx8
+and BUFx12, so that no tree net crosses a wall. Trunk and tap nets, which drive
+only buffers and clock gates, route on M4 to M7; the global router keeps that
+rule for them only, and leaf nets route on the signal layers. In base-r2 they
+ran mostly on M3 and M2.
+
+The builder balances the tree below each tap on its own, and parts it into a
+tree for the registers and one for the gate copies, which it does not balance
+against each other; the taps' trees differ in size and depth, as the trunk's
+branches differ in length. On r9's placement the tap means spread 170.6 ps at
+SS and 99.8 ps at FF, and within one tap the two trees stood up to 97 ps apart.
+Each branch that a tap drives is therefore balanced against the latest one by
+BUFx4 delay buffers in front of it (about 24 ps at SS and 14 ps at FF each),
+one a round for every branch that is early by three quarters of a buffer at
+both corners, until a round no longer narrows the spread at SS.
 
 The builder's wire estimate is therefore the mean of M2 and M3 in the platform's
 extraction figures, 41 ohm/um and 0.169 fF/um. A leaf cluster of ten flip-flops
@@ -890,10 +914,11 @@ builder's buffers more than 40 um from the centre of its sinks moves to that
 centre (up to three passes, so that parents follow their children), and
 detailed placement puts it on the nearest free site.
 
-A leaf net must not cross a macro. The tree builder clusters sinks without
-regard to the macros, so a gated branch whose registers sit in the channels on
-both sides of a column got one leaf net across it, which routed round the
-column's top at about twice its placed length. In base's global route, 73 of the
+A leaf net must not cross a macro. With a tap for each channel this is rare
+(two nets on r9's placement). Before the trunk, the tree builder clustered
+sinks without regard to the macros, so a gated branch whose registers sat in
+the channels on both sides of a column got one leaf net across it, which
+routed round the column's top at about twice its placed length. In base's global route, 73 of the
 74 nets with register clock pins over 60 ps crossed a macro. After the tree is
 built, the driver of such a net is moved to its largest group of sinks on one
 side, and each other group gets a copy of the driver, fed from the driver's own
