@@ -237,7 +237,9 @@ flow runs named in the last column, which are judged at global route
        259.1 ps at SS (R29), not yet within the budget of 110 ps; r8
        routed (r8-routed): one register clock pin over 60 ps at TT against
        447, 91 of 1,546 port registers off the mean against 370, skew
-       227.1 ps at SS
+       227.1 ps at SS; r10 at global route (the trunk
+       along the band, R30): none over 60 ps (worst 55.3 ps), skew
+       128.5 ps at SS, not yet within budget
    * - R19
      - None of the 24 ``clk`` macro pins is in the 30 to 40 ps early window
        (R11); the reorder slots are up to 143 ps early at SS at global route,
@@ -248,7 +250,8 @@ flow runs named in the last column, which are judged at global route
        buffers.
      - r3 at global route: 5 of 22 in the window at FF; r4 after the tree:
        15 of 24 (placement parasitics); r8, aimed 14 ps later: 9 of 22 at
-       global route; not yet met
+       global route; not yet met; r10: 7 of 22 at global route, 13
+       later and 2 earlier, with hold met (+3.0 ps)
    * - R20
      - No repair ran on routed or global-route parasitics: 3,400 slew pins at
        SS, setup -394.7 ps and hold -133.0 ps in so-r2.
@@ -260,7 +263,8 @@ flow runs named in the last column, which are judged at global route
        setup endpoints (-272.9 ps, on a path through a hold cell that drives
        28 fF) and 151 hold endpoints (-33.6 ps); r6g, slew repaired again
        after the hold repair: no slew pin, setup -92.9 ps; r8: no slew pin,
-       setup -154.7 ps, hold -3.7 ps
+       setup -154.7 ps, hold -3.7 ps; r10: no slew pin, setup
+       -42.9 ps, hold +3.0 ps
    * - R21
      - Hold misses on up to 2,850 scan inputs at FF, between neighbours on
        different leaf branches.
@@ -270,7 +274,9 @@ flow runs named in the last column, which are judged at global route
      - Scan-order trial on base's tree; r3: 21,777 of 26,076 pairs, and
        5,861 hold endpoints after the tree against 15,054 in ct1; r5: 21,666
        of 26,098 pairs, 3,016 hold endpoints after the tree, 151 at global
-       route; r8 routed: hold -18.9 ps at FF on 239 endpoints against 2,850
+       route; r8 routed: hold -18.9 ps at FF on 239 endpoints against 2,850;
+       r10: 21,772 of 26,098 pairs, hold met after the tree and at global
+       route
    * - R22
      - Placed setup of -110.1 ps on ``u_req.entry_queue`` to
        ``u_req.lookup_enable``, and routed -394.7 ps on
@@ -368,4 +374,36 @@ leaves*, in ``runs/``).
        endpoints at FF; r6, with the branch points: 160.8 and 139.5 ps, hold
        -5.8 ps; r8: 148.2 ps at SS after the tree and 227.0 ps at global
        route, where trunk nets carry two to three times their estimated
-       wire; not yet within budget
+       wire; not yet within budget; r10, with the trunk (R30): 128.5 ps
+       at SS and 85.1 ps at FF at global route
+
+R30 comes from tracing r8's skew at global route (*Rebuild with the aimed
+macro offsets and the held-back signal layers*, in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - r8's ``clk`` skew rises from 148.2 ps at SS after the tree to
+       227.0 ps at global route. 19 trunk nets with all their pins in the
+       channels on both sides of a RAM wall route over the column tops at
+       2.4 times their estimated wire, since M6, the one horizontal clock
+       layer over the walls, is nearly full.
+     - Serious
+     - The trunk runs along the north band: a tap for each channel and each
+       60 um of the band, a binary tree of buffers on one line above the
+       columns, the builder's trees below the taps only, and the taps'
+       branches balanced by delay buffers (the specification's clock tree
+       section). Parting each crossing trunk net at the wall instead
+       (t-wall) ended on the root below the walls and spread the registers
+       over 361.5 ps; it is not kept.
+     - r10 at global route: skew 128.5 ps at SS and 85.1 ps at FF against
+       227.0 and 189.1 (r8) and 221.7 and 176.5 (r9, r8's tree on the same
+       placement); setup -42.9 ps, hold +3.0 ps; not yet within the budget
+       of 110 ps

@@ -319,6 +319,46 @@ give the cause and fix of each run that decided something.
      - see *Rebuild with the aimed macro offsets*
      - --
      - *Rebuild with the aimed macro offsets and the held-back signal layers*
+   * - t-wall
+     - 992f184
+     - r8's tree with each trunk net across a RAM wall parted pass after pass, on the floorplan of 7e7ba53; stopped at the start of global routing
+     - -25.4 (after the tree's repair)
+     - -284.1 (same)
+     - -267.2 (same)
+     - --
+     - --
+     - --
+     - *Clock trunk along the north band*
+   * - r9
+     - 992f184
+     - main at 5a58ea0 (r8's tree, the floorplan of 7e7ba53, scan output port buffers) to global route; detailed route stopped as it began; ``clk`` skew 221.7 ps at SS at global route
+     - -144.4 (global-route parasitics); -14.3 after the tree
+     - -29,858.9 (same)
+     - -82.8 (same); -21.4 after the tree
+     - 0
+     - --
+     - --
+     - *Clock trunk along the north band*
+   * - r10
+     - 992f184
+     - main at 0f5c268 (the clock trunk along the north band) on r9's placement to global route, then detailed route; ``clk`` skew 128.5 ps at SS and 85.1 at FF at global route
+     - -42.9 (global-route parasitics); -6.7 after the tree
+     - -720.4 (same)
+     - +3.0 (same); +1.9 after the tree
+     - 0
+     - see the record
+     - --
+     - *Clock trunk along the north band*
+   * - r8rr
+     - 992f184
+     - ``flow/route_repair.tcl`` on a copy of r8's routed database; its detailed route stopped at 39.6 GB a tenth through the first pass
+     - -58.3 (resizer's estimate after the repair, extracted wires)
+     - -6,892.6 (same)
+     - -22.4 (same)
+     - 0
+     - --
+     - --
+     - *Clock trunk along the north band*
    * - ci-c853e84
      - 992f184
      - global placement without the timing-driven rounds, with checks and the early sign-off run; ``.ci/run`` passed in 782 s

@@ -32,17 +32,20 @@ tree (`runs/gate_copies_tree.rst`). r8 is main at 1d87d95 rebuilt from synthesis
 clock tree (`doc/integration.rst`, *Reading the views at a top*). rtl-r8grt is `signoff run --only rtl`
 on r8's netlist after global routing and its repair. r8-routed is `signoff run --only
 routing,antenna,slack,clocks,electrical,placement` on r8's routed layout, and rv-3 and rv-4 `make
-read-views` on its views, rv-4 with the models of the current `scripts/write_view.tcl`.
+read-views` on its views, rv-4 with the models of the current `scripts/write_view.tcl`. r9 is main
+at 5a58ea0 (r8's tree on the floorplan of 7e7ba53) and r10 main at 0f5c268 (the clock trunk along
+the north band) on the same placement, both to global route; t-wall, tt1 to tt3 are trials of the
+tree on that placement, and r8rr the repair of r8's routed layout (`runs/clock_trunk.rst`).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Whole sign-off run, `signoff run signoff/hrq.toml` | SIGNOFF FAIL: 23 checks pass, `routing` fails, `rtl`, `slack`, `clocks` and `electrical` open (not signed off) | so-r2 |
 | Core clock 900 MHz: placed setup slack at SS no worse than -56 ps (5% of 1.111 ns) | -110.1 ps, TNS -1,927.6 ps (missed; `u_req.entry_queue` to `u_req.lookup_enable`) on 9a61f1b; -45.9 ps, TNS -106.1 ps on 992f184 (met; much of the gain is placement variation) | base-r1, ws-p4 |
 | Setup at sign-off, `func` | -394.7 ps at SS (1,684 endpoints), -29.0 ps at TT, +161.0 ps at FF (no repair after routing) (base-r2); -193.8 ps at SS (1,648 endpoints, worst into a clock gate copy's enable) (r8) | base-r2, r8-routed |
-| Setup at SS after the clock tree and its repair | -23.4 ps, TNS -62.6 ps (placement parasitics); -21.9 ps, TNS -94.7 ps in r5 | base-r1, r5 |
-| Setup and hold at global route, after the flow's repair | setup -272.9 ps at SS (TNS -6,341.2 ps, 197 endpoints; the worst through a hold cell driving 28 fF), hold -33.6 ps at FF (151 endpoints), 254 pins over their slew limit (r5); setup -186.6 ps (TNS -17,078.2 ps), hold -5.8 ps, 159 slew pins (r6); setup -154.7 ps (TNS -22,710.9 ps, through hold cells on the context banks' hit registers), hold -3.7 ps, no slew pin (r8) | r5, r6, r8 |
+| Setup at SS after the clock tree and its repair | -23.4 ps, TNS -62.6 ps (placement parasitics); -21.9 ps, TNS -94.7 ps in r5; -6.7 ps, TNS -30.2 ps in r10 | base-r1, r5, r10 |
+| Setup and hold at global route, after the flow's repair | setup -272.9 ps at SS (TNS -6,341.2 ps, 197 endpoints; the worst through a hold cell driving 28 fF), hold -33.6 ps at FF (151 endpoints), 254 pins over their slew limit (r5); setup -186.6 ps (TNS -17,078.2 ps), hold -5.8 ps, 159 slew pins (r6); setup -154.7 ps (TNS -22,710.9 ps, through hold cells on the context banks' hit registers), hold -3.7 ps, no slew pin (r8); setup -144.4 ps, hold -82.8 ps, 16 slew pins with r8's tree on the new floorplan (r9); setup -42.9 ps (TNS -720.4 ps), hold +3.0 ps, no slew pin with the clock trunk (r10) | r5, r6, r8, r9, r10 |
 | Hold at sign-off, `func` | -110.5, -125.3 and -133.0 ps at SS, TT and FF (up to 2,850 endpoints, nearly all scan inputs) (base-r2); -1.2 ps at TT (1 endpoint) and -18.9 ps at FF (239 endpoints) (r8) | base-r2, r8-routed |
-| Hold at FF after the clock tree and its repair | -45.1 ps, TNS -1,439.2 ps, 227 endpoints (placement parasitics); -1.6 ps in r5 (74 hold buffers) | base-r1, r5 |
+| Hold at FF after the clock tree and its repair | -45.1 ps, TNS -1,439.2 ps, 227 endpoints (placement parasitics); -1.6 ps in r5 (74 hold buffers); +1.9 ps in r10 (1,358 hold buffers) | base-r1, r5, r10 |
 | Completion events per cycle, at least 1.0 | 1.000 | fn-merge |
 | Request entries per cycle, at least 0.5 | 0.500 | fn-merge |
 | Response entries per cycle, at least 0.5 | 0.500 | fn-merge |
@@ -59,17 +62,17 @@ read-views` on its views, rv-4 with the models of the current `scripts/write_vie
 | Testbench, twelve runs | all pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | base-r2 |
 | Coverage 90% of lines and branches | 99.9% lines, 99.6% branches, one exclusion (the COALESCE clamp) | fn-aim, base-r2 |
 | Mutants 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | fn-aim |
-| Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps at SS on global-route parasitics (worst 56.6 ps) in r5; one at SS in r8 (131.0 ps at `u_reply.s3_event[80]`), and routed one at TT (137.8 ps, the same pin) | base-r2; r5; r8; r8-routed |
-| `clk` skew within 110 ps at SS (the specification's clock tree budget) | 226.3 ps routed (base-r2); at global route 259.1 ps at SS and 216.9 ps at FF (r5, against 385.3 and 263.1 in r3) and 160.8 and 139.5 ps with the branch points brought back (r6); 148.2 ps at SS after the tree, 227.0 at global route and 227.1 routed (r8) | base-r2, r5, r6, r8 |
-| Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF (base-r2); 5 of 22 at global route and 5 more within 10 ps of it (r5); 9 of 22 at global route with the aim 14 ps later and 6 of 24 routed, with 7,594 hold buffers (r8) | base-r2, r5, r8 |
+| Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps at SS on global-route parasitics (worst 56.6 ps) in r5; one at SS in r8 (131.0 ps at `u_reply.s3_event[80]`), and routed one at TT (137.8 ps, the same pin); none at SS at global route in r10 (worst 55.3 ps) | base-r2; r5; r8; r8-routed; r10 |
+| `clk` skew within 110 ps at SS (the specification's clock tree budget) | 226.3 ps routed (base-r2); at global route 259.1 ps at SS and 216.9 ps at FF (r5, against 385.3 and 263.1 in r3) and 160.8 and 139.5 ps with the branch points brought back (r6); 148.2 ps at SS after the tree, 227.0 at global route and 227.1 routed (r8); 221.7 ps at SS and 176.5 ps at FF at global route with r8's tree on the new floorplan (r9); 128.5 and 85.1 ps with the clock trunk along the north band (r10, missed) | base-r2, r5, r6, r8, r9, r10 |
+| Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF (base-r2); 5 of 22 at global route and 5 more within 10 ps of it (r5); 9 of 22 at global route with the aim 14 ps later and 6 of 24 routed, with 7,594 hold buffers (r8); 7 of 22 at global route, 13 later and 2 earlier, with hold met (r10) | base-r2, r5, r8, r10 |
 | Scan shift through every chain | 17 of 17 chains on the final netlist, none of 64 bits wrong; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must | base-r2 |
-| No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles | `make reset-xcheck`, base-r2 |
-| Global routing without overflow | 0 overflow (r8: 1,886,265 um with M2 and M3 held back) | base-r1, r5, r8 |
+| No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles (run again on the RTL of 07add76: the same) | `make reset-xcheck`, base-r2 |
+| Global routing without overflow | 0 overflow (r8: 1,886,265 um with M2 and M3 held back; r10: 1,831,915 um) | base-r1, r5, r8, r10 |
 | Final netlist equal to the RTL (`rtl`) | fails on base-r2 (7,063 of 26,723 registers unproved); passes on r5's netlist after the clock tree (83,207 compare points, 4 of them on random cycles) and on r8's after global routing (the same counts) | so-r2, rtl-r5cts, rtl-r8grt |
 | Detailed routing without violations | 1 router violation after iteration 30 (M4 spacing at the top of context bank 7), which `signoff`'s routing check fails on; 66,173 after iteration 0 (base-r2); 18 after 30 iterations, at the staging RAM's pins over bank 7 and the M4 strips along the macro edges, 48,370 after the first (r8) | base-r2, so-r2, r8, r8-routed |
 | IR drop within 3% | passes (`signoff`'s ir, 224 source points at the assumed M8 crossings) | base-r2 |
 | DRC, LVS, power | drc passes (199 of 992 windows drawn), lvs passes, power passes | base-r2 |
-| Electrical (slew, capacitance) | 3,400 pins over the slew limit at SS (worst 1.545 ns), 2 outputs over the capacitance limit (base-r2); 689 pins over at SS (worst 0.426 ns), no capacitance miss, `scan_out[15]` without its port buffer (r8) | base-r2, r8-routed |
+| Electrical (slew, capacitance) | 3,400 pins over the slew limit at SS (worst 1.545 ns), 2 outputs over the capacitance limit (base-r2); 689 pins over at SS (worst 0.426 ns), no capacitance miss, `scan_out[15]` without its port buffer (r8); the tree stage now gives each of the 17 scan outputs a port buffer of its own (r9, r10; not yet judged routed) | base-r2, r8-routed |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so
 those figures are estimates. `ram_1r1w_64x64`'s SS and FF views are scaled from its typical
@@ -170,8 +173,16 @@ in `signoff/pending`, with the project's own open items.
   layer and nearly full, so 19 of the 52 crossing nets route over the column tops at 2.4 times
   their estimated wire. The context banks' buffer entries then lead their hit registers by up to
   216 ps at FF, and the hold cells on the hit registers' data pins lie on their long paths too.
-  The next tree keeps trunk nets out of the walls, as it already keeps leaf nets
-  (`runs/rebuild_r8.rst`, *Trace of the skew at global route*).
+  Parting each crossing trunk net at the wall (t-wall) ended on the root, which stands below
+  the walls, and spread the registers over 361.5 ps; it was taken out again. The tree now runs
+  its trunk along the north band, with a tap for each channel and each 60 um of the band, the
+  builder's trees below the taps only and the taps' branches balanced by delay buffers
+  (`runs/clock_trunk.rst`). On the same placement, r10 with that trunk has at global route
+  128.5 ps of skew at SS and 85.1 ps at FF (r9, with r8's tree: 221.7 and 176.5), setup
+  -42.9 ps (TNS -720.4 ps), hold +3.0 ps, no slew pin and no register clock pin over 60 ps. The
+  skew is still over 110 ps: the trunk's west half lands 33.8 ps before its east half at global
+  route (the estimate gives trunk nets the leaf layers' resistance), and the builder hangs some
+  gate copies straight from its upper levels, up to 56 ps before their siblings.
 - The macro clock offsets (R11) are not yet in their window: at r5's global route 5 of 22 `clk`
   macro pins are 30 to 40 ps early at FF and 5 more within 10 ps of it; free list 1 and reorder slot 7
   are 60 and 34 ps late, reorder slots 2 and 3 and context banks 0, 1 and 3 56 to 67 ps early. The
@@ -191,7 +202,12 @@ in `signoff/pending`, with the project's own open items.
   passes its check (fp9) but has not yet been routed.
 - `make route-repair` has not yet given a routed database. In rr-t1 (`runs/route_repair_trial.rst`)
   detailed routing of the repaired database redid the whole die and was stopped at 48 GB; the
-  route stage now runs on ten threads.
+  route stage now runs on ten threads. In r8rr, on r8's routed layout, the repair took setup
+  from -193.8 to -58.3 ps on the resizer's estimate (1,509 cells added, 1,666 threshold swaps)
+  and left hold at -22.4 ps, and the detailed route of the 3,438 changed nets on four threads
+  held 39.6 GB a tenth of the way through its first pass over the whole die and was stopped. On
+  this design a repair after detailed routing costs another full detailed route, so the repair
+  is made at global route.
 - `make read-views` on base-r2's views (rv-1) failed on outputs only: the Liberty models' latest
   clock-to-output was 7.0 to 17.7 ps earlier than flat timing at SS. rv-2, on r8's database after
   the clock tree, found the cause: without the SDC's driving cell the clock port had no
