@@ -203,3 +203,14 @@ global route and is not in main. Of the macro pins at FF, 7 of 22 are in their w
 the same, the macro inputs included.
 
 Detailed routing of r10 began at 12:00 on ten threads.
+
+r10 routed
+----------
+
+Detailed routing ran on ten threads in 1 h 34 min 26 s, peak 45.9 GB, and ended with no
+violation after seven iterations (46,062 after the first, 6,675, 5,081, 190, 22, 16, 0;
+``runs/excerpts/r10_5_2_route.txt``). r8, on the floorplan before 7e7ba53, ended with 18 after
+30, 11 of them at the staging RAM's pins over bank 7. ``make report-final FLOW_VARIANT=trunk``:
+utilization 50.5% at the floorplan and 54.3% final (128,300 cells, fill and decap left out), SLVT
+1,387 cells (1.1%). ``make scan-shift FLOW_VARIANT=trunk`` on the final netlist: 17 of 17
+chains pass, every flop in its listed place. ``runs/layout.png`` is now r10's routed layout.

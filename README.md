@@ -9,8 +9,9 @@ a 4:1 strip between the host DMA engine (north) and the FC exchange engine (sout
 
 ![Final layout](runs/layout.png)
 
-The picture is the routed layout of run r8 (macros outlined, cells in grey, M5 and M7
-wiring, pins on the edges), written by `make layout-picture` (`scripts/layout_picture.tcl`).
+The picture is the routed layout of run r10 (macros outlined, cells in grey, M5 and M7
+wiring, pins on the edges), written by `make layout-picture FLOW_VARIANT=trunk`
+(`scripts/layout_picture.tcl`).
 
 The design is **not signed off**. The table gives each target of the specification against the
 latest measured figure and the run that made it (runs are described in `runs/index.rst`).
@@ -51,8 +52,8 @@ tree on that placement, and r8rr the repair of r8's routed layout (`runs/clock_t
 | Response entries per cycle, at least 0.5 | 0.500 | fn-merge |
 | Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | reply-intake unit bench; fn-merge |
 | Planned size 108,000 synthesized cells (the specification's ceiling 216,000), `NUM_VECTORS` within 16 to 48 | `NUM_VECTORS` 16; 107,710 synthesized, 119,501 placed (base-r1), 138,276 final (base-r2); r3's synthesis, with register arrays mapped to flip-flops first, 107,274 cells in synthesis's statistics (107,476 for base by the same count) | base-r1, base-r2, r3 |
-| SLVT at most 28% of cells | 0.7% of 138,276 final cells (0.0% placed) | base-r2 |
-| Starting utilization 50%, 4:1 strip | 50.4% at the floorplan and 55.1% final (cells and macros over the core), core 608.90 x 152.55 um, die 613.01 x 156.87 um | base-r2 |
+| SLVT at most 28% of cells | 0.7% of 138,276 final cells (0.0% placed) (base-r2); 1.1% of 128,300 final cells, 1,387 SLVT (r10, `make report-final`) | base-r2, r10 |
+| Starting utilization 50%, 4:1 strip | 50.4% at the floorplan and 55.1% final (cells and macros over the core), core 608.90 x 152.55 um, die 613.01 x 156.87 um (base-r2); 50.5% and 54.3% (r10, `make report-final`) | base-r2, r10 |
 | Die area at most 96,200 um2, the outline of the RTL freeze | 96,162 um2; the floorplan now holds that outline (r3: 50.0% at the floorplan) | base-r2, r3 |
 | Layers M1 to M7 | M1 to M7, checked by `make check-floorplan`, which also holds the freeze's outline | ci-d7eda99 |
 | Exchange-engine port paths with 150 ps of setup slack (for the ECO) | `xc` in +567.5 ps, `xc_ready` out +357.0 ps, `xs` out +438.4 ps, `xs_ready` in +277.7 ps (placed) | base-r1 |
@@ -65,11 +66,11 @@ tree on that placement, and r8rr the repair of r8's routed layout (`runs/clock_t
 | Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps at SS on global-route parasitics (worst 56.6 ps) in r5; one at SS in r8 (131.0 ps at `u_reply.s3_event[80]`), and routed one at TT (137.8 ps, the same pin); none at SS at global route in r10 (worst 55.3 ps) | base-r2; r5; r8; r8-routed; r10 |
 | `clk` skew within 110 ps at SS (the specification's clock tree budget) | 226.3 ps routed (base-r2); at global route 259.1 ps at SS and 216.9 ps at FF (r5, against 385.3 and 263.1 in r3) and 160.8 and 139.5 ps with the branch points brought back (r6); 148.2 ps at SS after the tree, 227.0 at global route and 227.1 routed (r8); 221.7 ps at SS and 176.5 ps at FF at global route with r8's tree on the new floorplan (r9); 128.5 and 85.1 ps with the clock trunk along the north band (r10, missed) | base-r2, r5, r6, r8, r9, r10 |
 | Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF (base-r2); 5 of 22 at global route and 5 more within 10 ps of it (r5); 9 of 22 at global route with the aim 14 ps later and 6 of 24 routed, with 7,594 hold buffers (r8); 7 of 22 at global route, 13 later and 2 earlier, with hold met (r10) | base-r2, r5, r8, r10 |
-| Scan shift through every chain | 17 of 17 chains on the final netlist, none of 64 bits wrong; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must | base-r2 |
+| Scan shift through every chain | 17 of 17 chains on the final netlist, none of 64 bits wrong; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must (base-r2); 17 of 17 on r10's final netlist, every flop in its listed place (`make scan-shift FLOW_VARIANT=trunk`) | base-r2, r10 |
 | No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles (run again on the RTL of 07add76: the same) | `make reset-xcheck`, base-r2 |
 | Global routing without overflow | 0 overflow (r8: 1,886,265 um with M2 and M3 held back; r10: 1,831,915 um) | base-r1, r5, r8, r10 |
 | Final netlist equal to the RTL (`rtl`) | fails on base-r2 (7,063 of 26,723 registers unproved); passes on r5's netlist after the clock tree (83,207 compare points, 4 of them on random cycles) and on r8's after global routing (the same counts) | so-r2, rtl-r5cts, rtl-r8grt |
-| Detailed routing without violations | 1 router violation after iteration 30 (M4 spacing at the top of context bank 7), which `signoff`'s routing check fails on; 66,173 after iteration 0 (base-r2); 18 after 30 iterations, at the staging RAM's pins over bank 7 and the M4 strips along the macro edges, 48,370 after the first (r8) | base-r2, so-r2, r8, r8-routed |
+| Detailed routing without violations | 1 router violation after iteration 30 (M4 spacing at the top of context bank 7), which `signoff`'s routing check fails on; 66,173 after iteration 0 (base-r2); 18 after 30 iterations, at the staging RAM's pins over bank 7 and the M4 strips along the macro edges, 48,370 after the first (r8); none after 7 iterations with the staging RAMs 2.16 um above the column band and no edge strips, 46,062 after the first (r10, 1 h 34 min on ten threads, peak 45.9 GB) | base-r2, so-r2, r8, r8-routed, r10 |
 | IR drop within 3% | passes (`signoff`'s ir, 224 source points at the assumed M8 crossings) | base-r2 |
 | DRC, LVS, power | drc passes (199 of 992 windows drawn), lvs passes, power passes | base-r2 |
 | Electrical (slew, capacitance) | 3,400 pins over the slew limit at SS (worst 1.545 ns), 2 outputs over the capacitance limit (base-r2); 689 pins over at SS (worst 0.426 ns), no capacitance miss, `scan_out[15]` without its port buffer (r8); the tree stage now gives each of the 17 scan outputs a port buffer of its own (r9, r10; not yet judged routed) | base-r2, r8-routed |
