@@ -264,7 +264,8 @@ flow runs named in the last column, which are judged at global route
        28 fF) and 151 hold endpoints (-33.6 ps); r6g, slew repaired again
        after the hold repair: no slew pin, setup -92.9 ps; r8: no slew pin,
        setup -154.7 ps, hold -3.7 ps; r10: no slew pin, setup
-       -42.9 ps, hold +3.0 ps
+       -42.9 ps, hold +3.0 ps; r10 routed (r10-routed): 544 slew pins at SS, setup
+       -94.1 ps, hold -11.7 ps at FF, with no repair on the routed layout
    * - R21
      - Hold misses on up to 2,850 scan inputs at FF, between neighbours on
        different leaf branches.
@@ -311,7 +312,8 @@ flow runs named in the last column, which are judged at global route
        bottom edge, is withdrawn: in r8 it left 18 violations, 7 of them
        between a strip and the lowest pin of seven macros and 11 at the
        staging RAM's pins over bank 7.
-     - r8 (the strips); the gap has not yet been routed
+     - r8 (the strips); r10 with the gap: no router violation after seven
+       iterations, and ``signoff``'s routing check passes (r10-routed)
    * - R25
      - The ``rtl`` check finds 7,063 of 26,723 registers unproved, with final
        registers under synthesis's own names.

@@ -33,7 +33,8 @@ tree (`runs/gate_copies_tree.rst`). r8 is main at 1d87d95 rebuilt from synthesis
 clock tree (`doc/integration.rst`, *Reading the views at a top*). rtl-r8grt is `signoff run --only rtl`
 on r8's netlist after global routing and its repair. r8-routed is `signoff run --only
 routing,antenna,slack,clocks,electrical,placement` on r8's routed layout, and rv-3 and rv-4 `make
-read-views` on its views, rv-4 with the models of the current `scripts/write_view.tcl`. r9 is main
+read-views` on its views, rv-4 with the models of the current `scripts/write_view.tcl`. r10-routed is
+the same `signoff run --only` on r10's routed layout (`-D layout_variant=trunk -D synth_variant=trunk`). r9 is main
 at 5a58ea0 (r8's tree on the floorplan of 7e7ba53) and r10 main at 0f5c268 (the clock trunk along
 the north band) on the same placement, both to global route; t-wall, tt1 to tt3 are trials of the
 tree on that placement, and r8rr the repair of r8's routed layout (`runs/clock_trunk.rst`).
@@ -42,10 +43,10 @@ tree on that placement, and r8rr the repair of r8's routed layout (`runs/clock_t
 |---|---|---|
 | Whole sign-off run, `signoff run signoff/hrq.toml` | SIGNOFF FAIL: 23 checks pass, `routing` fails, `rtl`, `slack`, `clocks` and `electrical` open (not signed off) | so-r2 |
 | Core clock 900 MHz: placed setup slack at SS no worse than -56 ps (5% of 1.111 ns) | -110.1 ps, TNS -1,927.6 ps (missed; `u_req.entry_queue` to `u_req.lookup_enable`) on 9a61f1b; -45.9 ps, TNS -106.1 ps on 992f184 (met; much of the gain is placement variation) | base-r1, ws-p4 |
-| Setup at sign-off, `func` | -394.7 ps at SS (1,684 endpoints), -29.0 ps at TT, +161.0 ps at FF (no repair after routing) (base-r2); -193.8 ps at SS (1,648 endpoints, worst into a clock gate copy's enable) (r8) | base-r2, r8-routed |
+| Setup at sign-off, `func` | -394.7 ps at SS (1,684 endpoints), -29.0 ps at TT, +161.0 ps at FF (no repair after routing) (base-r2); -193.8 ps at SS (1,648 endpoints, worst into a clock gate copy's enable) (r8); -94.1 ps at SS (230 endpoints, 5.9 ns in all) with the clock trunk (r10) | base-r2, r8-routed, r10-routed |
 | Setup at SS after the clock tree and its repair | -23.4 ps, TNS -62.6 ps (placement parasitics); -21.9 ps, TNS -94.7 ps in r5; -6.7 ps, TNS -30.2 ps in r10 | base-r1, r5, r10 |
 | Setup and hold at global route, after the flow's repair | setup -272.9 ps at SS (TNS -6,341.2 ps, 197 endpoints; the worst through a hold cell driving 28 fF), hold -33.6 ps at FF (151 endpoints), 254 pins over their slew limit (r5); setup -186.6 ps (TNS -17,078.2 ps), hold -5.8 ps, 159 slew pins (r6); setup -154.7 ps (TNS -22,710.9 ps, through hold cells on the context banks' hit registers), hold -3.7 ps, no slew pin (r8); setup -144.4 ps, hold -82.8 ps, 16 slew pins with r8's tree on the new floorplan (r9); setup -42.9 ps (TNS -720.4 ps), hold +3.0 ps, no slew pin with the clock trunk (r10) | r5, r6, r8, r9, r10 |
-| Hold at sign-off, `func` | -110.5, -125.3 and -133.0 ps at SS, TT and FF (up to 2,850 endpoints, nearly all scan inputs) (base-r2); -1.2 ps at TT (1 endpoint) and -18.9 ps at FF (239 endpoints) (r8) | base-r2, r8-routed |
+| Hold at sign-off, `func` | -110.5, -125.3 and -133.0 ps at SS, TT and FF (up to 2,850 endpoints, nearly all scan inputs) (base-r2); -1.2 ps at TT (1 endpoint) and -18.9 ps at FF (239 endpoints) (r8); TT met and -11.7 ps at FF (16 endpoints, into the queue state RAM's write data) (r10) | base-r2, r8-routed, r10-routed |
 | Hold at FF after the clock tree and its repair | -45.1 ps, TNS -1,439.2 ps, 227 endpoints (placement parasitics); -1.6 ps in r5 (74 hold buffers); +1.9 ps in r10 (1,358 hold buffers) | base-r1, r5, r10 |
 | Completion events per cycle, at least 1.0 | 1.000 | fn-merge |
 | Request entries per cycle, at least 0.5 | 0.500 | fn-merge |
@@ -70,10 +71,10 @@ tree on that placement, and r8rr the repair of r8's routed layout (`runs/clock_t
 | No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles (run again on the RTL of 07add76: the same) | `make reset-xcheck`, base-r2 |
 | Global routing without overflow | 0 overflow (r8: 1,886,265 um with M2 and M3 held back; r10: 1,831,915 um) | base-r1, r5, r8, r10 |
 | Final netlist equal to the RTL (`rtl`) | fails on base-r2 (7,063 of 26,723 registers unproved); passes on r5's netlist after the clock tree (83,207 compare points, 4 of them on random cycles) and on r8's after global routing (the same counts) | so-r2, rtl-r5cts, rtl-r8grt |
-| Detailed routing without violations | 1 router violation after iteration 30 (M4 spacing at the top of context bank 7), which `signoff`'s routing check fails on; 66,173 after iteration 0 (base-r2); 18 after 30 iterations, at the staging RAM's pins over bank 7 and the M4 strips along the macro edges, 48,370 after the first (r8); none after 7 iterations with the staging RAMs 2.16 um above the column band and no edge strips, 46,062 after the first (r10, 1 h 34 min on ten threads, peak 45.9 GB) | base-r2, so-r2, r8, r8-routed, r10 |
+| Detailed routing without violations | 1 router violation after iteration 30 (M4 spacing at the top of context bank 7), which `signoff`'s routing check fails on; 66,173 after iteration 0 (base-r2); 18 after 30 iterations, at the staging RAM's pins over bank 7 and the M4 strips along the macro edges, 48,370 after the first (r8); none after 7 iterations with the staging RAMs 2.16 um above the column band and no edge strips, 46,062 after the first (r10, 1 h 34 min on ten threads, peak 45.9 GB), and `signoff`'s routing check passes on it | base-r2, so-r2, r8, r8-routed, r10, r10-routed |
 | IR drop within 3% | passes (`signoff`'s ir, 224 source points at the assumed M8 crossings) | base-r2 |
 | DRC, LVS, power | drc passes (199 of 992 windows drawn), lvs passes, power passes | base-r2 |
-| Electrical (slew, capacitance) | 3,400 pins over the slew limit at SS (worst 1.545 ns), 2 outputs over the capacitance limit (base-r2); 689 pins over at SS (worst 0.426 ns), no capacitance miss, `scan_out[15]` without its port buffer (r8); the tree stage now gives each of the 17 scan outputs a port buffer of its own (r9, r10; not yet judged routed) | base-r2, r8-routed |
+| Electrical (slew, capacitance) | 3,400 pins over the slew limit at SS (worst 1.545 ns), 2 outputs over the capacitance limit (base-r2); 689 pins over at SS (worst 0.426 ns), no capacitance miss, `scan_out[15]` without its port buffer (r8); the tree stage now gives each of the 17 scan outputs a port buffer of its own, and every port has one; 544 pins over at SS (worst 0.425 ns), 97 at TT, 84 at FF (r10) | base-r2, r8-routed, r10-routed |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so
 those figures are estimates. `ram_1r1w_64x64`'s SS and FF views are scaled from its typical
@@ -194,13 +195,15 @@ in `signoff/pending`, with the project's own open items.
 - The `rtl` check passes on r5's netlist after the clock tree (rtl-r5cts) and on r8's after
   global routing (rtl-r8grt), which shows the names kept through synthesis and the gate copies;
   it has not run on a routed layout from that synthesis.
-- Detailed routing left one violation in base-r2, an M4 spacing error between
-  `u_req.stage0_rdata[0]` and the top edge of context bank 7. r8, with 0.2 um M4 strips along
-  every macro edge, routed in 1 h 48 min on ten threads (48,370 violations after the first pass,
-  against 66,173) and ended with 18: 11 at the staging RAM's lowest pins over bank 7, where the
-  RAM stood on the column, and 7 between a strip and the lowest pin of seven other macros. The
-  strips are gone, and the staging RAMs now stand 2.16 um above the column band; that floorplan
-  passes its check (fp9) but has not yet been routed.
+- Detailed routing is clean (this item is closed): base-r2 left one violation, an M4 spacing
+  error between `u_req.stage0_rdata[0]` and the top edge of context bank 7, and r8, with 0.2 um
+  M4 strips along every macro edge, 18. With the strips gone and the staging RAMs 2.16 um above
+  the column band, r10 routed in 1 h 34 min on ten threads with no violation after seven
+  iterations, and `signoff`'s routing check passes on it (r10-routed).
+- r10-routed (`signoff run --only routing,antenna,slack,clocks,electrical,placement` on r10's
+  routed layout): routing and placement pass; setup -94.1 ps at SS (230 endpoints) and hold
+  -11.7 ps at FF (16 endpoints) are open, as are 544 slew pins at SS. No repair has run on the
+  routed database.
 - `make route-repair` has not yet given a routed database. In rr-t1 (`runs/route_repair_trial.rst`)
   detailed routing of the repaired database redid the whole die and was stopped at 48 GB; the
   route stage now runs on ten threads. In r8rr, on r8's routed layout, the repair took setup
