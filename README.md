@@ -64,8 +64,8 @@ tree on that placement, and r8rr the repair of r8's routed layout (`runs/clock_t
 | Testbench, twelve runs | all pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | base-r2 |
 | Coverage 90% of lines and branches | 99.9% lines, 99.6% branches, one exclusion (the COALESCE clamp) | fn-aim, base-r2 |
 | Mutants 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | fn-aim |
-| Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps at SS on global-route parasitics (worst 56.6 ps) in r5; one at SS in r8 (131.0 ps at `u_reply.s3_event[80]`), and routed one at TT (137.8 ps, the same pin); none at SS at global route in r10 (worst 55.3 ps) | base-r2; r5; r8; r8-routed; r10 |
-| `clk` skew within 110 ps at SS (the specification's clock tree budget) | 226.3 ps routed (base-r2); at global route 259.1 ps at SS and 216.9 ps at FF (r5, against 385.3 and 263.1 in r3) and 160.8 and 139.5 ps with the branch points brought back (r6); 148.2 ps at SS after the tree, 227.0 at global route and 227.1 routed (r8); 221.7 ps at SS and 176.5 ps at FF at global route with r8's tree on the new floorplan (r9); 128.5 and 85.1 ps with the clock trunk along the north band (r10, missed) | base-r2, r5, r6, r8, r9, r10 |
+| Clock-pin slew at TT within 60 ps | 447 pins over 60 ps routed (worst 258.2 ps); none over 60 ps at SS on global-route parasitics (worst 56.6 ps) in r5; one at SS in r8 (131.0 ps at `u_reply.s3_event[80]`), and routed one at TT (137.8 ps, the same pin); none at SS at global route in r10 (worst 55.3 ps), and routed none at any corner (r10-routed) | base-r2; r5; r8; r8-routed; r10; r10-routed |
+| `clk` skew within 110 ps at SS (the specification's clock tree budget) | 226.3 ps routed (base-r2); at global route 259.1 ps at SS and 216.9 ps at FF (r5, against 385.3 and 263.1 in r3) and 160.8 and 139.5 ps with the branch points brought back (r6); 148.2 ps at SS after the tree, 227.0 at global route and 227.1 routed (r8); 221.7 ps at SS and 176.5 ps at FF at global route with r8's tree on the new floorplan (r9); 128.5 and 85.1 ps with the clock trunk along the north band (r10, missed); routed, 33 of 1,546 port registers at SS beyond 5% of the period from the mean arrival (worst 62.6 ps), none at TT and FF (r10-routed; r8-routed 91 to 96) | base-r2, r5, r6, r8, r9, r10, r10-routed |
 | Macros clocked 30 to 40 ps early (R11) | none of 24 `clk` macro pins in the window at FF routed (coalescing RAMs 29.1 ps early, free lists 38 to 39 ps late); hold buffers 12,442; hold -133.0 ps at FF (base-r2); 5 of 22 at global route and 5 more within 10 ps of it (r5); 9 of 22 at global route with the aim 14 ps later and 6 of 24 routed, with 7,594 hold buffers (r8); 7 of 22 at global route, 13 later and 2 earlier, with hold met (r10) | base-r2, r5, r8, r10 |
 | Scan shift through every chain | 17 of 17 chains on the final netlist, none of 64 bits wrong; with chain 3 cut, 33 of 64 bits wrong and a failure, as it must (base-r2); 17 of 17 on r10's final netlist, every flop in its listed place (`make scan-shift FLOW_VARIANT=trunk`) | base-r2, r10 |
 | No control output unknown after reset (four-state, Icarus) | 0 unknown control outputs over 582 `clk` and 63 `pclk` samples; `hreq_ready` and `xc_ready` high after 520 cycles (run again on the RTL of 07add76: the same) | `make reset-xcheck`, base-r2 |
@@ -202,8 +202,9 @@ in `signoff/pending`, with the project's own open items.
   iterations, and `signoff`'s routing check passes on it (r10-routed).
 - r10-routed (`signoff run --only routing,antenna,slack,clocks,electrical,placement` on r10's
   routed layout): routing and placement pass; setup -94.1 ps at SS (230 endpoints) and hold
-  -11.7 ps at FF (16 endpoints) are open, as are 544 slew pins at SS. No repair has run on the
-  routed database.
+  -11.7 ps at FF (16 endpoints) are open, as are 544 slew pins at SS and 33 port registers at SS
+  beyond 5% of the period from the mean arrival (`clocks`, 15 of 16 items pass; no clock pin
+  over 60 ps). No repair has run on the routed database.
 - `make route-repair` has not yet given a routed database. In rr-t1 (`runs/route_repair_trial.rst`)
   detailed routing of the repaired database redid the whole die and was stopped at 48 GB; the
   route stage now runs on ten threads. In r8rr, on r8's routed layout, the repair took setup
