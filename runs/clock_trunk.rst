@@ -214,3 +214,34 @@ violation after seven iterations (46,062 after the first, 6,675, 5,081, 190, 22,
 utilization 50.5% at the floorplan and 54.3% final (128,300 cells, fill and decap left out), SLVT
 1,387 cells (1.1%). ``make scan-shift FLOW_VARIANT=trunk`` on the final netlist: 17 of 17
 chains pass, every flop in its listed place. ``runs/layout.png`` is now r10's routed layout.
+
+r10-routed is ``signoff run signoff/hrq.toml --only routing,antenna,slack,clocks,electrical,placement
+-D layout_variant=trunk -D synth_variant=trunk`` on r10's routed layout
+(``runs/excerpts/r10_routed_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r8-routed
+     - r10-routed
+   * - ``routing``
+     - 18 violations
+     - passes (the verdict reads FAIL only on the pending row left under it, now removed)
+   * - ``slack``
+     - setup -193.8 ps at SS (1,648 endpoints); hold -18.9 ps at FF (239), -1.2 ps at TT (1)
+     - setup -94.1 ps at SS (230 endpoints, 5.9 ns in all); hold -11.7 ps at FF (16), TT met
+   * - ``clocks``
+     - 91 to 96 port registers over 5%; one clock pin over 60 ps at TT
+     - 15 of 16 items: 33 port registers over 5% at SS (worst 62.6 ps), none at TT and FF, no
+       clock pin over 60 ps
+   * - ``electrical``
+     - 689 slew pins at SS, ``scan_out[15]`` without a port buffer
+     - 544 slew pins at SS (worst 0.425 ns), 97 at TT, 84 at FF; every port buffered
+   * - ``placement``
+     - passes
+     - passes
+
+The worst setup path runs from ``u_reorder.last_commit_count[2]`` to the coalescer's
+``cqe_data[148]``, and the worst hold path from ``u_apb.qst_wdata[44]`` into the queue state RAM's
+write data. The rest of the whole sign-off run, ``rtl`` on r10 among it, has not been run.

@@ -341,12 +341,12 @@ give the cause and fix of each run that decided something.
      - *Clock trunk along the north band*
    * - r10
      - 992f184
-     - main at 0f5c268 (the clock trunk along the north band) on r9's placement to global route, then detailed route; ``clk`` skew 128.5 ps at SS and 85.1 at FF at global route
-     - -42.9 (global-route parasitics); -6.7 after the tree
-     - -720.4 (same)
-     - +3.0 (same); +1.9 after the tree
+     - main at 0f5c268 (the clock trunk along the north band) on r9's placement, routed and finished; ``clk`` skew 128.5 ps at SS and 85.1 at FF at global route
+     - -94.1 (r10-routed); -42.9 at global route; -6.7 after the tree
+     - -5,900 (r10-routed); -720.4 at global route
+     - -11.7 (r10-routed); +3.0 at global route; +1.9 after the tree
      - 0
-     - see the record
+     - 0 (router); ``signoff`` routing passes
      - --
      - *Clock trunk along the north band*
    * - r8rr
