@@ -33,11 +33,12 @@ tree (`runs/gate_copies_tree.rst`). r8 is main at 1d87d95 rebuilt from synthesis
 clock tree (`doc/integration.rst`, *Reading the views at a top*). rtl-r8grt is `signoff run --only rtl`
 on r8's netlist after global routing and its repair. r8-routed is `signoff run --only
 routing,antenna,slack,clocks,electrical,placement` on r8's routed layout, and rv-3 and rv-4 `make
-read-views` on its views, rv-4 with the models of the current `scripts/write_view.tcl`. r10-routed is
-the same `signoff run --only` on r10's routed layout (`-D layout_variant=trunk -D synth_variant=trunk`). r9 is main
+read-views` on its views, rv-4 with the models of the current `scripts/write_view.tcl`. r9 is main
 at 5a58ea0 (r8's tree on the floorplan of 7e7ba53) and r10 main at 0f5c268 (the clock trunk along
-the north band) on the same placement, both to global route; t-wall, tt1 to tt3 are trials of the
-tree on that placement, and r8rr the repair of r8's routed layout (`runs/clock_trunk.rst`).
+the north band) on the same placement, r9 to global route and r10 routed and finished;
+r10-routed is the same `signoff run --only` on r10's routed layout (`-D layout_variant=trunk -D
+synth_variant=trunk`). t-wall and tt1 to tt3 are trials of the tree on that placement, and r8rr
+the repair of r8's routed layout (`runs/clock_trunk.rst`).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
