@@ -6,9 +6,14 @@ HRQ_ROOT := $(CURDIR)
 include $(DESIGN_CONFIG)
 
 # threads
-# Flow runs use eight threads, pinned to a fixed set of cores.
+# Flow runs use eight threads, pinned to a fixed set of cores. The floorplan and global placement
+# run on four: the layout of record (g3c, runs/index.rst) was placed on four threads, and a stage
+# repeats exactly only at the thread count that made it. CI, which judges the placed floorplan and
+# not the placement, passes PLACE_CORES=8.
 NUM_CORES ?= 8
 FLOW_CPUS ?= 0-7
+PLACE_CORES ?= 4
+PLACE_CPUS ?= 0-3
 
 # work areas
 FLOW_VARIANT ?= base
@@ -61,6 +66,8 @@ $(STAMPS)/synth.$(SYNTH_KEY):
 	@touch $@
 
 # floorplan, taps and power grid
+$(STAMPS)/floorplan.$(FLOORPLAN_KEY): private NUM_CORES = $(PLACE_CORES)
+$(STAMPS)/floorplan.$(FLOORPLAN_KEY): private FLOW_CPUS = $(PLACE_CPUS)
 $(STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(STAMPS)/synth.$(SYNTH_KEY)
 	@echo "floorplan: inputs changed, running floorplan"
 	$(ORFS) DONT_USE_CELLS='$(PLACE_DONT_USE)' do-floorplan
@@ -68,6 +75,8 @@ $(STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(STAMPS)/synth.$(SYNTH_KEY)
 	@touch $@
 
 # global placement
+$(STAMPS)/place_gp.$(PLACE_KEY): private NUM_CORES = $(PLACE_CORES)
+$(STAMPS)/place_gp.$(PLACE_KEY): private FLOW_CPUS = $(PLACE_CPUS)
 $(STAMPS)/place_gp.$(PLACE_KEY): | $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 	@echo "place-gp: inputs changed, running global placement"
 	$(ORFS) DONT_USE_CELLS='$(PLACE_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

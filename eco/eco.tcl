@@ -111,6 +111,44 @@ foreach bterm $posting {
   est::estimate_parasitic_net $timed
 }
 eco_step "posting pins moved"
+
+# Buffer each posting input at its moved port
+# A port drives its net through the constraints' driving cell, and each posting input now runs
+# about 126 um from its moved port to the first cell, which the repair cannot resize or buffer
+# from the port's side: in eco-g3c the hold cells at the ends of post_bresp[1:0] saw 356.6 and
+# 321.0 ps at SS on the routed wires against the 320 ps limit, where the placement estimate gave
+# 227 and 226 ps. Each posting input gets a buffer just inside the core below its pin, which
+# drives the long wire and which the repairs below and the final stage's threshold repair may size.
+set port_buffer BUFx4_ASAP7_75t_R
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffered 0
+foreach bterm $posting {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
+  set y [expr {double([$core yMax] - 2 * $row_height) / $dbu}]
+  set name "eco_post_in_$buffered"
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
+    -location [list $x $y] -buffer_name $name
+  # The resizer adds a number to the name, and the buffer is then the port net's one load
+  set loads [[$bterm getNet] getITerms]
+  set inst [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match "${name}*" [$inst getName]]
+      || [[$inst getMaster] getName] ne $port_buffer} {
+    error "eco: [$bterm getName] drives [llength $loads] pins and no buffer $name of its own"
+  }
+  foreach term {A Y} {
+    est::estimate_parasitic_net [sta::find_net [[[$inst findITerm $term] getNet] getName]]
+  }
+  lassign [$inst getLocation] ix iy
+  puts [format "eco: %s at %.3f, %.3f um buffers %s" [$inst getName] [expr {double($ix) / $dbu}] \
+    [expr {double($iy) / $dbu}] [$bterm getName]]
+  incr buffered
+}
+if {$buffered == 0} {
+  error "eco: found no posting input to buffer"
+}
+eco_step "$buffered posting inputs buffered at their ports"
 eco_report "pins moved"
 
 # Keep the clock tree out of the repair

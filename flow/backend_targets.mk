@@ -82,7 +82,13 @@ $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/scan.$(SCAN_KEY)
 # global routing and antenna repair
 # The router only warns when overflow remains, and the target then fails, so that no
 # congested route reaches detailed routing.
+# It runs on eight threads, as the global route of the layout of record (g3) did, since a stage
+# repeats exactly only at the thread count that made it.
 GRT_LOG = $(WORK_HOME)/logs/asap7/hrq/$(FLOW_VARIANT)/5_1_grt.log
+GRT_CORES ?= 8
+GRT_CPUS ?= 0-7
+$(STAMPS)/grt.$(GRT_KEY): private STAGE_CPUS = $(GRT_CPUS)
+$(STAMPS)/grt.$(GRT_KEY): private STAGE_CORES = $(GRT_CORES)
 $(STAMPS)/grt.$(GRT_KEY): | $(STAMPS)/cts.$(CTS_KEY)
 	@echo "grt: inputs changed, routing globally"
 	$(BACKEND) do-5_1_grt
@@ -107,7 +113,11 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/grt.$(GRT_KEY)
 # The last setup and hold misses are repaired by threshold swaps on the filled, routed database,
 # which leave every wire as it is: route_vt.tcl finds them with extracted parasitics, and
 # route_vt_apply.tcl makes them on the database as the router left it, before the final report
-# extracts again.
+# extracts again. The stage runs on five threads, as g3c's did.
+FINAL_CORES ?= 5
+FINAL_CPUS ?= 0-4
+$(STAMPS)/final.$(FINAL_KEY): private STAGE_CPUS = $(FINAL_CPUS)
+$(STAMPS)/final.$(FINAL_KEY): private STAGE_CORES = $(FINAL_CORES)
 $(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	@echo "final: inputs changed, writing the final database and GDS"
 	$(BACKEND) do-6_1_fill do-6_1_fill.sdc

@@ -17,11 +17,12 @@ ECO_LINK_PS = 500
 ECO_VT_SETUP_MARGIN_PS = 25
 
 # threads
-# The ECO runs on three cores of its own. Its detailed route still works over the whole die, and
-# fewer threads do not bring its memory down much: in trial eco-t1 on base-r2 it passed 24 GB a
-# tenth of the way through its first pass (41 to 47 GB for the whole route at twelve threads).
-ECO_CORES ?= 3
-ECO_CPUS ?= 12-14
+# The ECO runs on ten threads, as eco-g3c did; in make signoff nothing else runs beside its
+# detailed route. That route still works over the whole die, and fewer threads do not bring its
+# memory down much: in trial eco-t1 on base-r2 it passed 24 GB a tenth of the way through its
+# first pass at three threads, and eco-g3c's peaked at 40.3 GB at ten.
+ECO_CORES ?= 10
+ECO_CPUS ?= 0-9
 
 ECO_ORFS = HRQ_ECO_START=$(ECO_START) HRQ_LINK_PS=$(ECO_LINK_PS) HRQ_POST_QUARTER=1 \
   taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \

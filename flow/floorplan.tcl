@@ -180,7 +180,10 @@ if {[llength $posting] == 0} {
 }
 # Size the region to its registers at half density, against the north edge from the western end
 # of the middle third, so that it takes no more of the north band than they need.
-set posting [lsort -unique $posting]
+# They are sorted by name, since the handles of database objects differ from run to run and the
+# group's order would follow them (the floorplans of g3c's lineage and of a CI run listed the group
+# in different orders).
+set posting [lmap name [lsort -unique [lmap register $posting {$register getName}]] {$block findInst $name}]
 set posting_area 0.0
 foreach register $posting {
   set master [$register getMaster]

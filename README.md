@@ -90,7 +90,7 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make synth floorplan place-gp` | The flow stages through global placement. Each stage reruns only when the content of its inputs changes. |
 | `make ci-flow` | Global placement, then the flow checks in `func` and `shift` and the floorplan check, side by side. The placed timing report, `make report-placed`, judges nothing and is not part of CI. |
 | `make early` | `signoff run --early` on the placed database. |
-| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics (after the flow's own repair, slew, capacitance, setup and hold once more with the margins that r10's routed layout called for, `flow/grt_repair.tcl`), detailed routing, and the final stage: fill, the threshold repair of the routed layout, which swaps cells between their R, L and SL flavours and leaves every cell and wire in place (`flow/route_vt.tcl`: first the clock gates and buffers whose `clk` registers arrive too far from the mean, then setup, hold and the pins near their slew limit), the final report and the GDS, on twelve threads pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
+| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics (after the flow's own repair, slew, capacitance, setup and hold once more with the margins that r10's routed layout called for, `flow/grt_repair.tcl`), detailed routing, and the final stage: fill, the threshold repair of the routed layout, which swaps cells between their R, L and SL flavours and leaves every cell and wire in place (`flow/route_vt.tcl`: first the clock gates and buffers whose `clk` registers arrive too far from the mean, then setup, hold and the pins near their slew limit), the final report and the GDS. Each stage runs at the thread count of the layout of record, g3c, since a stage repeats exactly only at the thread count that made it: the floorplan and global placement on four (`PLACE_CORES`), detailed placement, scan stitching and the clock tree on twelve pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`), global routing on eight (`GRT_CORES`), detailed routing on ten (`ROUTE_CORES`) and the final stage on five (`FINAL_CORES`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
 | `make route-repair` | Slew, setup and hold repair on the routed database with extracted parasitics, the clock leaf nets with slow clock pins put up for routing again, placement of the changes (`flow/route_repair.tcl`, `flow/clock_reroute.tcl`), then in a second session global and detailed routing of the changed nets (`flow/route_repair_route.tcl`), and the final report and GDS again. Run in parts on a copy of base-r2 (rr-t1, `runs/route_repair_trial.rst`): the repair and the global route ran; detailed routing went over the whole die and past the machine's memory, and was stopped. Not part of `make signoff`. |
 | `make route-vt-bad` | Gives one buffer of the filled database another footprint before the threshold repair's own check, which must reject it. |
 | `make report-grt-timing` | Setup, hold, setup TNS, pins over their slew limit, the worst register clock-pin slew, the register clock pins over 60 ps, the `clk` insertion and skew and each macro's clock offset at both corners, of the globally routed database timed with its global routes' parasitics (`scripts/report_grt_timing.tcl`), so that a change to the tree, the layers or the repair can be judged before detailed routing. A report; it judges nothing. |
@@ -99,8 +99,8 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make scan-shift`, `make scan-shift-broken`, `make scan-shift-bad` | The scan shift simulation through all 17 chains of the final netlist, the same on a copy with one chain cut, which must fail, and on a chain list with two flops of chain 3 swapped, which must fail on that chain's order. |
 | `make report-final`, `make report-final-bad` | Starting and final utilization and the threshold flavours, failing over 28% SLVT, and the same on a placement with a third of its cells swapped to SLVT, which must fail. |
 | `make power-sources` | Writes `signoff/power_sources.toml`, the IR-drop sources at the assumed M8 crossings. |
-| `make signoff` | Rebuilds the block from the checkout to the GDS, runs the project's own scripts and `signoff run signoff/hrq.toml` whole, writes and reads the base's hand-off views, then builds the timing ECO on the routed base, counts it (`make eco-count`, `make eco-count-bad`), runs `signoff run signoff/hrq_eco.toml` whole and writes and reads the ECO's views, and ends with the count of steps passed and failed (`scripts/signoff_all`). It has not yet run as one command: the release figures come from its parts run as separate commands on g3c (see *Release*). |
-| `make eco`, `make eco-edit`, `make eco-count`, `make eco-count-bad` | The timing ECO on the routed base (`flow/eco.mk`, `eco/`): the posting pins moved into the western quarter of the north edge, timing with 500 ps on the exchange-engine links, repair by resizing and buffering with the clock tree held, placement of the changes, global and detailed routing of the changed nets, the final stage's threshold repair without its clock step, extraction and GDS, in `build/eco/`; the count of added, resized and moved instances against the base, failing over 4% added or resized or 2% moved; and the count on a copy with 3% of the cells moved, which must fail. |
+| `make signoff` | Rebuilds the block from the checkout to the GDS, then (`scripts/signoff_all`) runs `signoff run signoff/hrq.toml` whole beside the project's own scripts, the base's hand-off views and the ECO's edit; then the ECO's detailed route alone, since it takes most of the machine's memory, its final stage and its counts (`make eco-count`, `make eco-count-bad`); then `signoff run signoff/hrq_eco.toml` whole beside the ECO's views; and ends with the count of steps passed and failed, each step's log in `build/signoff_all/`. While `runs/signoff.csv` has no `hrq_eco` row, the ECO's run is made with `--record`, which writes it, since the `record` check has nothing to compare with before that; the base's run always compares. It has not yet run as one command: the release figures come from its parts run as separate commands on g3c (see *Release*). |
+| `make eco`, `make eco-edit`, `make eco-count`, `make eco-count-bad` | The timing ECO on the routed base (`flow/eco.mk`, `eco/`): the posting pins moved into the western quarter of the north edge with a buffer at each posting input, timing with 500 ps on the exchange-engine links, repair by resizing and buffering with the clock tree held, placement of the changes, global and detailed routing of the changed nets, the final stage's threshold repair without its clock step, on ten threads (`ECO_CORES`), extraction and GDS, in `build/eco/`; the count of added, resized and moved instances against the base, failing over 4% added or resized or 2% moved; and the count on a copy with 3% of the cells moved, which must fail. |
 | `make handoff` | The hand-off views under `build/handoff/` (`REVISION=hrq_eco`: the ECO's, under `build/handoff_eco/`): GDS, LEF, Liberty at SS, TT and FF, each written in a session with that corner alone, with each input wire timed from its SDC driver and the clock ports' driving cells taken off, the netlist, SPEF for each corner and the SDC of each mode. It fails if a view is missing. |
 | `make read-views`, `make read-views-bad` | Reads a revision's views as a top level would (LEF and Liberty inside a wrapper, with the block's SDC) and compares the port timing of the model with the block's flat timing at each corner, failing over 10 ps (`scripts/read_views.tcl`); and the same on an FF model written with the driving cells left in, which must fail. |
 | `make model` | The Murphi models of the exchange messages and the context pipeline (outside CI). |
