@@ -112,43 +112,44 @@ foreach bterm $posting {
 }
 eco_step "posting pins moved"
 
-# Buffer each posting input at its moved port
+# Buffer each posting port at its moved pin
 # A port drives its net through the constraints' driving cell, and each posting input now runs
 # about 126 um from its moved port to the first cell, which the repair cannot resize or buffer
 # from the port's side: in eco-g3c the hold cells at the ends of post_bresp[1:0] saw 356.6 and
 # 321.0 ps at SS on the routed wires against the 320 ps limit, where the placement estimate gave
-# 227 and 226 ps. Each posting input gets a buffer just inside the core below its pin, which
-# drives the long wire and which the repairs below and the final stage's threshold repair may size.
+# 227 and 226 ps. Each posting output likewise drove its long wire straight into its port, and its
+# Liberty model, which sees that wire only through the port's load, came out up to 11.7 ps earlier
+# than the flat timing at TT (make read-views on eco-g3c's views). Each posting port gets a buffer
+# just inside the core below its pin, so the long wire runs inside the block, between cells, and
+# the port sees a short stub; the repairs below and the final stage's threshold repair may size it.
 set port_buffer BUFx4_ASAP7_75t_R
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set buffered 0
 foreach bterm $posting {
-  if {[$bterm getIoType] ne "INPUT"} continue
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
   set y [expr {double([$core yMax] - 2 * $row_height) / $dbu}]
-  set name "eco_post_in_$buffered"
+  set name "eco_post_$buffered"
   insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
     -location [list $x $y] -buffer_name $name
-  # The resizer adds a number to the name, and the buffer is then the port net's one load
-  set loads [[$bterm getNet] getITerms]
-  set inst [[lindex $loads 0] getInst]
-  if {[llength $loads] != 1 || ![string match "${name}*" [$inst getName]]
-      || [[$inst getMaster] getName] ne $port_buffer} {
-    error "eco: [$bterm getName] drives [llength $loads] pins and no buffer $name of its own"
+  # The resizer adds a number to the name; the port's net then holds the buffer's one pin, its
+  # input for an input port and its output for an output port
+  set term [expr {[$bterm getIoType] eq "INPUT" ? "A" : "Y"}]
+  set pins [[$bterm getNet] getITerms]
+  set inst [[lindex $pins 0] getInst]
+  if {[llength $pins] != 1 || ![string match "${name}*" [$inst getName]]
+      || [[$inst getMaster] getName] ne $port_buffer || [[lindex $pins 0] getMTerm] ne [[$inst findITerm $term] getMTerm]} {
+    error "eco: [$bterm getName] connects to [llength $pins] pins and not to the $term pin of a buffer $name"
   }
   foreach term {A Y} {
     est::estimate_parasitic_net [sta::find_net [[[$inst findITerm $term] getNet] getName]]
   }
-  lassign [$inst getLocation] ix iy
-  puts [format "eco: %s at %.3f, %.3f um buffers %s" [$inst getName] [expr {double($ix) / $dbu}] \
-    [expr {double($iy) / $dbu}] [$bterm getName]]
   incr buffered
 }
-if {$buffered == 0} {
-  error "eco: found no posting input to buffer"
+if {$buffered != [llength $posting]} {
+  error "eco: $buffered of [llength $posting] posting ports buffered"
 }
-eco_step "$buffered posting inputs buffered at their ports"
+eco_step "$buffered posting ports buffered at their pins"
 eco_report "pins moved"
 
 # Keep the clock tree out of the repair
