@@ -47,6 +47,33 @@ if {$clock_pins == 0} {
 puts "report_grt_timing: worst clock-pin slew [format %.1f $worst] ps at $worst_pin, of $clock_pins register clock pins"
 puts "report_grt_timing: register clock pins over 60 ps $over"
 
+# Every pin of each clock's network, the tree's buffers and gates too, as make report-clock
+# judges them on the final layout
+source $::env(HRQ_ROOT)/scripts/clock_network.tcl
+foreach port {clk pclk} {
+  set worst 0.0
+  set worst_pin ""
+  set count 0
+  set over 0
+  foreach iterm [clock_network $port] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    incr count
+    if {$slew > 60.0} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if {$count == 0} {
+    error "report_grt_timing: no clock network pin found for $port"
+  }
+  puts [format "report_grt_timing: %s: %d clock network pins, worst slew %.1f ps at %s, %d over 60 ps" \
+    $port $count $worst $worst_pin $over]
+}
+
 # The register tree's spread and the macro clock offsets at each corner
 # The offset is the mean register arrival less the macro's, so a positive offset is early. The
 # specification's window for the macros is 30 to 40 ps early.
