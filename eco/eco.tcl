@@ -125,7 +125,21 @@ eco_step "posting pins moved"
 set port_buffer BUFx4_ASAP7_75t_R
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set buffered 0
+set constant 0
 foreach bterm $posting {
+  # An output that a tie cell holds constant carries no timing and gets no buffer
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set tie 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie 1
+      }
+    }
+    if {$tie} {
+      incr constant
+      continue
+    }
+  }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
   set y [expr {double([$core yMax] - 2 * $row_height) / $dbu}]
@@ -146,10 +160,54 @@ foreach bterm $posting {
   }
   incr buffered
 }
-if {$buffered != [llength $posting]} {
-  error "eco: $buffered of [llength $posting] posting ports buffered"
+if {$buffered + $constant != [llength $posting]} {
+  error "eco: $buffered of [llength $posting] posting ports buffered, $constant held constant"
 }
-eco_step "$buffered posting ports buffered at their pins"
+eco_step "$buffered posting ports buffered at their pins, $constant outputs held constant by tie cells left as they are"
+
+# Give each posting output's long wire a repeater halfway
+# The wire from each posting output's own cell to its port buffer is now about 126 um long, and
+# its driver is the output buffer that the base placed by the old pin, a BUFx2: on
+# eco-g3c-fix2's routed wires eco_post_58's input saw 324.5 ps at SS against the 320 ps limit,
+# and the final stage's threshold repair left six such inputs near it with their drivers already
+# at SL. The placement estimate puts these wires well below what they route to, so the repair
+# below does not see them. A stronger driver has a wider footprint, and seating it moved 262 of
+# its neighbours (trial eco-g3c-fix3), so each such wire gets a BUFx4 at its midpoint instead.
+set repeaters 0
+foreach bterm $posting {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  if {[string match TIE* [[$buffer getMaster] getName]]} continue
+  set wire [[$buffer findITerm A] getNet]
+  set driver ""
+  foreach iterm [$wire getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: the long wire of [$bterm getName] has no driver"
+  }
+  lassign [$driver getAvgXY] found0 x0 y0
+  lassign [[$buffer findITerm A] getAvgXY] found1 x1 y1
+  if {!$found0 || !$found1} {
+    error "eco: no pin place on the long wire of [$bterm getName]"
+  }
+  set name "eco_post_wire_$repeaters"
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$wire getName]] \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] -buffer_name $name
+  # The repeater now drives the port buffer, and the old driver drives the repeater
+  set repeater [[lindex [lmap iterm [[[$buffer findITerm A] getNet] getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  if {![string match "${name}*" [$repeater getName]] || [[[$repeater findITerm A] getNet] getName] ne [[$driver getNet] getName]} {
+    error "eco: no repeater $name between [[$driver getInst] getName] and the buffer of [$bterm getName]"
+  }
+  foreach term {A Y} {
+    est::estimate_parasitic_net [sta::find_net [[[$repeater findITerm $term] getNet] getName]]
+  }
+  incr repeaters
+}
+eco_step "$repeaters posting output wires given a repeater halfway"
 eco_report "pins moved"
 
 # Keep the clock tree out of the repair
