@@ -699,18 +699,24 @@ exactly this:
   because that engine's port logic grew. The ECO's hand-off constraints carry
   ``HRQ_LINK_PS`` = 500 and ``HRQ_POST_QUARTER`` = 1 at their head.
 
-The clock tree, the RTL and every other pin stay as they are. Within the
+The clock tree, the RTL and every other pin stay as they are. Each posting port
+gets a ``BUFx4_ASAP7_75t_R`` just inside the core below its moved pin, so that
+the port sees a short stub and the 126 um to the posting logic runs between
+cells inside the block: a posting input drives one ``BUFx4`` input, and a
+posting output is driven by one. The 14 posting outputs that tie cells hold
+constant (``post_awaddr[5:0]``, ``post_awlen``) keep their tie cell by the old
+pin and no buffer. Each other posting output's wire also gets a ``BUFx4``
+repeater halfway (from 8fbebc0; routed trial pending). Within the
 specification's ECO limits, at most 4% of the instances are added or resized and
 at most 2% moved, and every flip-flop keeps its clock leaf. The clocks, resets,
 scan chains, power grid, IR-drop share, macros and software rules above hold for
 both revisions. The ECO's drop, timing and view-reading figures come from its
 own runs. ``make handoff REVISION=hrq_eco`` writes the ECO's views and ``make
-read-views REVISION=hrq_eco`` reads them. On eco-g3c, the ECO built on the
-base's layout g3c, every input figure of the models is within 10 ps of flat
-timing, but 2, 27 and 68 of the 488 output figures at SS, TT and FF are over it,
-all on posting outputs, whose models come out up to 11.7 ps earlier than flat
-timing at TT (rv-eco-g3c); time the posting outputs of ``hrq_eco`` flat until
-that is mended. The ECO does not yet sign off: two hold cells driven straight
-from the moved ports ``post_bresp[1]`` and ``post_bresp[0]`` are over the slew
-limit at SS (eco-g3c-whole2, *Timing ECO on the closed base*); setup and hold
-are met at every corner.
+read-views REVISION=hrq_eco`` reads them. On eco-g3c-fix2, the ECO with the
+port buffers built on the base's layout g3c, every one of the 890 input and 488
+output figures of the models is within 10 ps of flat timing at SS, TT and FF
+(rv-eco-g3c-fix2; without the port buffers, eco-g3c's posting output models came
+out up to 13.0 ps earlier than flat timing). The ECO does not yet sign off: on
+eco-g3c-fix2 one input of a posting output buffer sees 324.5 ps at SS against
+the 320 ps limit (eco-g3c-fix2-whole, *Buffers at the moved posting ports*);
+setup and hold are met at every corner.
