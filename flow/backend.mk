@@ -23,6 +23,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware 
   -sink_clustering_max_diameter 20 -macro_clustering_size 10 -macro_clustering_max_diameter 20 \
   -clk_nets {clk pclk} -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export HRQ_MACRO_OFFSET_PS = 30 40
+# Trunk repeaters and the strengthening of tree buffers for the clock slew limit (see clock.tcl);
+# 0 leaves either out, as in the layout of record, g3c. Trial c5b: 40 um and 45 ps.
+export HRQ_TRUNK_SEGMENT_UM ?= 0
+export HRQ_TREE_SLEW_PS ?= 0
 # The aim on placement parasitics is made this much later than the window (see clock.tcl)
 export HRQ_MACRO_AIM_SHIFT_PS = 14
 # Keep the flow's own hold margin small. The constraints already carry 10 ps of hold uncertainty,

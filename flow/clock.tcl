@@ -234,27 +234,47 @@ if {![info exists ::hrq_macro_clocks]} {
     incr index
   }
 
-  # Return a new trunk buffer at x on the trunk line, fed from a net
+  # Return a new trunk buffer at x on the trunk line (or at y, for the riser), fed from a net
   set ::hrq_trunk_count 0
-  proc hrq_trunk_buffer {master net x} {
+  proc hrq_trunk_buffer {master net x {y ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
+    if {$y eq ""} {
+      set y $::hrq_trunk_y
+    }
     set buffer [odb::dbInst_create $block $master "clktrunk_$::hrq_trunk_count"]
     set out [odb::dbNet_create $block "clktrunknet_$::hrq_trunk_count"]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($::hrq_trunk_y * $dbu)}]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     incr ::hrq_trunk_count
     return $out
   }
 
-  # Drive a list of taps ({x inst}, sorted by x) from a net by halving it
-  proc hrq_trunk_split {master net taps} {
+  # Return the net that reaches x on the trunk line from a net driven at x0, through repeaters
+  # Each stretch of trunk wire is kept within ::hrq_trunk_segment_um. In g3c every trunk net was a
+  # single wire between two branch points: the root's, 310 um across with its two loads 163 and
+  # 147 um away, gave 225.7 ps of clock slew at SS at its far end, and those of 165 and 136 um gave
+  # 88.1 ps and over 60 ps (make report-clock on g3c), against the limit of 60 ps at every corner.
+  proc hrq_trunk_reach {master net x0 x} {
+    if {$::hrq_trunk_segment_um <= 0} {
+      return $net
+    }
+    set stages [expr {int(ceil(abs($x - $x0) / $::hrq_trunk_segment_um))}]
+    for {set stage 1} {$stage < $stages} {incr stage} {
+      set net [hrq_trunk_buffer $master $net [expr {$x0 + ($x - $x0) * $stage / double($stages)}]]
+      incr ::hrq_trunk_repeaters
+    }
+    return $net
+  }
+
+  # Drive a list of taps ({x inst}, sorted by x) from a net driven at x0 by halving it
+  proc hrq_trunk_split {master net x0 taps} {
     if {[llength $taps] <= 2} {
       foreach tap $taps {
-        [[lindex $tap 1] findITerm A] connect $net
+        [[lindex $tap 1] findITerm A] connect [hrq_trunk_reach $master $net $x0 [lindex $tap 0]]
       }
       return
     }
@@ -264,19 +284,39 @@ if {![info exists ::hrq_macro_clocks]} {
       foreach tap $part {
         set sum [expr {$sum + [lindex $tap 0]}]
       }
-      hrq_trunk_split $master [hrq_trunk_buffer $master $net [expr {$sum / [llength $part]}]] $part
+      set x [expr {$sum / [llength $part]}]
+      set branch [hrq_trunk_buffer $master [hrq_trunk_reach $master $net $x0 $x] $x]
+      hrq_trunk_split $master $branch $x $part
     }
   }
 
   # Feed the trunk from the port by a riser at the port's x
+  # The riser is parted into stretches of at most ::hrq_trunk_segment_um as well.
+  # HRQ_TRUNK_SEGMENT_UM sets the stretch; 0, the flow's setting, leaves the trunk without
+  # repeaters, as in g3c. A two-load trunk net of 83 um a side gave 88.1 ps at SS and one of 60 to
+  # 75 um a side under 72 ps (g3c); with stretches of 50 um the global route still gave 65.6 ps at
+  # clktrunk_17's input (trial c5), and trial c5b takes 40 um.
+  set ::hrq_trunk_segment_um [expr {[env_var_exists_and_non_empty HRQ_TRUNK_SEGMENT_UM] ? double($::env(HRQ_TRUNK_SEGMENT_UM)) : 0.0}]
+  set ::hrq_trunk_repeaters 0
   set port_box [[$block findBTerm clk] getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-  set root_net [hrq_trunk_buffer $trunk_master $port_net $port_x]
-  hrq_trunk_split $trunk_master $root_net [lsort -real -index 0 $taps]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+  set riser_net $port_net
+  set stages 1
+  if {$::hrq_trunk_segment_um > 0} {
+    set stages [expr {int(ceil(abs($::hrq_trunk_y - $port_y) / $::hrq_trunk_segment_um))}]
+  }
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set riser_net [hrq_trunk_buffer $trunk_master $riser_net $port_x \
+      [expr {$port_y + ($::hrq_trunk_y - $port_y) * $stage / double($stages)}]]
+    incr ::hrq_trunk_repeaters
+  }
+  set root_net [hrq_trunk_buffer $trunk_master $riser_net $port_x]
+  hrq_trunk_split $trunk_master $root_net $port_x [lsort -real -index 0 $taps]
   global_connect
   detailed_placement
   regsub {\{clk pclk\}} $::env(CTS_ARGS) "\{$tap_nets pclk\}" ::env(CTS_ARGS)
-  puts "clock: [llength $taps] taps of clk on a trunk of $::hrq_trunk_count buffers at y [format %.2f $::hrq_trunk_y] um"
+  puts "clock: [llength $taps] taps of clk on a trunk of $::hrq_trunk_count buffers at y [format %.2f $::hrq_trunk_y] um, $::hrq_trunk_repeaters of them repeaters for stretches of at most $::hrq_trunk_segment_um um"
   puts "clock: the builder grows trees below: $::env(CTS_ARGS)"
   return
 }
@@ -552,6 +592,55 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 puts "clock: $side_nets tree nets across a macro, $side_copies driver copies for their far sides"
+
+# Strengthen the tree buffers whose sinks see slow edges
+# The builder drives up to 16 leaf buffers from one BUFx8, and on g3's global routes the inputs of
+# leaf buffers under several taps and under pclk saw 60 to 83 ps of clock slew at SS, where the
+# placement estimate gave 55 to 76 ps; the routed layout g3c reached 88.1 ps at tap 8's leaves.
+# The limit of 60 ps holds at every corner, and the global route's estimate comes out about a
+# fifth above the placement estimate on these nets, so each tree buffer whose sinks see more than
+# 45 ps at SS on the placement estimate takes the next stronger buffer, in passes until none is
+# left. This runs before the branches are balanced, and again after the last step that adds load
+# to the tree: in c5, with the first run only, tap 8's level buffer still drove its 16 leaf
+# buffers at 86.4 ps on the estimate at the end of the stage. The trunk (already BUFx16f) and the
+# delay buffers that balance the taps are left as they are.
+# HRQ_TREE_SLEW_PS sets the limit; 0, the flow's setting, leaves the tree as built, as in g3c, and
+# trial c5b takes 45 ps.
+set strong_limit_ps [expr {[env_var_exists_and_non_empty HRQ_TREE_SLEW_PS] ? double($::env(HRQ_TREE_SLEW_PS)) : 0.0}]
+set stronger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+proc hrq_strengthen_tree {label} {
+  if {$::strong_limit_ps <= 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set strengthened 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set swapped 0
+    foreach net [hrq_clock_tree_nets] {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [string match clock_tap_delay* [$driver getName]]
+          || [string match clktrunk_* [$driver getName]]} continue
+      set master [[$driver getMaster] getName]
+      if {![dict exists $::stronger $master] || [hrq_worst_sink_slew $net] <= $::strong_limit_ps} continue
+      $driver swapMaster [[ord::get_db] findMaster [dict get $::stronger $master]]
+      incr swapped
+    }
+    if {$swapped == 0} break
+    incr strengthened $swapped
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    puts "clock: strengthen ($label) pass $pass, $swapped tree buffers given a stronger cell"
+  }
+  puts "clock: $strengthened tree buffers strengthened ($label) for sinks over $::strong_limit_ps ps"
+}
+hrq_strengthen_tree "before balancing"
 
 # Balance the branches of the taps
 # The builder balances the tree below each tap on its own, and parts it into a tree for the
@@ -1155,6 +1244,7 @@ foreach port [dict keys $taps] {
 }
 puts "clock: [hrq_measure_hangers] pins outside their window after the slew buffers"
 hrq_aim_hangers 2
+hrq_strengthen_tree "at the end"
 
 # Report the macro offsets and the gated branches
 foreach port [dict keys $taps] {

@@ -459,6 +459,36 @@ give the cause and fix of each run that decided something.
      - 819 (router)
      - --
      - *Timing ECO on the closed base*
+   * - eco-g3c-fix2
+     - 992f184
+     - ``make eco ECO_FROM=g3c`` on eed4323: a BUFx4 at every posting port, 349 added, 382 resized, none moved; detailed route left 663 router markers; final stage 368 swaps; read views within 10 ps at SS, TT and FF; eco-g3c-fix2-whole: 28 pass, ``electrical`` open on one pin at 324.5 ps at SS, ``record`` failed on the stale pending row and wrote the ``hrq_eco`` figures
+     - +25.1 (ECO's extraction)
+     - 0.0
+     - +2.8
+     - 0 (incremental global route)
+     - 663 (router)
+     - 19,597
+     - *Buffers at the moved posting ports*
+   * - eco-g3c-fix3, eco-g3c-fix3b
+     - 992f184
+     - edits only: BUFx4 drivers for the 318 long posting output wires moved 262 cells (fix3, stopped); a BUFx4 repeater halfway on each instead, 653 added, 1 resized, none moved (fix3b, 8fbebc0); fix3b's detailed route was stopped by the kernel for memory beside the release run's
+     - --
+     - --
+     - --
+     - 0 (incremental global route)
+     - --
+     - --
+     - *Buffers at the moved posting ports*
+   * - c5
+     - 992f184
+     - g3's placement, the tree of flow/clock.tcl with trunk repeaters every 50 um and one strengthening pass (not committed), routed globally; clk tree pins 88.0 ps worst at SS, 20 over 60 ps (g3: 172.7 ps, 41); pclk 57.6 ps, none over; skew 87.7 ps at SS (g3: 128.5 ps)
+     - +34.5 (global route)
+     - 0.0
+     - -10.7 (global route)
+     - 0
+     - --
+     - --
+     - *Clock tree with trunk repeaters*
    * - ci-c853e84
      - 992f184
      - global placement without the timing-driven rounds, with checks and the early sign-off run; ``.ci/run`` passed in 782 s

@@ -1,0 +1,96 @@
+Clock tree with trunk repeaters
+===============================
+
+This record covers trials c5 and c5b, trees for the clock slew limit of 60 ps at
+every pin of the clock network at every corner, which the requirements ask to be
+met at the slow corner. Both take g3's global placement (``PLACED_FROM=g3``) and
+run detailed placement, scan stitching, the tree stage and global routing; each
+is judged at global route with ``make report-grt-timing``, which now reports
+every pin of each clock's network.
+
+What g3c left
+-------------
+
+``make report-clock`` on g3c, the routed base, failed on 54, 17 and 8 clock
+network pins over 60 ps at SS, TT and FF, all inside the ``clk`` tree. A probe on
+g3c's final database listed the trunk (``runs/excerpts/c5_tree_grt.txt`` has
+the figures below):
+
+* The trunk is a binary tree of ``BUFx16f`` buffers on a line at y = 89.1 um,
+  each net a single wire between two branch points. The root's net is 310 um
+  across with its loads 163 and 147 um away, and gave 225.7 ps at SS at
+  ``clktrunk_10/A`` and 224.5 ps at ``clktrunk_1/A``; nets of 165 and 136 um
+  gave 88.1 ps (``clktrunk_11/A``) and over 60 ps.
+* The builder's level buffer of tap 8, ``clkbuf_1_1__f_clktapnet_8``, a
+  ``BUFx8``, drives 16 leaf buffers over 24 x 39 um: 71.7 to 88.1 ps at their
+  inputs at SS.
+* The tree stage's own slew mend, at 55 ps on the placement estimate, did not
+  reach these: it leaves trunk sinks within 100 um of their driver, and skips a
+  net whose driver's input is already over the limit.
+
+A probe on g3's global route timed every clock network input pin with the
+global routes' estimate and with the placement estimate at the tree stage's
+wire figures. On leaf nets the global route came out about a fifth above the
+placement estimate (tap 0's leaves 57 against 68 ps, tap 8's 70 against 83 ps);
+on the trunk, below it (``clktrunk_1/A`` 259.3 against 171.8 ps). g3's global
+route: ``clk`` worst 172.7 ps, 41 pins over 60 ps; ``pclk`` 66.9 ps, 10 over.
+
+c5: repeaters on the trunk, stronger tree buffers
+-------------------------------------------------
+
+``flow/clock.tcl`` in c5:
+
+* Every stretch of trunk wire, the riser from the port included, is kept within
+  50 um by ``BUFx16f`` repeaters on the trunk line: 33 trunk buffers, 12 of them
+  repeaters.
+* Before the branches are balanced, each tree buffer whose sinks see more than
+  45 ps at SS on the placement estimate takes the next stronger cell (``BUFx8``
+  to ``BUFx12`` to ``BUFx16f``): 141 buffers in three passes.
+
+The taps then started 160.5 ps apart at SS (more trunk stages on the longer
+paths), and the balancing put 120 delay buffers in front of their branches.
+
+``make report-grt-timing FLOW_VARIANT=c5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route, SS
+     - g3 (r10's tree)
+     - c5
+   * - ``clk`` network pins over 60 ps
+     - 41, worst 172.7 ps (``clktrunk_10/A``)
+     - 20, worst 88.0 ps (``clkbuf_leaf_5_clktapnet_8/A``)
+   * - ``pclk`` network pins over 60 ps
+     - 10, worst 66.9 ps
+     - 0, worst 57.6 ps
+   * - ``clk`` skew at SS / FF
+     - 128.5 / 85.2 ps
+     - 87.7 / 56.9 ps
+   * - ``clk`` insertion mean at SS
+     - 542.7 ps
+     - 590.2 ps
+   * - Setup / hold
+     - +45.8 / +7.0 ps
+     - +34.5 / -10.7 ps
+   * - Macro clock pins 30 to 40 ps early at FF
+     - 7 of 22
+     - 5 of 22
+
+The trunk is within the limit. The 20 pins left: the 16 leaf buffers of tap 8,
+75.3 to 88.0 ps, still driven by the ``BUFx8`` level buffer, which the
+strengthening did not change although its sinks saw 86.4 ps on the placement
+estimate in the tree stage's database; ``clktrunk_17/A`` at 65.6 ps (41.0 ps on
+the placement estimate); and two macro clock pin repeaters
+(``clock_pin_end_20/A`` 63.7 ps, ``clock_pin_end_1/A`` 61.7 ps), made after the
+slew mend and changed by the second aim. Register clock pins reach 56.0 ps.
+The hold miss at global route is left to the final stage's threshold repair.
+
+c5b
+---
+
+c5b adds to c5: the strengthening runs again at the end of the tree stage,
+after the last step that adds load to the tree, over every driver of a tree net
+but the trunk and the tap delay buffers (``BUFx4`` to ``BUFx8`` too), in up to
+four passes; and the trunk's stretches are kept within 40 um. Its global route
+had not ended when this record was written.
