@@ -606,8 +606,9 @@ puts "clock: $side_nets tree nets across a macro, $side_copies driver copies for
 # delay buffers that balance the taps are left as they are.
 # HRQ_TREE_SLEW_PS sets the limit; 0, the flow's setting, leaves the tree as built, as in g3c, and
 # trial c5b takes 45 ps.
-set strong_limit_ps [expr {[env_var_exists_and_non_empty HRQ_TREE_SLEW_PS] ? double($::env(HRQ_TREE_SLEW_PS)) : 0.0}]
-set stronger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+# The file is sourced inside the flow's procedures, so the two are set in the global namespace.
+set ::strong_limit_ps [expr {[env_var_exists_and_non_empty HRQ_TREE_SLEW_PS] ? double($::env(HRQ_TREE_SLEW_PS)) : 0.0}]
+set ::stronger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
 proc hrq_strengthen_tree {label} {
   if {$::strong_limit_ps <= 0} {
