@@ -497,3 +497,49 @@ balance by threshold swaps*, in ``runs/``).
        from -66.2 to +63.8 ps of the mean to -47.2 to +50.1 ps; g3c-routed:
        ``signoff``'s clocks check passes (port registers within 49.1 ps at
        SS, skew 97.3 ps), with slack met in both modes at every corner
+
+R34 comes from reading ``make report-clock`` on g3c and R35 from reading
+eco-g3c-whole2 and the ECO's read views (*Clock tree with trunk repeaters* and
+*Buffers at the moved posting ports*, in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R34
+     - Clock network pins inside the ``clk`` tree exceed the 60 ps slew limit
+       at every corner on the routed base (54, 17 and 8 at SS, TT and FF on
+       g3c): the trunk's root net is one 310 um wire with its loads 163 and
+       147 um away (225.7 ps at SS), and tap 8's ``BUFx8`` level buffer
+       drives 16 leaf buffers (up to 88.1 ps). The requirements ask for the
+       limit at every pin of the tree, built to hold at the slow corner.
+     - Serious
+     - Repeaters keep every stretch of trunk wire, the riser too, within a
+       set length (``HRQ_TRUNK_SEGMENT_UM``), and tree buffers whose sinks
+       see more than a set slew on the placement estimate take a stronger
+       cell before and after balancing (``HRQ_TREE_SLEW_PS``); both are off
+       in the flow's settings until a tree with them is routed and signed off.
+     - c5 at global route (50 um, one pass): 20 ``clk`` pins over 60 ps, worst
+       88.0 ps, against g3's 41 and 172.7 ps; ``pclk`` none over; skew
+       87.7 ps at SS. c5b: see *Clock tree with trunk repeaters*. Not yet
+       routed.
+   * - R35
+     - After the ECO moves the posting pins 126 um west, each posting port
+       drives or is driven through that wire directly: two hold cells behind
+       ``post_bresp[1:0]`` see 356.6 and 321.0 ps at SS against 320 ps, with
+       no cell on the port's side to repair (eco-g3c-whole2), and the posting
+       outputs' Liberty models come out up to 13.0 ps earlier than flat
+       timing (rv-eco-g3c).
+     - Serious
+     - The ECO puts a ``BUFx4`` just inside the core below every posting pin
+       that a tie cell does not hold constant, and a second halfway along each
+       posting output's wire.
+     - eco-g3c-fix2 (port buffers only): views within 10 ps at every corner
+       (rv-eco-g3c-fix2), 28 sign-off checks pass, one pin at 324.5 ps at SS
+       left; eco-g3c-fix3b (the halfway repeaters): edit only, 653 added, none
+       moved; its detailed route has not run.

@@ -86,6 +86,17 @@ the placement estimate); and two macro clock pin repeaters
 slew mend and changed by the second aim. Register clock pins reach 56.0 ps.
 The hold miss at global route is left to the final stage's threshold repair.
 
+The flow's settings keep g3c's tree
+-----------------------------------
+
+Both changes are settings of the tree stage, ``HRQ_TRUNK_SEGMENT_UM`` and
+``HRQ_TREE_SLEW_PS`` (42298d4), and both are 0 in ``flow/backend.mk``, which
+leaves them out. d0, ``make cts FLOW_VARIANT=d0 PLACED_FROM=g3`` on 42298d4 with
+those settings, printed the same 91 ``clock:`` lines as r10's tree stage (the
+tree of g3 and g3c), with the trunk line's new count of repeaters (0) aside, and
+the same slack after it (setup -6.7 ps, hold +1.9 ps, setup TNS -30.2 ps on
+the placement estimate).
+
 c5b
 ---
 

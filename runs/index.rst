@@ -489,6 +489,26 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - *Clock tree with trunk repeaters*
+   * - d0
+     - 992f184
+     - g3's placement through the tree stage of 42298d4 with the flow's settings (trunk repeaters and tree strengthening off): the same 91 tree-stage lines as r10's tree
+     - -6.7 (placement estimate)
+     - -30.2
+     - +1.9 (placement estimate)
+     - --
+     - --
+     - --
+     - *Clock tree with trunk repeaters*
+   * - rel-eed4323
+     - 992f184
+     - ``make signoff`` on a clean clone of eed4323: the base rebuilt to g3c's figures (same global route slack, detailed route marker counts and 167 final-stage swaps); ``signoff run signoff/hrq.toml``: SIGNOFF PASS, 28 checks, ``record`` 20 of 20; scan shift, reset simulation, report-final, hand-off views and their reading pass, report-clock fails as on g3c; ended by hand at the ECO's detailed route
+     - +0.31
+     - 0.0
+     - +0.15
+     - 0
+     - 0
+     - 19,561
+     - *Clean rebuild of the base by make signoff*
    * - ci-c853e84
      - 992f184
      - global placement without the timing-driven rounds, with checks and the early sign-off run; ``.ci/run`` passed in 782 s

@@ -16,12 +16,15 @@ pins on the edges), written by `make layout-picture FLOW_VARIANT=g3c`.
 
 ## Status
 
-`signoff run signoff/hrq.toml` on the base's routed layout, g3c, ends **SIGNOFF PASS** (28 checks
-pass; run g3c-whole-rec, which also wrote its figures to `runs/signoff.csv`). The design is **not
-signed off**: that layout was built stage by stage in several flow variants, not by one `make
-signoff` on a clean checkout; `make report-clock` fails on clock pins inside the tree; and the ECO
-revision, `hrq_eco`, ends SIGNOFF OPEN on two slew pins at SS and its missing record row
-(eco-g3c-whole2), with its read views off flat timing on posting outputs.
+`make signoff` on a clean checkout (run rel-eed4323, a clone of eed4323 with an empty build folder
+and HOME) rebuilt the base from the RTL to the GDS to the same figures as g3c, the layout of
+record, and `signoff run signoff/hrq.toml` on it ends **SIGNOFF PASS** (28 checks, `record` 20 of
+20 against the figures that g3c-whole-rec wrote to `runs/signoff.csv`). The project's scripts
+passed beside it, but for `make report-clock`, which fails on clock pins inside the tree. The run
+was ended by hand at the ECO's detailed route, so the command reached no verdict of its own and
+`hrq_eco` was not judged in it. The design is **not signed off**: the clock tree's inner pins miss
+the slew limit (a tree with trunk repeaters is in trial, off in the flow), and the ECO, on g3c
+(eco-g3c-fix2), passes 28 checks with one slew pin open; the routed trial of its mend has not run.
 Each open item stands in `signoff/pending` and under *Open items*.
 
 The runs in the table (all of them in `runs/index.rst`, with a record of each):
@@ -30,31 +33,31 @@ The runs in the table (all of them in `runs/index.rst`, with a record of each):
   global routing with the repair at margins in three passes (907905a, run g3), detailed routing
   (g3), and the final stage of 190d495, whose threshold swaps balance the clock tree and close
   setup, hold and slew on the routed layout (`runs/clock_balance_swaps.rst`).
+- rel-eed4323, `make signoff` on a clean clone of eed4323, which pins each stage to the thread
+  count that g3c was built with (`runs/clean_rebuild.rst`); it repeated g3c stage by stage.
 - g3c-whole-rec, `signoff run signoff/hrq.toml -D layout_variant=g3c -D synth_variant=g3c
-  --record` whole on 0351330; g3c-whole, the same run without `--record` on 48607af, passed 28
-  checks and failed `record` on the figures recorded from so-r2; g3c-routed, the subset of slack,
-  electrical, clocks, placement and routing on 190d495.
-- eco-g3c, `make eco ECO_FROM=g3c` on 0351330, its final stage run again on 9f03fdd with the
-  threshold repair (284 swaps); eco-g3c-whole2, `signoff run signoff/hrq_eco.toml -D
-  base_variant=g3c -D eco_home=...` whole on it (eco-g3c-whole, before the threshold repair, failed
-  `slack` at -19.8 ps).
-- rv-g3c and rv-eco-g3c, `make read-views` on each revision's views from `make handoff`.
-- fn-aim, the bench, coverage and mutant draw on the frozen RTL; ci-530a1d0, `.ci/run` on a clean
-  clone of 530a1d0 with an empty HOME.
+  --record` whole on 0351330, which wrote the base's figures to `runs/signoff.csv`.
+- eco-g3c-fix2, `make eco ECO_FROM=g3c` on eed4323, which buffers every moved posting port;
+  eco-g3c-fix2-whole, `signoff run signoff/hrq_eco.toml -D base_variant=g3c -D eco_home=...
+  --record` whole on it, which wrote the ECO's figures (`runs/eco_port_buffers.rst`); eco-g3c,
+  the ECO before the port buffers (`runs/eco_on_g3c.rst`).
+- rv-g3c and rv-eco-g3c-fix2, `make read-views` on each revision's views from `make handoff`.
+- fn-aim, the bench, coverage and mutant draw on the frozen RTL; ci-31d5c0e, `.ci/run` on a clean
+  clone of 31d5c0e with an empty HOME.
 
 | Target (the specification's) | Base `hrq` | ECO `hrq_eco` | Runs |
 |---|---|---|---|
-| Whole sign-off run, `signoff run` | SIGNOFF PASS, 28 checks | SIGNOFF OPEN: 28 pass; `electrical` and `record` open (pending) | g3c-whole-rec, eco-g3c-whole2 |
-| Core clock 900 MHz, setup at sign-off in both modes at SS, TT and FF | met: +0.3 ps at SS, +210.8 ps at TT, +298.5 ps at FF (`func`); `shift` +599.0 ps at SS | met: +25.1 ps at SS, +194.8 ps at TT, +266.3 ps at FF; `shift` +598.7 ps at SS | g3c-whole-rec, eco-g3c-whole2 |
-| Hold at sign-off in both modes at SS, TT and FF | met: +2.4 ps at SS, +2.3 ps at TT, +0.15 ps at FF, the same in `shift` | met: +8.7 ps at SS, +5.3 ps at TT, +3.0 ps at FF, the same in `shift` | g3c-whole-rec, eco-g3c-whole2 |
+| Whole sign-off run, `signoff run` | SIGNOFF PASS, 28 checks, on g3c and again on the clean rebuild | SIGNOFF FAIL: 28 pass; `electrical` open on one slew pin (pending); `record` failed only on its stale pending row, since removed, after writing the ECO's figures | g3c-whole-rec, rel-eed4323, eco-g3c-fix2-whole |
+| Core clock 900 MHz, setup at sign-off in both modes at SS, TT and FF | met: +0.3 ps at SS, +210.8 ps at TT, +298.5 ps at FF (`func`); `shift` +599.0 ps at SS | met: +25.1 ps at SS, +195.8 ps at TT, +266.3 ps at FF; `shift` +599.0 ps at SS | g3c-whole-rec, eco-g3c-fix2-whole |
+| Hold at sign-off in both modes at SS, TT and FF | met: +2.4 ps at SS, +2.3 ps at TT, +0.15 ps at FF, the same in `shift` | met: +8.6 ps at SS, +5.3 ps at TT, +2.8 ps at FF, the same in `shift` | g3c-whole-rec, eco-g3c-fix2-whole |
 | Clock-pin slew within 60 ps at TT | 37.4 ps at the worst register clock pin; `make report-clock` finds 17 pins inside the tree over 60 ps at TT (54 at SS, worst 225.7 ps at a trunk buffer input; pending `clock_slew`) | 37.4 ps (the tree is the base's) | g3c-whole-rec, g3c (`make report-clock`) |
 | Port registers within 5% of the period (55.6 ps) of the mean clock arrival | 49.1 ps at SS, 38.4 ps at TT, 34.1 ps at FF | 49.1 ps at SS | g3c-whole-rec |
 | `clk` skew within 110 ps at SS (the specification's clock budget) | 97.3 ps routed, after the final stage's clock swaps; 128.5 ps at global route | 97.3 ps | g3c-whole-rec, g3 |
 | Macros clocked 30 to 40 ps early at FF (R11) | 9 of 24 `clk` macro pins in the window, 11 3 to 26 ps early, 4 44 to 53 ps early, none late; hold met with 3,753 cells from the hold repair | the base's tree, held | g3c (`make report-clock`) |
-| Slew and capacitance within the Liberty and SDC limits | met: worst slew 309.9 ps at SS against 320 ps, worst load 14.7 fF against 23.0 fF | 2 pins over at SS (`hold25108/A` 356.6 ps, driven straight from the moved port `post_bresp[1]`; pending) | g3c-whole-rec, eco-g3c-whole2 |
-| Routing without violations | none after eight iterations of the detailed route (g3); `routing` passes | `routing` passes; the router's own count is 819 markers after 30 passes (pending `eco_route`) | g3, g3c-whole-rec, eco-g3c |
-| Final netlist equal to the RTL (`rtl`) | passes: 83,207 compare points, 4 of them on 20,000 random cycles | passes, the same counts | g3c-whole-rec, eco-g3c-whole2 |
-| Completion events per cycle at least 1.0; request and response entries at least 0.5 | 1.000, 0.500, 0.500 | the same RTL | g3c-whole-rec (`bench`, `goals`) |
+| Slew and capacitance within the Liberty and SDC limits | met: worst slew 309.9 ps at SS against 320 ps, worst load 14.7 fF against 23.0 fF | 1 pin over at SS: `eco_post_58/A`, a posting output's port buffer, 324.5 ps at the end of its 126 um wire from a `BUFx2` (pending; eco-g3c-whole2 had 2 pins at the moved inputs, mended by the port buffers) | g3c-whole-rec, eco-g3c-fix2-whole |
+| Routing without violations | none after eight iterations of the detailed route (g3); `routing` passes | `routing` passes; the router's own count is 663 markers after 30 passes (pending `eco_route`) | g3, g3c-whole-rec, eco-g3c-fix2 |
+| Final netlist equal to the RTL (`rtl`) | passes: 83,207 compare points, 4 of them on 20,000 random cycles | passes, the same counts | g3c-whole-rec, eco-g3c-fix2-whole |
+| Completion events per cycle at least 1.0; request and response entries at least 0.5 | 1.000, 0.500, 0.500 | the same RTL | g3c-whole-rec, rel-eed4323 (`bench`, `goals`) |
 | Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | the same RTL | reply-intake unit bench, g3c-whole-rec |
 | Planned size 108,000 synthesized cells (ceiling 216,000) | 108,584 synthesized (98,118 by `size`, buffers and ties aside), 119,424 placed, 130,712 final | 130,724 final | g3c-whole-rec, g3c (`make report-final`) |
 | SLVT at most 28% of cells | 1.2% (1,614 of 130,712) | 1.3% (1,714 of 130,724) | g3c (`make report-final`) |
@@ -62,14 +65,14 @@ The runs in the table (all of them in `runs/index.rst`, with a record of each):
 | Die area at most 96,200 um2 | 96,163 um2 | the same outline | g3c-whole-rec (`goals`) |
 | Layers M1 to M7 | M2 to M7 carry the wires; `make check-floorplan` holds the layers and the outline | the same | g3c-whole-rec, ci |
 | IR drop within 3% | 2.52% (15.8 mV, VSS, at the free list 1 RAM) | 1.27% (8.0 mV) | g3c-whole-rec, eco-g3c-whole2 |
-| DRC, LVS, power | pass (drc on 199 of 992 windows), pass, 156.7 mW at SS on the workload run | pass, pass, 156.7 mW | g3c-whole-rec, eco-g3c-whole2 |
+| DRC, LVS, power | pass (drc on 199 of 992 windows), pass, 156.7 mW at SS on the workload run | pass, pass, 156.7 mW | g3c-whole-rec, eco-g3c-fix2-whole |
 | Testbench, twelve runs; coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | all pass on the RTL and the synthesized and final netlists; 99.9% lines, 99.6% branches; 28 of 30 and 19 of 20 | the same RTL | g3c-whole-rec |
-| Scan shift through every chain | 17 of 17 chains on the final netlist | 17 of 17 chains on the ECO's netlist | g3c (`make scan-shift`), eco-g3c (`scripts/scan_shift`) |
+| Scan shift through every chain | 17 of 17 chains on the final netlist | 17 of 17 chains on the ECO's netlist | g3c and rel-eed4323 (`make scan-shift`), eco-g3c (`scripts/scan_shift`) |
 | No control output unknown after reset (four-state) | 0 unknown over 582 `clk` and 63 `pclk` samples | the same RTL | `make reset-xcheck` on the RTL of this release |
-| Hand-off views read at a top within 10 ps of flat timing | every one of 890 input and 488 output figures within 10 ps at SS, TT and FF | inputs within 10 ps; 2, 27 and 68 of 488 output figures over at SS, TT and FF, all posting outputs (pending `eco_views`) | rv-g3c, rv-eco-g3c |
-| ECO: posting pins in the western quarter of the north edge; exchange-engine links at 500 ps | -- | 337 posting pins moved by -126.24 um, east end at 154.20 um against the quarter's 154.28 um; 500 ps read on every `xs_*` and `xc_*` port | eco-g3c |
-| ECO: at most 4% of the instances added or resized and 2% moved | -- | 12 added and 326 resized (0.26% together), none moved; a copy with 3.04% moved is rejected | eco-g3c (`make eco-count`) |
-| CI within about 20 minutes | 5 of 5 steps in about 600 s | -- | ci-530a1d0 |
+| Hand-off views read at a top within 10 ps of flat timing | every one of 890 input and 488 output figures within 10 ps at SS, TT and FF | every one of 890 input and 488 output figures within 10 ps at SS, TT and FF (rv-eco-g3c, before the port buffers: up to 68 posting outputs over) | rv-g3c, rv-eco-g3c-fix2 |
+| ECO: posting pins in the western quarter of the north edge; exchange-engine links at 500 ps | -- | 337 posting pins moved by -126.24 um, east end at 154.20 um against the quarter's 154.28 um; 500 ps read on every `xs_*` and `xc_*` port; a `BUFx4` at each of the 323 posting pins that no tie cell holds | eco-g3c, eco-g3c-fix2 |
+| ECO: at most 4% of the instances added or resized and 2% moved | -- | 349 added and 382 resized (0.56% together), none moved; a copy with 3.04% moved is rejected | eco-g3c-fix2 (`scripts/eco_count.tcl`), eco-g3c (`make eco-count-bad`) |
+| CI within about 20 minutes | 5 of 5 steps in 486 s | -- | ci-31d5c0e |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so those
 figures are estimates. `ram_1r1w_64x64`'s SS and FF views are scaled from its typical view by the
@@ -147,34 +150,34 @@ register that started 290 of the 400 worst setup endpoints at SS on base's globa
 The design is flat, so its sign-off timing is flat timing. Misses that `signoff` judges stand in
 `signoff/pending`, with the project's own open items under keys without a colon.
 
-- **The ECO does not sign off** (eco-g3c-whole2, `runs/eco_on_g3c.rst`): two hold cells driven
-  straight from the moved input ports `post_bresp[1]` and `post_bresp[0]` see 356.6 and 321.0 ps
-  of slew at SS over their long wires, with no cell to swap; a buffer at each port is what would
-  mend it, and the ECO's repair did not insert one. `runs/signoff.csv` has no row for `hrq_eco`
-  until its run passes, and its read views miss flat timing by up to 11.7 ps on posting outputs
-  (pending `eco_views`, not traced). Its setup met once the final stage's threshold repair worked
-  to 25 ps of slack: before that, `signoff` timed the `post_awready` paths at -19.8 ps where the
-  ECO's own extraction gave +1.1 ps, a gap that was not traced. `signoff`'s routing and drc checks
-  pass on it, but the router's own count ends at 819 markers along the posting nets' new path
-  (pending `eco_route`): the incremental global router takes no usage from the standing wires, so
-  it routes the 337 moved posting nets through a band that they fill. A trial that takes the wires
-  off the 14,364 nets crossing the posting nets' span and routes them again with the posting nets
-  had its edit run (14,839 nets routed globally, no overflow); its detailed route was stopped in
-  its first pass to free the machine, and it is not in the flow.
+- **The ECO does not sign off** (eco-g3c-fix2-whole, `runs/eco_port_buffers.rst`): with a buffer
+  at every moved posting port, its views read within 10 ps at every corner and 28 checks pass, but
+  one input of a posting output's port buffer sees 324.5 ps at SS against 320 ps, at the end of a
+  126 um wire from the base's `BUFx2` output buffer (pending `hrq_eco:electrical`). The ECO now
+  puts a repeater halfway along each such wire (8fbebc0); that edit adds 653 cells and moves none,
+  but its detailed route was stopped by the kernel for memory beside the release run's, and it has
+  not been routed or signed off. The router's own count on eco-g3c-fix2 ends at 663 markers along
+  the posting nets' new path while `signoff`'s routing and drc checks pass (pending `eco_route`):
+  the incremental global router takes no usage from the standing wires (*Timing ECO on the closed
+  base*). `runs/signoff.csv`'s `hrq_eco` row comes from eco-g3c-fix2-whole. Before the threshold
+  repair worked to 25 ps of slack, `signoff` timed eco-g3c's `post_awready` paths 21 ps worse than
+  the ECO's own extraction, a gap that was not traced.
 - **Clock slew inside the tree** (pending `clock_slew`): `make report-clock` finds 54, 17 and 8
-  clock network pins over 60 ps at SS, TT and FF, all inside the `clk` tree (the inputs of the
-  trunk buffers at the ends of its two long first segments, up to 225.7 ps at SS, and the leaf
-  buffers of tap 8). The clock pins of registers and macros are within 60 ps (37.4 ps at TT).
-  Mending it takes a new tree, which has not been built.
-- **One `make signoff` on a clean checkout has not run.** The release figures come from its parts
-  run as separate commands on the layouts above, which were built stage by stage in several
-  flow variants (r10's placement and tree, g3's routes, g3c's final stage). The whole command
-  would take about eight hours on this machine by the stage times of r10 and g3, most of it in two
-  detailed routes of about 40 GB each, which cannot run beside each other or beside the large
-  checks; it needs a session of its own.
+  clock network pins over 60 ps at SS, TT and FF on g3c and on the clean rebuild, all inside the
+  `clk` tree (the trunk's first two segments, up to 225.7 ps at SS, and tap 8's leaf buffers); the
+  requirements ask for the limit at every pin of the tree at the slow corner. The tree stage now
+  has trunk repeaters and stronger tree buffers as settings (`HRQ_TRUNK_SEGMENT_UM`,
+  `HRQ_TREE_SLEW_PS`), off in the flow (run d0 showed the flow's tree unchanged). Trial c5 at
+  global route: 20 pins over 60 ps, worst 88.0 ps, against g3's 41 and 172.7 ps, and 87.7 ps of
+  skew at SS against 128.5 ps; trial c5b: see `runs/clock_tree_trunk_repeaters.rst`. No tree with
+  them has been routed.
+- **One `make signoff` has not reached its verdict.** rel-eed4323 rebuilt and signed off the base
+  on a clean checkout and was ended at the ECO's detailed route, since the rest would have ended
+  after this session's landing time; the whole command takes about 5 h 20 min on this machine.
+  Its clone did not stand beside the specification's lock folder, so its `lock` check had nothing
+  to compare (CI's does).
 - **The tree at global route** is 128.5 ps of `clk` skew at SS (r10's tree, g3) against the
-  budget of 110 ps; the final stage's clock swaps take the routed tree to 97.3 ps. Tree probe c4
-  (70.9 ps at global route, `runs/routed_repair_margins.rst`) is not in the flow.
+  budget of 110 ps; the final stage's clock swaps take the routed tree to 97.3 ps.
 - **Macro clock offsets** (R11, R19): 9 of the 24 `clk` macro pins are in the 30 to 40 ps early
   window at FF, 11 are less early and 4 more; none is late, and hold and setup are met, so the
   window stays a target of the tree (specification, *Clocking, scan and clock gating*).
@@ -206,8 +209,9 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
 
 ## Release
 
-Release 1.0 has not been made, since neither revision is signed off by one `make signoff` on a
-clean checkout. The figures above rest on the layouts g3c and eco-g3c and on the runs named with
-them. g3c-whole-rec ran on 0351330 and eco-g3c-whole2 on 9f03fdd; the landed commit keeps their
-RTL, constraints and sign-off configuration, with the pending rows taken from eco-g3c-whole and
-eco-g3c-whole2.
+Release 1.0 has not been made: the one `make signoff` on a clean checkout so far, rel-eed4323,
+signed off the base and was ended before the ECO, which does not yet sign off, and the clock tree
+misses the slew limit inside it. The base's figures above rest on g3c and on rel-eed4323, which
+repeated it from eed4323; the ECO's on eco-g3c-fix2 (eed4323's ECO on g3c). The landed commit
+keeps their RTL, constraints and sign-off configuration; its ECO adds the halfway repeaters
+(8fbebc0), which no routed run has judged, and its tree stage the trial settings, off.
