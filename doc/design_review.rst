@@ -526,8 +526,9 @@ eco-g3c-whole2 and the ECO's read views (*Clock tree with trunk repeaters* and
        in the flow's settings until a tree with them is routed and signed off.
      - c5 at global route (50 um, one pass): 20 ``clk`` pins over 60 ps, worst
        88.0 ps, against g3's 41 and 172.7 ps; ``pclk`` none over; skew
-       87.7 ps at SS. c5b: see *Clock tree with trunk repeaters*. Not yet
-       routed.
+       87.7 ps at SS. c5b (40 um, 45 ps, strengthening before and after
+       balancing): 5 ``clk`` pins over, worst 66.2 ps at tap 8's leaves;
+       skew 97.9 ps at SS. Not yet routed.
    * - R35
      - After the ECO moves the posting pins 126 um west, each posting port
        drives or is driven through that wire directly: two hold cells behind

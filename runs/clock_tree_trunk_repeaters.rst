@@ -103,5 +103,56 @@ c5b
 c5b adds to c5: the strengthening runs again at the end of the tree stage,
 after the last step that adds load to the tree, over every driver of a tree net
 but the trunk and the tap delay buffers (``BUFx4`` to ``BUFx8`` too), in up to
-four passes; and the trunk's stretches are kept within 40 um. Its global route
-had not ended when this record was written.
+four passes; and the trunk's stretches are kept within 40 um. It ran as ``make
+grt FLOW_VARIANT=c5b PLACED_FROM=g3 HRQ_TRUNK_SEGMENT_UM=40
+HRQ_TREE_SLEW_PS=45`` on 42298d4 (``runs/excerpts/c5b_tree_grt.txt``); a first
+start on d6ea3ee stopped after the builder, since the strengthening's settings
+were not in the global namespace.
+
+* Trunk: 39 buffers, 18 of them repeaters. Strengthening: 125 buffers before
+  the balancing, 46 at the end (31, 10 and 5 in three passes). 122 delay
+  buffers balance the taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route, SS
+     - g3
+     - c5
+     - c5b
+   * - ``clk`` network pins over 60 ps
+     - 41, worst 172.7 ps
+     - 20, worst 88.0 ps
+     - 5, worst 66.2 ps (``clkbuf_leaf_5_clktapnet_8/A``)
+   * - ``pclk`` network pins over 60 ps
+     - 10, worst 66.9 ps
+     - 0, worst 57.6 ps
+     - 0, worst 54.5 ps
+   * - Register clock pins, worst
+     - 55.3 ps
+     - 56.0 ps
+     - 55.5 ps
+   * - ``clk`` skew at SS / FF
+     - 128.5 / 85.2 ps
+     - 87.7 / 56.9 ps
+     - 97.9 / 56.2 ps
+   * - ``clk`` insertion mean at SS
+     - 542.7 ps
+     - 590.2 ps
+     - 626.7 ps
+   * - Setup / hold
+     - +45.8 / +7.0 ps
+     - +34.5 / -10.7 ps
+     - +27.1 / +0.3 ps
+   * - Macro clock pins 30 to 40 ps early at FF
+     - 7 of 22
+     - 5 of 22
+     - 1 of 22
+
+Tap 8's level buffer is now a ``BUFx16f`` and still drives its 16 leaf buffers,
+24 x 39 um across, at up to 66.2 ps: no stronger cell is left, and the net is
+under the 40 um span at which the tree stage halves a wide net. Halving such nets
+by their load as well as their span is the next change to try; with the global
+route's figures about 5 ps below the routed ones on these leaves (g3 against
+g3c), the limit calls for them at or under about 50 ps here. The macro clock
+offsets moved out of their window at FF and are left to the aim's next pass.

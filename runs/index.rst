@@ -509,6 +509,16 @@ give the cause and fix of each run that decided something.
      - 0
      - 19,561
      - *Clean rebuild of the base by make signoff*
+   * - c5b
+     - 992f184
+     - g3's placement, the tree stage of 42298d4 with HRQ_TRUNK_SEGMENT_UM=40 and HRQ_TREE_SLEW_PS=45, routed globally; clk tree pins 66.2 ps worst at SS, 5 over 60 ps (tap 8's leaf buffers); pclk 54.5 ps; skew 97.9 ps at SS
+     - +27.1 (global route)
+     - 0.0
+     - +0.3 (global route)
+     - 0
+     - --
+     - --
+     - *Clock tree with trunk repeaters*
    * - ci-c853e84
      - 992f184
      - global placement without the timing-driven rounds, with checks and the early sign-off run; ``.ci/run`` passed in 782 s

@@ -24,41 +24,13 @@ puts "report_grt_timing: setup TNS [format %.1f [sta::time_sta_ui [sta::total_ne
 set slew_pins [sta::max_slew_violation_count]
 puts "report_grt_timing: pins over their slew limit $slew_pins"
 
-# The worst register clock pin
-set worst 0.0
-set worst_pin ""
-set clock_pins 0
-set over 0
-foreach pin [get_pins -hierarchical */CLK] {
-  if {![get_property $pin is_register_clock]} continue
-  incr clock_pins
-  set slew [get_property $pin slew_max]
-  if {$slew > 60.0} {
-    incr over
-  }
-  if {$slew > $worst} {
-    set worst $slew
-    set worst_pin [get_full_name $pin]
-  }
-}
-if {$clock_pins == 0} {
-  error "report_grt_timing: no register clock pin found"
-}
-puts "report_grt_timing: worst clock-pin slew [format %.1f $worst] ps at $worst_pin, of $clock_pins register clock pins"
-puts "report_grt_timing: register clock pins over 60 ps $over"
-
-# Every pin of each clock's network, the tree's buffers and gates too, as make report-clock
-# judges them on the final layout
-source $::env(HRQ_ROOT)/scripts/clock_network.tcl
-foreach port {clk pclk} {
+# Return the count of a list of STA pins, those over 60 ps of slew, the worst slew and its pin
+proc slew_tally {pins} {
   set worst 0.0
   set worst_pin ""
-  set count 0
   set over 0
-  foreach iterm [clock_network $port] {
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  foreach pin $pins {
     set slew [get_property $pin slew_max]
-    incr count
     if {$slew > 60.0} {
       incr over
     }
@@ -67,6 +39,28 @@ foreach port {clk pclk} {
       set worst_pin [get_full_name $pin]
     }
   }
+  return [list [llength $pins] $over $worst $worst_pin]
+}
+
+# The worst register clock pin
+set clock_pins [lmap pin [get_pins -hierarchical */CLK] {
+  expr {[get_property $pin is_register_clock] ? $pin : [continue]}
+}]
+lassign [slew_tally $clock_pins] count over worst worst_pin
+if {$count == 0} {
+  error "report_grt_timing: no register clock pin found"
+}
+puts "report_grt_timing: worst clock-pin slew [format %.1f $worst] ps at $worst_pin, of $count register clock pins"
+puts "report_grt_timing: register clock pins over 60 ps $over"
+
+# Every pin of each clock's network, the tree's buffers and gates too, as make report-clock
+# judges them on the final layout
+source $::env(HRQ_ROOT)/scripts/clock_network.tcl
+foreach port {clk pclk} {
+  set pins [lmap iterm [clock_network $port] {
+    sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  lassign [slew_tally $pins] count over worst worst_pin
   if {$count == 0} {
     error "report_grt_timing: no clock network pin found for $port"
   }

@@ -169,8 +169,10 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
   has trunk repeaters and stronger tree buffers as settings (`HRQ_TRUNK_SEGMENT_UM`,
   `HRQ_TREE_SLEW_PS`), off in the flow (run d0 showed the flow's tree unchanged). Trial c5 at
   global route: 20 pins over 60 ps, worst 88.0 ps, against g3's 41 and 172.7 ps, and 87.7 ps of
-  skew at SS against 128.5 ps; trial c5b: see `runs/clock_tree_trunk_repeaters.rst`. No tree with
-  them has been routed.
+  skew at SS against 128.5 ps; trial c5b (40 um, strengthening at 45 ps before and after the
+  balancing): 5 pins over, worst 66.2 ps at tap 8's leaf buffers, whose level buffer is already the
+  strongest, and 97.9 ps of skew (`runs/clock_tree_trunk_repeaters.rst`). No tree with them has
+  been routed.
 - **One `make signoff` has not reached its verdict.** rel-eed4323 rebuilt and signed off the base
   on a clean checkout and was ended at the ECO's detailed route, since the rest would have ended
   after this session's landing time; the whole command takes about 5 h 20 min on this machine.
