@@ -86,19 +86,31 @@ Each of the 318 posting output wires now gets a second ``BUFx4_ASAP7_75t_R`` at
 the midpoint between its driver and the port's buffer (8fbebc0). The edit adds
 653 cells, resizes 1 to another footprint and moves none; ``post_out`` setup
 +217.9 ps at SS on the placement estimate; 1,077 nets put up for the global
-router, 1,123 without wires before the detailed route. Its detailed route was
-held while eco-g3c-fix2's sign-off run finished and was then stopped by the
+router, 1,123 without wires before the detailed route. Its first detailed route
+was held while eco-g3c-fix2's sign-off run finished and was then stopped by the
 kernel for memory, beside the release run's detailed route (about 42 GB each on
-a machine of 47 GB). It has not run again, so the repeaters' effect on the slew
-pin and on the router's count is not known.
+a machine of 47 GB). The second ran alone (``runs/excerpts/eco_g3c_fix3b.txt``):
+
+* two attempts stopped on DRT-1231 at the same scan enable pins as before, then
+  the route; the router's count fell from 3,262 to 926 by the fifth pass and
+  held there to the thirtieth (663 in eco-g3c-fix2);
+* the final stage's threshold repair found no pin over the slew limit on the
+  ECO's own extraction (eco-g3c-fix2's left nine, six of them at the posting
+  output buffers) and made 273 cells faster for setup: setup +25.1 ps at SS,
+  hold +8.5 ps at SS and +2.8 ps at FF.
+
+Its sign-off run has not been made, so ``electrical`` on the signed-off
+extraction, ``routing`` and ``drc`` with the router's 926 markers, and the
+counts against the base are not yet known.
 
 What stays open
 ---------------
 
-* ``hrq_eco:electrical``: one pin at 324.5 ps (eco-g3c-fix2-whole) until a
-  routed trial of the repeaters signs off.
-* ``eco_route``: the router's 663 markers along the posting nets' new path, while
-  ``signoff``'s ``routing`` and ``drc`` checks pass.
+* ``hrq_eco:electrical``: one pin at 324.5 ps (eco-g3c-fix2-whole) until the
+  sign-off run of eco-g3c-fix3b, whose own timing has no slew pin left.
+* ``eco_route``: the router's 663 markers (926 in eco-g3c-fix3b) along the
+  posting nets' new path, while ``signoff``'s ``routing`` and ``drc`` checks
+  pass on eco-g3c-fix2.
 * ``make eco-count`` depends on the ECO's final stage, whose key follows
   ``eco/eco.tcl``: run on eco-g3c-fix2's tree after the script had changed, it
   started that ECO's edit and route again, which overwrote its edit and route

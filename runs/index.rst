@@ -471,12 +471,12 @@ give the cause and fix of each run that decided something.
      - *Buffers at the moved posting ports*
    * - eco-g3c-fix3, eco-g3c-fix3b
      - 992f184
-     - edits only: BUFx4 drivers for the 318 long posting output wires moved 262 cells (fix3, stopped); a BUFx4 repeater halfway on each instead, 653 added, 1 resized, none moved (fix3b, 8fbebc0); fix3b's detailed route was stopped by the kernel for memory beside the release run's
-     - --
-     - --
-     - --
+     - BUFx4 drivers for the 318 long posting output wires moved 262 cells (fix3, stopped at its edit); a BUFx4 repeater halfway on each instead, 653 added, 1 resized, none moved (fix3b, 8fbebc0): its second detailed route left 926 router markers, and the final stage found no slew pin and ended at setup +25.1 ps on the ECO's extraction; no sign-off run
+     - +25.1 (ECO's extraction, fix3b)
+     - 0.0
+     - +2.8 (fix3b)
      - 0 (incremental global route)
-     - --
+     - 926 (router, fix3b)
      - --
      - *Buffers at the moved posting ports*
    * - c5
