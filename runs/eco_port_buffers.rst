@@ -99,15 +99,17 @@ a machine of 47 GB). The second ran alone (``runs/excerpts/eco_g3c_fix3b.txt``):
   output buffers) and made 273 cells faster for setup: setup +25.1 ps at SS,
   hold +8.5 ps at SS and +2.8 ps at FF.
 
-Its sign-off run has not been made, so ``electrical`` on the signed-off
-extraction, ``routing`` and ``drc`` with the router's 926 markers, and the
-counts against the base are not yet known.
+Its sign-off run, eco-g3c-fix3b-whole (``signoff run signoff/hrq_eco.toml -D
+base_variant=g3c -D eco_home=...``, without ``--record``), was started last:
+``electrical`` passed every item, with no pin over the slew limit in either mode
+at any corner, and failed only on the pending row ``hrq_eco:electrical``, which
+had nothing left under it and is removed; ``slack``, ``frozen``, ``equiv``,
+``bench`` and ``coverage`` passed too. Its routing, drc, rtl and record checks
+had not ended when this record was written.
 
 What stays open
 ---------------
 
-* ``hrq_eco:electrical``: one pin at 324.5 ps (eco-g3c-fix2-whole) until the
-  sign-off run of eco-g3c-fix3b, whose own timing has no slew pin left.
 * ``eco_route``: the router's 663 markers (926 in eco-g3c-fix3b) along the
   posting nets' new path, while ``signoff``'s ``routing`` and ``drc`` checks
   pass on eco-g3c-fix2.

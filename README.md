@@ -153,11 +153,11 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
 - **The ECO does not sign off** (eco-g3c-fix2-whole, `runs/eco_port_buffers.rst`): with a buffer
   at every moved posting port, its views read within 10 ps at every corner and 28 checks pass, but
   one input of a posting output's port buffer sees 324.5 ps at SS against 320 ps, at the end of a
-  126 um wire from the base's `BUFx2` output buffer (pending `hrq_eco:electrical`). The ECO now
+  126 um wire from the base's `BUFx2` output buffer. The ECO now
   puts a repeater halfway along each such wire (8fbebc0): on g3c (eco-g3c-fix3b) it adds 653 cells
   and moves none, and its final stage finds no pin over the slew limit on the ECO's own extraction
-  (setup +25.1 ps at SS), with 926 router markers after 30 passes; its sign-off run has not been
-  made. The router's own count on eco-g3c-fix2 ends at 663 markers along
+  (setup +25.1 ps at SS), with 926 router markers after 30 passes; its sign-off run's electrical
+  check passes every item (eco-g3c-fix3b-whole), and the run had not ended at this commit. The router's own count on eco-g3c-fix2 ends at 663 markers along
   the posting nets' new path while `signoff`'s routing and drc checks pass (pending `eco_route`):
   the incremental global router takes no usage from the standing wires (*Timing ECO on the closed
   base*). `runs/signoff.csv`'s `hrq_eco` row comes from eco-g3c-fix2-whole. Before the threshold
