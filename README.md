@@ -23,8 +23,9 @@ record, and `signoff run signoff/hrq.toml` on it ends **SIGNOFF PASS** (28 check
 passed beside it, but for `make report-clock`, which fails on clock pins inside the tree. The run
 was ended by hand at the ECO's detailed route, so the command reached no verdict of its own and
 `hrq_eco` was not judged in it. The design is **not signed off**: the clock tree's inner pins miss
-the slew limit (a tree with trunk repeaters is in trial, off in the flow), and the ECO, on g3c
-(eco-g3c-fix2), passes 28 checks with one slew pin open; the routed trial of its mend has not run.
+the slew limit (a tree with trunk repeaters is in trial, off in the flow), and the ECO, on g3c,
+has no whole sign-off run that passes: eco-g3c-fix2 passed 28 checks with one slew pin open, and
+the run of its mend, eco-g3c-fix3b, had passed `electrical` and had not ended at this commit.
 Each open item stands in `signoff/pending` and under *Open items*.
 
 The runs in the table (all of them in `runs/index.rst`, with a record of each):
@@ -47,14 +48,14 @@ The runs in the table (all of them in `runs/index.rst`, with a record of each):
 
 | Target (the specification's) | Base `hrq` | ECO `hrq_eco` | Runs |
 |---|---|---|---|
-| Whole sign-off run, `signoff run` | SIGNOFF PASS, 28 checks, on g3c and again on the clean rebuild | SIGNOFF FAIL: 28 pass; `electrical` open on one slew pin (pending); `record` failed only on its stale pending row, since removed, after writing the ECO's figures | g3c-whole-rec, rel-eed4323, eco-g3c-fix2-whole |
+| Whole sign-off run, `signoff run` | SIGNOFF PASS, 28 checks, on g3c and again on the clean rebuild | eco-g3c-fix2: SIGNOFF FAIL, 28 pass, `electrical` open on one slew pin, `record` failed only on its stale pending row after writing the ECO's figures; eco-g3c-fix3b: `electrical` passes, the run had not ended at this commit | g3c-whole-rec, rel-eed4323, eco-g3c-fix2-whole |
 | Core clock 900 MHz, setup at sign-off in both modes at SS, TT and FF | met: +0.3 ps at SS, +210.8 ps at TT, +298.5 ps at FF (`func`); `shift` +599.0 ps at SS | met: +25.1 ps at SS, +195.8 ps at TT, +266.3 ps at FF; `shift` +599.0 ps at SS | g3c-whole-rec, eco-g3c-fix2-whole |
 | Hold at sign-off in both modes at SS, TT and FF | met: +2.4 ps at SS, +2.3 ps at TT, +0.15 ps at FF, the same in `shift` | met: +8.6 ps at SS, +5.3 ps at TT, +2.8 ps at FF, the same in `shift` | g3c-whole-rec, eco-g3c-fix2-whole |
 | Clock-pin slew within 60 ps at TT | 37.4 ps at the worst register clock pin; `make report-clock` finds 17 pins inside the tree over 60 ps at TT (54 at SS, worst 225.7 ps at a trunk buffer input; pending `clock_slew`) | 37.4 ps (the tree is the base's) | g3c-whole-rec, g3c (`make report-clock`) |
 | Port registers within 5% of the period (55.6 ps) of the mean clock arrival | 49.1 ps at SS, 38.4 ps at TT, 34.1 ps at FF | 49.1 ps at SS | g3c-whole-rec |
 | `clk` skew within 110 ps at SS (the specification's clock budget) | 97.3 ps routed, after the final stage's clock swaps; 128.5 ps at global route | 97.3 ps | g3c-whole-rec, g3 |
 | Macros clocked 30 to 40 ps early at FF (R11) | 9 of 24 `clk` macro pins in the window, 11 3 to 26 ps early, 4 44 to 53 ps early, none late; hold met with 3,753 cells from the hold repair | the base's tree, held | g3c (`make report-clock`) |
-| Slew and capacitance within the Liberty and SDC limits | met: worst slew 309.9 ps at SS against 320 ps, worst load 14.7 fF against 23.0 fF | 1 pin over at SS: `eco_post_58/A`, a posting output's port buffer, 324.5 ps at the end of its 126 um wire from a `BUFx2` (pending; eco-g3c-whole2 had 2 pins at the moved inputs, mended by the port buffers) | g3c-whole-rec, eco-g3c-fix2-whole |
+| Slew and capacitance within the Liberty and SDC limits | met: worst slew 309.9 ps at SS against 320 ps, worst load 14.7 fF against 23.0 fF | met with the halfway repeaters: `electrical` passes every item (eco-g3c-fix3b-whole); before them 1 pin over at SS, `eco_post_58/A` at 324.5 ps at the end of a 126 um posting output wire (eco-g3c-fix2-whole), and before the port buffers 2 pins at the moved inputs (eco-g3c-whole2) | g3c-whole-rec, eco-g3c-fix3b-whole, eco-g3c-fix2-whole |
 | Routing without violations | none after eight iterations of the detailed route (g3); `routing` passes | `routing` passes; the router's own count is 663 markers after 30 passes (pending `eco_route`) | g3, g3c-whole-rec, eco-g3c-fix2 |
 | Final netlist equal to the RTL (`rtl`) | passes: 83,207 compare points, 4 of them on 20,000 random cycles | passes, the same counts | g3c-whole-rec, eco-g3c-fix2-whole |
 | Completion events per cycle at least 1.0; request and response entries at least 0.5 | 1.000, 0.500, 0.500 | the same RTL | g3c-whole-rec, rel-eed4323 (`bench`, `goals`) |
