@@ -27,6 +27,8 @@ export HRQ_MACRO_OFFSET_PS = 30 40
 # 0 leaves either out, as in the layout of record, g3c. Trial c5b: 40 um and 45 ps.
 export HRQ_TRUNK_SEGMENT_UM ?= 0
 export HRQ_TREE_SLEW_PS ?= 0
+# Halve a tree net that drives more tree buffers than this (see clock.tcl); 0 leaves it out, as in g3c
+export HRQ_SPLIT_BUFFER_SINKS ?= 0
 # The aim on placement parasitics is made this much later than the window (see clock.tcl)
 export HRQ_MACRO_AIM_SHIFT_PS = 14
 # Keep the flow's own hold margin small. The constraints already carry 10 ps of hold uncertainty,

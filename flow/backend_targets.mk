@@ -20,7 +20,7 @@ PLACE_DP_KEY := $(call key,$(GP_KEY) $(call content,flow/resize.tcl) $(BACKEND_D
 SCAN_KEY := $(call key,$(PLACE_DP_KEY) $(call content,scripts/scan_stitch.tcl))
 CTS_KEY := $(call key,$(SCAN_KEY) $(call content,flow/clock.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(HRQ_FUNC_SDC)) \
   $(call settings,CTS_ARGS HRQ_MACRO_OFFSET_PS HRQ_MACRO_AIM_SHIFT_PS HRQ_TRUNK_SEGMENT_UM HRQ_TREE_SLEW_PS \
-  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
+  HRQ_SPLIT_BUFFER_SINKS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
 GRT_KEY := $(call key,$(CTS_KEY) $(call content,flow/route.tcl flow/grt_repair.tcl) $(call settings,MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS))
 ROUTE_KEY := $(call key,$(GRT_KEY) $(call settings,MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION))
 FINAL_KEY := $(call key,$(ROUTE_KEY) $(call content,flow/route_vt.tcl flow/route_vt_apply.tcl flow/routed_timing.tcl $(HRQ_FUNC_SDC)))

@@ -449,8 +449,13 @@ estimate_parasitics -placement
 # The tree builder leaves some nets with sinks spread over 60 to 150 um, whose far sinks see
 # 70 to 140 ps of clock slew at SS. Each such net is halved along its long side, and the second
 # half gets a copy of the driver at its centre, fed from the driver's own input.
+# A net is also halved when it drives more tree buffers than HRQ_SPLIT_BUFFER_SINKS, whatever its
+# span: in c5b, tap 8's level buffer, already the strongest cell, drove its 16 leaf buffers over
+# 24 x 39 um, under the span, at 66.2 ps on the global route. 0, the flow's setting, leaves the
+# rule out, as in g3c; trial c5c takes 8.
 set split_span_um 40.0
 set split_slew_ps 50.0
+set split_buffer_sinks [expr {[env_var_exists_and_non_empty HRQ_SPLIT_BUFFER_SINKS] ? int($::env(HRQ_SPLIT_BUFFER_SINKS)) : 0}]
 
 # Return the worst slew at the input pins of a net, in ps
 proc hrq_worst_sink_slew {net} {
@@ -474,7 +479,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set ys [lmap iterm $sinks {lindex [hrq_pin_centre $iterm] 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($width, $height) < $split_span_um} continue
+    set buffers [llength [lsearch -all -inline [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] BUF*]]
+    if {max($width, $height) < $split_span_um
+        && ($split_buffer_sinks <= 0 || $buffers <= $split_buffer_sinks)} continue
     if {[hrq_worst_sink_slew $net] < $split_slew_ps} continue
     lappend wide [list $inst $net [expr {$width >= $height ? 0 : 1}]]
   }
