@@ -543,4 +543,6 @@ eco-g3c-whole2 and the ECO's read views (*Clock tree with trunk repeaters* and
      - eco-g3c-fix2 (port buffers only): views within 10 ps at every corner
        (rv-eco-g3c-fix2), 28 sign-off checks pass, one pin at 324.5 ps at SS
        left; eco-g3c-fix3b (the halfway repeaters): 653 added, none moved, no
-       slew pin on the ECO's own extraction after routing; not signed off.
+       slew pin on the ECO's own extraction after routing; eco-g3c-fix3b-whole:
+       SIGNOFF PASS hrq_eco, 30 checks, views within 10 ps at every corner
+       (rv-eco-g3c-fix3b).

@@ -706,17 +706,17 @@ cells inside the block: a posting input drives one ``BUFx4`` input, and a
 posting output is driven by one. The 14 posting outputs that tie cells hold
 constant (``post_awaddr[5:0]``, ``post_awlen``) keep their tie cell by the old
 pin and no buffer. Each other posting output's wire also gets a ``BUFx4``
-repeater halfway (from 8fbebc0; routed trial pending). Within the
+repeater halfway (from 8fbebc0). Within the
 specification's ECO limits, at most 4% of the instances are added or resized and
 at most 2% moved, and every flip-flop keeps its clock leaf. The clocks, resets,
 scan chains, power grid, IR-drop share, macros and software rules above hold for
 both revisions. The ECO's drop, timing and view-reading figures come from its
 own runs. ``make handoff REVISION=hrq_eco`` writes the ECO's views and ``make
-read-views REVISION=hrq_eco`` reads them. On eco-g3c-fix2, the ECO with the
-port buffers built on the base's layout g3c, every one of the 890 input and 488
-output figures of the models is within 10 ps of flat timing at SS, TT and FF
-(rv-eco-g3c-fix2; without the port buffers, eco-g3c's posting output models came
-out up to 13.0 ps earlier than flat timing). The ECO does not yet sign off: on
-eco-g3c-fix2 one input of a posting output buffer sees 324.5 ps at SS against
-the 320 ps limit (eco-g3c-fix2-whole, *Buffers at the moved posting ports*);
-setup and hold are met at every corner.
+read-views REVISION=hrq_eco`` reads them. On eco-g3c-fix3b, the ECO with the
+port buffers and the halfway repeaters built on the base's layout g3c, every one
+of the 890 input and 488 output figures of the models is within 10 ps of flat
+timing at SS, TT and FF (rv-eco-g3c-fix3b; without the port buffers, eco-g3c's
+posting output models came out up to 13.0 ps earlier than flat timing), and the
+whole sign-off run ends SIGNOFF PASS (eco-g3c-fix3b-whole, *Buffers at the moved
+posting ports*): setup +25.1 ps and hold +2.8 ps at the worst corner, no pin over
+the slew limit, 653 instances added and 287 resized, none moved.

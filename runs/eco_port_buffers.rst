@@ -100,19 +100,35 @@ a machine of 47 GB). The second ran alone (``runs/excerpts/eco_g3c_fix3b.txt``):
   hold +8.5 ps at SS and +2.8 ps at FF.
 
 Its sign-off run, eco-g3c-fix3b-whole (``signoff run signoff/hrq_eco.toml -D
-base_variant=g3c -D eco_home=...``, without ``--record``), was started last:
-``electrical`` passed every item, with no pin over the slew limit in either mode
-at any corner, and failed only on the pending row ``hrq_eco:electrical``, which
-had nothing left under it and is removed; ``slack``, ``frozen``, ``equiv``,
-``bench`` and ``coverage`` passed too. Its routing, drc, rtl and record checks
-had not ended when this record was written.
+base_variant=g3c -D eco_home=...``, without ``--record``), was started at the end
+of the previous session on 793b2b6's files: ``electrical`` passed every item,
+with no pin over the slew limit in either mode at any corner, and failed only on
+the pending row ``hrq_eco:electrical``, which had nothing left under it and is
+removed; the run ended with that session. It was run again whole, from the
+checkout at 5dc7aa4 with ``-j 10`` (``runs/excerpts/eco_g3c_fix3b_whole_signoff.txt``),
+and ends **SIGNOFF PASS hrq_eco**: 30 checks pass, and ``rebuilt``, ``antenna``,
+``levels`` and ``faults`` do not apply. Its figures: setup +25.1 ps and hold
++2.8 ps (the worst over the corners), cell area 19,628 um2 (eco-g3c-fix2:
+19,597), wire length 1,619,700 um, power 156.74 mW; ``record`` passes 20 of 20
+against the ``hrq_eco`` row that eco-g3c-fix2-whole wrote to
+``runs/signoff.csv``, which is left as it is, since every figure lies within 2%
+of it. The run took 1,678 s.
+
+Beside it (``runs/excerpts/eco_g3c_fix3b_checks.txt``): ``make handoff
+REVISION=hrq_eco`` on eco-g3c-fix3b's final database and ``make read-views
+REVISION=hrq_eco`` (rv-eco-g3c-fix3b) pass at SS, TT and FF, with none of the 890
+input and 488 output figures over 10 ps; ``scripts/scan_shift`` on its netlist
+(scan-eco-g3c-fix3b) shifts 17 of 17 chains; and ``scripts/eco_count.tcl``
+against g3c's final database (count-eco-g3c-fix3b) counts 653 added and 287
+resized (0.72% of the base's 130,736 instances, the final stage's swaps
+included), none moved and none removed.
 
 What stays open
 ---------------
 
 * ``eco_route``: the router's 663 markers (926 in eco-g3c-fix3b) along the
   posting nets' new path, while ``signoff``'s ``routing`` and ``drc`` checks
-  pass on eco-g3c-fix2.
+  pass on eco-g3c-fix2 and on eco-g3c-fix3b.
 * ``make eco-count`` depends on the ECO's final stage, whose key follows
   ``eco/eco.tcl``: run on eco-g3c-fix2's tree after the script had changed, it
   started that ECO's edit and route again, which overwrote its edit and route

@@ -471,13 +471,13 @@ give the cause and fix of each run that decided something.
      - *Buffers at the moved posting ports*
    * - eco-g3c-fix3, eco-g3c-fix3b
      - 992f184
-     - BUFx4 drivers for the 318 long posting output wires moved 262 cells (fix3, stopped at its edit); a BUFx4 repeater halfway on each instead, 653 added, 1 resized, none moved (fix3b, 8fbebc0): its second detailed route left 926 router markers, and the final stage found no slew pin and ended at setup +25.1 ps on the ECO's extraction; no sign-off run
+     - BUFx4 drivers for the 318 long posting output wires moved 262 cells (fix3, stopped at its edit); a BUFx4 repeater halfway on each instead, 653 added, 1 resized, none moved (fix3b, 8fbebc0): its second detailed route left 926 router markers, and the final stage found no slew pin and ended at setup +25.1 ps on the ECO's extraction; eco-g3c-fix3b-whole (``signoff run signoff/hrq_eco.toml`` whole, from 5dc7aa4): SIGNOFF PASS hrq_eco, 30 checks, setup +25.1 ps, hold +2.8 ps, ``record`` 20 of 20 against eco-g3c-fix2-whole's row
      - +25.1 (ECO's extraction, fix3b)
      - 0.0
      - +2.8 (fix3b)
      - 0 (incremental global route)
      - 926 (router, fix3b)
-     - --
+     - 19,628 (fix3b)
      - *Buffers at the moved posting ports*
    * - c5
      - 992f184

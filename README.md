@@ -22,11 +22,12 @@ record, and `signoff run signoff/hrq.toml` on it ends **SIGNOFF PASS** (28 check
 20 against the figures that g3c-whole-rec wrote to `runs/signoff.csv`). The project's scripts
 passed beside it, but for `make report-clock`, which fails on clock pins inside the tree. The run
 was ended by hand at the ECO's detailed route, so the command reached no verdict of its own and
-`hrq_eco` was not judged in it. The design is **not signed off**: the clock tree's inner pins miss
-the slew limit (a tree with trunk repeaters is in trial, off in the flow), and the ECO, on g3c,
-has no whole sign-off run that passes: eco-g3c-fix2 passed 28 checks with one slew pin open, and
-the run of its mend, eco-g3c-fix3b, had passed `electrical` and had not ended at this commit.
-Each open item stands in `signoff/pending` and under *Open items*.
+`hrq_eco` was not judged in it. The ECO on g3c with a repeater halfway along each posting output
+wire (eco-g3c-fix3b) ends **SIGNOFF PASS** in `signoff run signoff/hrq_eco.toml` whole (30 checks,
+eco-g3c-fix3b-whole), and its views read within 10 ps at every corner. The design is **not signed
+off**: the clock tree's inner pins miss the slew limit (a tree with trunk repeaters is in trial,
+off in the flow), and `make signoff` has not yet run to its end as one command. Each open item
+stands in `signoff/pending` and under *Open items*.
 
 The runs in the table (all of them in `runs/index.rst`, with a record of each):
 
@@ -38,26 +39,29 @@ The runs in the table (all of them in `runs/index.rst`, with a record of each):
   count that g3c was built with (`runs/clean_rebuild.rst`); it repeated g3c stage by stage.
 - g3c-whole-rec, `signoff run signoff/hrq.toml -D layout_variant=g3c -D synth_variant=g3c
   --record` whole on 0351330, which wrote the base's figures to `runs/signoff.csv`.
-- eco-g3c-fix2, `make eco ECO_FROM=g3c` on eed4323, which buffers every moved posting port;
-  eco-g3c-fix2-whole, `signoff run signoff/hrq_eco.toml -D base_variant=g3c -D eco_home=...
-  --record` whole on it, which wrote the ECO's figures (`runs/eco_port_buffers.rst`); eco-g3c,
-  the ECO before the port buffers (`runs/eco_on_g3c.rst`).
-- rv-g3c and rv-eco-g3c-fix2, `make read-views` on each revision's views from `make handoff`.
+- eco-g3c-fix3b, `make eco ECO_FROM=g3c` on 8fbebc0, which buffers every moved posting port and
+  puts a repeater halfway along each posting output wire; eco-g3c-fix3b-whole, `signoff run
+  signoff/hrq_eco.toml -D base_variant=g3c -D eco_home=...` whole on it, from 5dc7aa4
+  (`runs/eco_port_buffers.rst`); eco-g3c-fix2, the same ECO without the repeaters, and
+  eco-g3c-fix2-whole, its run with `--record`, which wrote the ECO's figures to
+  `runs/signoff.csv`; eco-g3c, the ECO before the port buffers (`runs/eco_on_g3c.rst`).
+- rv-g3c and rv-eco-g3c-fix3b, `make read-views` on each revision's views from `make handoff`;
+  scan-eco-g3c-fix3b, `scripts/scan_shift` on eco-g3c-fix3b's netlist.
 - fn-aim, the bench, coverage and mutant draw on the frozen RTL; ci-31d5c0e, `.ci/run` on a clean
   clone of 31d5c0e with an empty HOME.
 
 | Target (the specification's) | Base `hrq` | ECO `hrq_eco` | Runs |
 |---|---|---|---|
-| Whole sign-off run, `signoff run` | SIGNOFF PASS, 28 checks, on g3c and again on the clean rebuild | eco-g3c-fix2: SIGNOFF FAIL, 28 pass, `electrical` open on one slew pin, `record` failed only on its stale pending row after writing the ECO's figures; eco-g3c-fix3b: `electrical` passes, the run had not ended at this commit | g3c-whole-rec, rel-eed4323, eco-g3c-fix2-whole |
-| Core clock 900 MHz, setup at sign-off in both modes at SS, TT and FF | met: +0.3 ps at SS, +210.8 ps at TT, +298.5 ps at FF (`func`); `shift` +599.0 ps at SS | met: +25.1 ps at SS, +195.8 ps at TT, +266.3 ps at FF; `shift` +599.0 ps at SS | g3c-whole-rec, eco-g3c-fix2-whole |
-| Hold at sign-off in both modes at SS, TT and FF | met: +2.4 ps at SS, +2.3 ps at TT, +0.15 ps at FF, the same in `shift` | met: +8.6 ps at SS, +5.3 ps at TT, +2.8 ps at FF, the same in `shift` | g3c-whole-rec, eco-g3c-fix2-whole |
+| Whole sign-off run, `signoff run` | SIGNOFF PASS, 28 checks, on g3c and again on the clean rebuild | SIGNOFF PASS, 30 checks, on eco-g3c-fix3b (`record` 20 of 20 against eco-g3c-fix2-whole's figures); eco-g3c-fix2 before it: 28 pass, `electrical` open on one slew pin | g3c-whole-rec, rel-eed4323, eco-g3c-fix3b-whole, eco-g3c-fix2-whole |
+| Core clock 900 MHz, setup at sign-off in both modes at SS, TT and FF | met: +0.3 ps at SS, +210.8 ps at TT, +298.5 ps at FF (`func`); `shift` +599.0 ps at SS | met: +25.1 ps at SS, +194.8 ps at TT, +267.8 ps at FF; `shift` +599.0 ps at SS | g3c-whole-rec, eco-g3c-fix3b-whole |
+| Hold at sign-off in both modes at SS, TT and FF | met: +2.4 ps at SS, +2.3 ps at TT, +0.15 ps at FF, the same in `shift` | met: +8.5 ps at SS, +5.3 ps at TT, +2.8 ps at FF, the same in `shift` | g3c-whole-rec, eco-g3c-fix3b-whole |
 | Clock-pin slew within 60 ps at TT | 37.4 ps at the worst register clock pin; `make report-clock` finds 17 pins inside the tree over 60 ps at TT (54 at SS, worst 225.7 ps at a trunk buffer input; pending `clock_slew`) | 37.4 ps (the tree is the base's) | g3c-whole-rec, g3c (`make report-clock`) |
 | Port registers within 5% of the period (55.6 ps) of the mean clock arrival | 49.1 ps at SS, 38.4 ps at TT, 34.1 ps at FF | 49.1 ps at SS | g3c-whole-rec |
 | `clk` skew within 110 ps at SS (the specification's clock budget) | 97.3 ps routed, after the final stage's clock swaps; 128.5 ps at global route | 97.3 ps | g3c-whole-rec, g3 |
 | Macros clocked 30 to 40 ps early at FF (R11) | 9 of 24 `clk` macro pins in the window, 11 3 to 26 ps early, 4 44 to 53 ps early, none late; hold met with 3,753 cells from the hold repair | the base's tree, held | g3c (`make report-clock`) |
 | Slew and capacitance within the Liberty and SDC limits | met: worst slew 309.9 ps at SS against 320 ps, worst load 14.7 fF against 23.0 fF | met with the halfway repeaters: `electrical` passes every item (eco-g3c-fix3b-whole); before them 1 pin over at SS, `eco_post_58/A` at 324.5 ps at the end of a 126 um posting output wire (eco-g3c-fix2-whole), and before the port buffers 2 pins at the moved inputs (eco-g3c-whole2) | g3c-whole-rec, eco-g3c-fix3b-whole, eco-g3c-fix2-whole |
-| Routing without violations | none after eight iterations of the detailed route (g3); `routing` passes | `routing` passes; the router's own count is 663 markers after 30 passes (pending `eco_route`) | g3, g3c-whole-rec, eco-g3c-fix2 |
-| Final netlist equal to the RTL (`rtl`) | passes: 83,207 compare points, 4 of them on 20,000 random cycles | passes, the same counts | g3c-whole-rec, eco-g3c-fix2-whole |
+| Routing without violations | none after eight iterations of the detailed route (g3); `routing` passes | `routing` passes; the router's own count is 926 markers after 30 passes (pending `eco_route`) | g3, g3c-whole-rec, eco-g3c-fix3b |
+| Final netlist equal to the RTL (`rtl`) | passes: 83,207 compare points, 4 of them on 20,000 random cycles | passes, the same counts | g3c-whole-rec, eco-g3c-fix3b-whole |
 | Completion events per cycle at least 1.0; request and response entries at least 0.5 | 1.000, 0.500, 0.500 | the same RTL | g3c-whole-rec, rel-eed4323 (`bench`, `goals`) |
 | Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | the same RTL | reply-intake unit bench, g3c-whole-rec |
 | Planned size 108,000 synthesized cells (ceiling 216,000) | 108,584 synthesized (98,118 by `size`, buffers and ties aside), 119,424 placed, 130,712 final | 130,724 final | g3c-whole-rec, g3c (`make report-final`) |
@@ -65,14 +69,14 @@ The runs in the table (all of them in `runs/index.rst`, with a record of each):
 | Starting utilization 50%, 4:1 strip | 50.5% at the floorplan, 54.6% final; core 608.90 x 152.55 um | 54.6% final | g3c (`make report-final`) |
 | Die area at most 96,200 um2 | 96,163 um2 | the same outline | g3c-whole-rec (`goals`) |
 | Layers M1 to M7 | M2 to M7 carry the wires; `make check-floorplan` holds the layers and the outline | the same | g3c-whole-rec, ci |
-| IR drop within 3% | 2.52% (15.8 mV, VSS, at the free list 1 RAM) | 1.27% (8.0 mV) | g3c-whole-rec, eco-g3c-whole2 |
-| DRC, LVS, power | pass (drc on 199 of 992 windows), pass, 156.7 mW at SS on the workload run | pass, pass, 156.7 mW | g3c-whole-rec, eco-g3c-fix2-whole |
+| IR drop within 3% | 2.52% (15.8 mV, VSS, at the free list 1 RAM) | 1.27% (8.0 mV) | g3c-whole-rec, eco-g3c-fix3b-whole |
+| DRC, LVS, power | pass (drc on 199 of 992 windows), pass, 156.7 mW at SS on the workload run | pass, pass, 156.7 mW | g3c-whole-rec, eco-g3c-fix3b-whole |
 | Testbench, twelve runs; coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | all pass on the RTL and the synthesized and final netlists; 99.9% lines, 99.6% branches; 28 of 30 and 19 of 20 | the same RTL | g3c-whole-rec |
-| Scan shift through every chain | 17 of 17 chains on the final netlist | 17 of 17 chains on the ECO's netlist | g3c and rel-eed4323 (`make scan-shift`), eco-g3c (`scripts/scan_shift`) |
+| Scan shift through every chain | 17 of 17 chains on the final netlist | 17 of 17 chains on the ECO's netlist | g3c and rel-eed4323 (`make scan-shift`), scan-eco-g3c-fix3b (`scripts/scan_shift`) |
 | No control output unknown after reset (four-state) | 0 unknown over 582 `clk` and 63 `pclk` samples | the same RTL | `make reset-xcheck` on the RTL of this release |
-| Hand-off views read at a top within 10 ps of flat timing | every one of 890 input and 488 output figures within 10 ps at SS, TT and FF | every one of 890 input and 488 output figures within 10 ps at SS, TT and FF (rv-eco-g3c, before the port buffers: up to 68 posting outputs over) | rv-g3c, rv-eco-g3c-fix2 |
-| ECO: posting pins in the western quarter of the north edge; exchange-engine links at 500 ps | -- | 337 posting pins moved by -126.24 um, east end at 154.20 um against the quarter's 154.28 um; 500 ps read on every `xs_*` and `xc_*` port; a `BUFx4` at each of the 323 posting pins that no tie cell holds | eco-g3c, eco-g3c-fix2 |
-| ECO: at most 4% of the instances added or resized and 2% moved | -- | 349 added and 382 resized (0.56% together), none moved; a copy with 3.04% moved is rejected | eco-g3c-fix2 (`scripts/eco_count.tcl`), eco-g3c (`make eco-count-bad`) |
+| Hand-off views read at a top within 10 ps of flat timing | every one of 890 input and 488 output figures within 10 ps at SS, TT and FF | every one of 890 input and 488 output figures within 10 ps at SS, TT and FF (rv-eco-g3c, before the port buffers: up to 68 posting outputs over) | rv-g3c, rv-eco-g3c-fix3b |
+| ECO: posting pins in the western quarter of the north edge; exchange-engine links at 500 ps | -- | 337 posting pins moved by -126.24 um, east end at 154.20 um against the quarter's 154.28 um; 500 ps read on every `xs_*` and `xc_*` port; a `BUFx4` at each of the 323 posting pins that no tie cell holds, and a `BUFx4` repeater halfway along each of the 318 posting output wires | eco-g3c, eco-g3c-fix3b |
+| ECO: at most 4% of the instances added or resized and 2% moved | -- | 653 added and 287 resized (0.72% together), none moved, of the base's 130,736; a copy with 3.04% moved is rejected | count-eco-g3c-fix3b (`scripts/eco_count.tcl`), eco-g3c (`make eco-count-bad`) |
 | CI within about 20 minutes | 5 of 5 steps in 486 s | -- | ci-31d5c0e |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so those
@@ -151,19 +155,17 @@ register that started 290 of the 400 worst setup endpoints at SS on base's globa
 The design is flat, so its sign-off timing is flat timing. Misses that `signoff` judges stand in
 `signoff/pending`, with the project's own open items under keys without a colon.
 
-- **The ECO does not sign off** (eco-g3c-fix2-whole, `runs/eco_port_buffers.rst`): with a buffer
-  at every moved posting port, its views read within 10 ps at every corner and 28 checks pass, but
-  one input of a posting output's port buffer sees 324.5 ps at SS against 320 ps, at the end of a
-  126 um wire from the base's `BUFx2` output buffer. The ECO now
-  puts a repeater halfway along each such wire (8fbebc0): on g3c (eco-g3c-fix3b) it adds 653 cells
-  and moves none, and its final stage finds no pin over the slew limit on the ECO's own extraction
-  (setup +25.1 ps at SS), with 926 router markers after 30 passes; its sign-off run's electrical
-  check passes every item (eco-g3c-fix3b-whole), and the run had not ended at this commit. The router's own count on eco-g3c-fix2 ends at 663 markers along
-  the posting nets' new path while `signoff`'s routing and drc checks pass (pending `eco_route`):
-  the incremental global router takes no usage from the standing wires (*Timing ECO on the closed
-  base*). `runs/signoff.csv`'s `hrq_eco` row comes from eco-g3c-fix2-whole. Before the threshold
-  repair worked to 25 ps of slack, `signoff` timed eco-g3c's `post_awready` paths 21 ps worse than
-  the ECO's own extraction, a gap that was not traced.
+- **The ECO's router markers** (pending `eco_route`; `runs/eco_port_buffers.rst`): the ECO,
+  with a buffer at every moved posting port and a repeater halfway along each posting output
+  wire, signs off on g3c (eco-g3c-fix3b-whole, SIGNOFF PASS, 30 checks), but its detailed route
+  ends with 926 of the router's own markers after 30 passes (663 on eco-g3c-fix2) along the
+  posting nets' new path, while `signoff`'s routing and drc checks pass: the incremental global
+  router takes no usage from the standing wires (*Timing ECO on the closed base*).
+  `runs/signoff.csv`'s `hrq_eco` row comes from eco-g3c-fix2-whole, and eco-g3c-fix3b-whole's
+  figures lie within 2% of it. Before the threshold repair worked to 25 ps of slack, `signoff`
+  timed eco-g3c's `post_awready` paths 21 ps worse than the ECO's own extraction, a gap that was
+  not traced. The ECO has been signed off on g3c only; `make signoff` makes it again on the base
+  that it builds.
 - **Clock slew inside the tree** (pending `clock_slew`): `make report-clock` finds 54, 17 and 8
   clock network pins over 60 ps at SS, TT and FF on g3c and on the clean rebuild, all inside the
   `clk` tree (the trunk's first two segments, up to 225.7 ps at SS, and tap 8's leaf buffers); the
