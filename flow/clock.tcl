@@ -752,8 +752,12 @@ if {[dict size $tap_means] > 0} {
     lassign [hrq_tap_spread $tap_means] spread_slow spread_fast
     puts [format "clock: tap round %d, %d branches delayed by %.1f ps at SS and %.1f ps at FF, spread then %.1f and %.1f ps" \
       $round [llength $padded] $tap_step_slow $tap_step_fast $spread_slow $spread_fast]
-    # Stop once a round no longer narrows the spread at SS
-    if {$spread_slow >= $last_slow} break
+    # Stop once a round no longer narrows the spread at SS, from the second round on. The first
+    # round pads with a guessed step, and a branch whose buffer delays it by more than the guess
+    # passes the latest: in c5c, with 30.6 ps a buffer at SS against the guess of 18 ps, round 1
+    # widened the spread from 161.0 to 168.7 ps, the balancing stopped there, and the global route
+    # found 190.2 ps of skew at SS. The rounds after it pad by the measured step.
+    if {$round > 1 && $spread_slow >= $last_slow} break
   }
 }
 puts "clock: $tap_delay_buffers delay buffers in front of the tap branches"

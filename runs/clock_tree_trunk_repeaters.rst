@@ -156,3 +156,33 @@ by their load as well as their span is the next change to try; with the global
 route's figures about 5 ps below the routed ones on these leaves (g3 against
 g3c), the limit calls for them at or under about 50 ps here. The macro clock
 offsets moved out of their window at FF and are left to the aim's next pass.
+
+c5c: halving tree nets by their load
+------------------------------------
+
+c5c adds to c5b a third setting, ``HRQ_SPLIT_BUFFER_SINKS`` (f1795e8): a tree
+net that drives more tree buffers than it, and whose sinks see 50 ps or more at
+SS on the placement estimate, is halved whatever its span, the second half
+getting a copy of the driver. It ran as ``make grt FLOW_VARIANT=c5c
+PLACED_FROM=g3 HRQ_TRUNK_SEGMENT_UM=40 HRQ_TREE_SLEW_PS=45
+HRQ_SPLIT_BUFFER_SINKS=8`` on f1795e8, and ``make report-grt-timing
+FLOW_VARIANT=c5c`` (``runs/excerpts/c5c_tree_grt.txt``):
+
+* The split step halved 20 nets in two passes (c5b: 9 in three).
+* ``clk``: 0 of 34,283 network pins over 60 ps, the worst 56.2 ps at a register
+  clock pin; ``pclk``: 0 over, worst 45.9 ps. Setup +33.7 ps, hold +4.1 ps
+  after the global route's repair.
+* Skew at SS 190.2 ps (insertion 444.1 to 634.4 ps), at FF 115.8 ps: the
+  balancing of the taps stopped after its first round. Its first round pads
+  every branch at least 13.5 ps (three quarters of a guessed 18 ps) earlier than
+  the latest with one ``BUFx4``; here each such buffer delayed its branch by
+  30.6 ps at SS, so branches that were 14 to 30 ps early passed the latest, the
+  spread widened from 161.0 to 168.7 ps, and the rule "stop once a round no
+  longer narrows the spread" ended the balancing with 24 delay buffers (c5b: 122
+  in nine rounds, its first round narrowing the spread by 0.2 ps).
+
+c5c is not routed: its skew is past the specification's clock budget of 110 ps
+at SS. The balancing now stops on a round that does not narrow the spread only
+from the second round on, since the first pads by a guessed step and the later
+ones by the measured one. In r10's tree (d0), the first round narrowed the spread
+from 173.4 to 153.2 ps, so the flow's own tree is unchanged by it.
