@@ -519,6 +519,16 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - *Clock tree with trunk repeaters*
+   * - c5c
+     - 992f184
+     - g3's placement, the tree stage of f1795e8 with c5b's settings and HRQ_SPLIT_BUFFER_SINKS=8, routed globally; no clk or pclk network pin over 60 ps (worst 56.2 ps at a register clock pin); skew 190.2 ps at SS, the balancing of the taps stopped after its first round; not routed
+     - +33.7 (global route)
+     - 0.0
+     - +4.1 (global route)
+     - 0
+     - --
+     - --
+     - *Clock tree with trunk repeaters*
    * - ci-c853e84
      - 992f184
      - global placement without the timing-driven rounds, with checks and the early sign-off run; ``.ci/run`` passed in 782 s
