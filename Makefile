@@ -176,6 +176,20 @@ model-broken:
 reset-xcheck:
 	scripts/reset_xcheck
 
+# resets taken as data
+# The bad case answers a pending core register access from the raw core reset, as the APB completer
+# once did, and must fail.
+.PHONY: reset-data-check reset-data-check-bad
+reset-data-check:
+	scripts/reset_data_check
+
+reset-data-check-bad:
+	rm -rf build/reset_data_check_bad && mkdir -p build/reset_data_check_bad/rtl
+	cp rtl/*.sv build/reset_data_check_bad/rtl/
+	sed -i 's/apb_pslverr <= core_rst_seen;/apb_pslverr <= core_rst;/' build/reset_data_check_bad/rtl/hrq_apb.sv
+	grep -q 'apb_pslverr <= core_rst;' build/reset_data_check_bad/rtl/hrq_apb.sv
+	! RTL_DIR=$(CURDIR)/build/reset_data_check_bad/rtl OUT=$(CURDIR)/build/reset_data_check_bad/out scripts/reset_data_check
+
 # landing checks, as the README gives them
 .PHONY: ci bench
 ci:

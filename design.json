@@ -79,7 +79,7 @@
    "+test=interrupts +seed=9",
    "+test=errors +seed=10",
    "+test=ring_limit +seed=11",
-   "+test=random_order +seed=12"
+   "+test=msix_stall +seed=13"
   ]
  },
  "spec": "doc/specification.rst",

@@ -546,3 +546,49 @@ eco-g3c-whole2 and the ECO's read views (*Clock tree with trunk repeaters* and
        slew pin on the ECO's own extraction after routing; eco-g3c-fix3b-whole:
        SIGNOFF PASS hrq_eco, 30 checks, views within 10 ps at every corner
        (rv-eco-g3c-fix3b).
+   * - R36
+     - COALESCE lowered between two takes of one queue (4 to 3, the second
+       pick made while the first take, of four, is in flight): the read for
+       the second pick covers twice the new setting from the old head, six
+       banks, while the take moves the head by four, so the second entry
+       carries an unread bank's stale word and the last submission is retired
+       without a record.
+     - Serious
+     - A pick that follows a take of its own queue reads ``window_limit`` plus
+       the current limit in banks, the limit of the take in flight plus its
+       own.
+     - Bench run ``ring_limit`` (seed 11), which goes on to lower COALESCE
+       4 to 3, 3 to 2, 2 to 1 and 4 to 1 in every cycle around two takes:
+       fails on the RTL before the mend (queue 44, record 2 stale at 4 to 3)
+       and passes after it.
+   * - R37
+     - ``msix_ready`` held low while a second vector waits in the arbiter's
+       candidate register: the vector was granted at the pick, so records
+       acknowledged during the stall count as pending again and its timer
+       runs out, and it is announced a second time 16 cycles after its first
+       interrupt, for records that the first already covered.
+     - Serious
+     - The arbiter grants a vector when the output register takes it, and
+       masks its request while it waits as the candidate.
+     - Bench run ``msix_stall`` (seed 13) and the reference model's check
+       that every interrupt follows a write response of its vector: fail on
+       the arbiter before the mend, pass after it.
+   * - R38
+     - ``rst_n`` falling just before a ``pclk`` edge while a core register
+       access waits: the APB completer took the asynchronously asserted core
+       reset as data into ``pready_reg``, ``apb_pslverr`` and ``apb_prdata``,
+       so the access could end OKAY with the previous access's word, and
+       ``apb_pready`` could come from a metastable flop. The context banks
+       read the core reset in their drain decision for the write buffers,
+       which they keep through a reset.
+     - Serious
+     - STATUS[0], the start of a core access and its answer read a two-flop
+       ``pclk`` copy of the core reset, and the bridge's answer is read two
+       cycles late, once that copy has settled. The banks' drain decision
+       reads only the sweep, and their RAM port and sweep registers take no
+       reset, so a drain launched as the reset arrives completes.
+     - ``make reset-data-check``: no register or macro input outside the
+       reset synchronizers takes an asynchronously asserted reset as data,
+       except as its own synchronous reset. It finds 41 such inputs on the
+       RTL before the mend and none after; ``make reset-data-check-bad``
+       fails on a copy that answers from the raw core reset.

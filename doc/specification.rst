@@ -84,7 +84,9 @@ Performance
      - Condition
    * - Completion events (``events_per_cycle``)
      - 1.0 per cycle
-     - Uniform mix of exchanges, including back-to-back events to one exchange
+     - Uniform mix of exchanges: each event goes to an exchange of the next
+       context bank in turn (OX_ID[2:0]), or repeats the exchange of the event
+       before it
    * - Request entries (``request_entries_per_cycle``)
      - 0.5 per cycle
      - Offered load above the rate
@@ -438,8 +440,8 @@ cycle, because an initial write reaches the bank one cycle after request intake
 issues it. An initial write therefore never takes an entry that an event in
 flight may need.
 
-On a uniform mix at one event a cycle, with or without back-to-back events to
-one exchange, a bank is read in at most one cycle of eight, and the buffers
+On the uniform mix of section Performance at one event a cycle, with or without
+back-to-back events to one exchange, a bank is read in at most one cycle of eight, and the buffers
 drain faster than they fill. A stream that reads one bank in every cycle fills
 that bank's buffer, and ``xc_ready`` then falls until it drains.
 
@@ -500,8 +502,9 @@ rate of one entry in two cycles, so it refills the coalescing buffer after a
 pause in records. A take
 decided one cycle after another take of the same queue starts past the records
 of that take, so one queue can also be served in consecutive cycles. The read
-then covers twice the COALESCE setting in banks, because the head can move by
-that much before the take is decided.
+then covers the COALESCE setting of the take in flight plus the current setting
+in banks, because the head can move by the first before the take is decided.
+The two settings differ when COALESCE changes between the two picks.
 
 The coalescer does not wait for a full entry. It packs what is ready, so at low
 load every response entry carries one record. The unused records of an entry
@@ -540,8 +543,10 @@ For an enabled queue, posting reads the ring base and size from queue state 1
 and writes the entry at the queue's tail, with the queue's phase in every valid
 record. The tail and phase of every queue are flip-flops. They return to 0 and
 1 while the queue is disabled, but never while posting still holds an entry of
-that queue that passed its enable check, from the decision register on. Such an entry takes the tail and phase
-that the queue had, even when ``presetn`` clears the enable under it. The other
+that queue that passed its enable check, from the decision register on. Such an
+entry takes the tail and phase that the queue had, even when ``presetn`` clears
+the enable under it. Software enables the queue again only when its
+QUEUE_ACTIVE bit reads 0, after posting has let go of such an entry. The other
 ring rules are given in *Sibuyan-HRQ interface*, section Response entry.
 
 Posting keeps its outstanding bursts in a FIFO that holds each burst's queue,
@@ -586,19 +591,23 @@ taken as 1. A larger gain averages over more ticks. The timer counts down by
 one at each tick until it reaches 0.
 
 A vector requests an interrupt when pending is not zero and its timer is 0.
-When the MSI-X arbiter takes the request, pending is cleared and the timer is
-loaded with the holdoff length:
+When the MSI-X arbiter takes the request into the ``msix`` output register,
+pending is cleared and the timer is loaded with the holdoff length. A vector
+that the arbiter has picked and that waits for the output register is masked
+and keeps counting pending records, which its interrupt then announces.
+The holdoff length is:
 
 ``holdoff = clamp(min_holdoff + (estimate >> 4), min_holdoff, max_holdoff)``
 
 where ``min_holdoff`` is MODERATION[7:0] and ``max_holdoff`` is
-MODERATION[15:8]. A rising completion rate therefore lengthens the holdoff and
+MODERATION[15:8]. If ``min_holdoff`` is above ``max_holdoff``, the holdoff is
+``max_holdoff``. A rising completion rate therefore lengthens the holdoff and
 reduces the interrupt rate, and at low load the holdoff returns to its minimum.
 With the reset value of MODERATION, a tick is 64 cycles (71 ns) and the holdoff
 lies between 0 and 16 ticks (1.14 us).
 
-Records of a write response that arrives in the cycle when the arbiter takes the
-vector count toward the next interrupt. The arbiter serves the requesting
+Records of a write response that arrives in the cycle when the vector's
+interrupt appears at ``msix_valid`` count toward the next interrupt. The arbiter serves the requesting
 vectors round robin into the ``msix`` output register. A vector number at or
 above ``NUM_VECTORS`` raises no interrupt, and its records are not counted.
 
@@ -677,6 +686,16 @@ Every other register has a synchronous reset or none, because the ASAP7 scan
 flip-flops have no asynchronous reset. A clock gate opens while its domain is in
 reset, so gated registers see their reset.
 
+A reset that asserts with its pin can arrive at any time in a clock cycle, so
+no register takes it as data, only as its own synchronous reset. The APB
+completer reads the core reset through a two-flop synchronizer of its own for
+STATUS[0], for the start of a core register access and for the answer to one,
+and takes the bridge's answer two ``pclk`` cycles late, after that copy has
+settled. The bridge's toggles are still cleared by the core reset itself. The
+context banks keep their write buffers through a reset, so their drain
+decision does not read the reset, and their RAM port and sweep registers take
+none. A drain launched in the cycle where the reset arrives then completes.
+
 While either domain is in reset, both toggles of the bridge are held clear and
 an APB access to a core register ends with ``apb_pslverr``. No port accepts a
 transfer while the logic behind it is in reset. ``hreq_ready``, ``xc_ready``
@@ -727,7 +746,9 @@ phase 1. A reset of the APB domain alone clears every queue enable, so the core
 then discards new requests and the response entries of every queue. The
 exchanges in flight still run to their end. A core register access that is
 pending when either reset arrives ends with ``apb_pslverr``, or is abandoned if
-the APB domain itself is reset. In the second case a write may or may not have
+the APB domain itself is reset. An access that ends by the fourth ``pclk``
+rising edge after ``rst_n`` falls may instead end with the answer that the core
+gave before the reset. In the second case a write may or may not have
 taken effect.
 
 ``rst_n`` is shared with the core-clock port logic of the host DMA engine and

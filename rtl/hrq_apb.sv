@@ -44,6 +44,8 @@ module hrq_apb
   logic        waiting;
   logic        sweep_done_apb;
   logic        local_write;
+  logic        core_rst_seen;
+  logic [1:0]  done_delay;
 
   // Decode the word address
   assign word = apb_paddr[11:2];
@@ -58,7 +60,7 @@ module hrq_apb
     local_rdata = '0;
     case (word)
       REG_ID[11:2]: local_rdata = ID_VALUE;
-      REG_STATUS[11:2]: local_rdata = {30'd0, sweep_done_apb, core_rst};
+      REG_STATUS[11:2]: local_rdata = {30'd0, sweep_done_apb, core_rst_seen};
       REG_QUEUE_ENABLE_LO[11:2]: local_rdata = queue_enable_apb[31:0];
       REG_QUEUE_ENABLE_HI[11:2]: local_rdata = queue_enable_apb[63:32];
       REG_QST_ROW[11:2]: local_rdata = {23'd0, bridge_qst_select, 2'd0, bridge_qst_row};
@@ -79,8 +81,33 @@ module hrq_apb
     .q   (sweep_done_apb)
   );
 
+  // Synchronize the core reset. core_rst asserts with the pin, at any time in a
+  // pclk cycle, so STATUS[0], the start of a core access and the answer to one
+  // read this copy, which reads 1 during presetn too. core_rst itself still
+  // clears the bridge's toggles.
+  hrq_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_reset_sync (
+    .clk (pclk),
+    .rst (prst),
+    .d   (core_rst),
+    .q   (core_rst_seen)
+  );
+
+  // Delay the bridge's answer by the two stages of that copy. At the pclk edge
+  // where core_rst arrives, the bridge flops that it clears may take it at that
+  // edge or at the next, and their mix can show an answer in the cycle after.
+  // By the time that answer is read here, core_rst_seen is set, and decides.
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      done_delay <= '0;
+    end else begin
+      done_delay <= {done_delay[0], bridge_done};
+    end
+  end
+
   // Start a core access, unless either domain is in reset
-  assign bridge_start = start & is_core & !core_rst;
+  assign bridge_start = start & is_core & !core_rst_seen;
   assign bridge_write = apb_pwrite;
   assign bridge_word = word;
   assign bridge_wdata = apb_pwdata;
@@ -97,11 +124,11 @@ module hrq_apb
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else if (waiting) begin
-      if (core_rst | bridge_done) begin
+      if (core_rst_seen | done_delay[1]) begin
         waiting <= 1'b0;
         pready_reg <= 1'b1;
-        apb_pslverr <= core_rst;
-        apb_prdata <= (core_rst | apb_pwrite) ? 32'd0 : bridge_rdata;
+        apb_pslverr <= core_rst_seen;
+        apb_prdata <= (core_rst_seen | apb_pwrite) ? 32'd0 : bridge_rdata;
       end
     end else if (bridge_start) begin
       waiting <= 1'b1;

@@ -138,7 +138,10 @@ module hrq_ctx_bank
 
   // The buffers keep their entries through a reset and drain nothing until the
   // sweep has read every row through them, so a reuse count held only here is kept.
-  assign hold = rst || sweep_active;
+  // The sweep is active from the first edge of a reset. A drain launched before
+  // that edge completes, because the RAM port and sweep registers below take no
+  // reset, so the launch and its write never see the reset differently.
+  assign hold = sweep_active;
 
   // Drain initial contexts first, because only two entries take them and they gate init_ready.
   always_comb begin
@@ -266,24 +269,16 @@ module hrq_ctx_bank
 
   // load the RAM port registers
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ram_ce <= 1'b0;
-      ram_we <= 1'b0;
-      ram_addr <= '0;
-      reading <= 1'b0;
-      drain_select <= '0;
+    ram_ce <= sweep_read || sweep_write || read_valid || drain;
+    ram_we <= sweep_write || drain;
+    reading <= read_valid && !sweep_read && !sweep_write;
+    drain_select <= launch;
+    if (sweep_read || sweep_write) begin
+      ram_addr <= sweep_row;
+    end else if (read_valid) begin
+      ram_addr <= read_row;
     end else begin
-      ram_ce <= sweep_read || sweep_write || read_valid || drain;
-      ram_we <= sweep_write || drain;
-      reading <= read_valid && !sweep_read && !sweep_write;
-      drain_select <= launch;
-      if (sweep_read || sweep_write) begin
-        ram_addr <= sweep_row;
-      end else if (read_valid) begin
-        ram_addr <= read_row;
-      end else begin
-        ram_addr <= drain_row;
-      end
+      ram_addr <= drain_row;
     end
   end
 
@@ -292,15 +287,9 @@ module hrq_ctx_bank
   // them into one register, which would then drive the write data selects of all eight banks.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sweep_writing <= 1'b0;
-      sweep_fetch <= 1'b0;
-      sweep_capture <= 1'b0;
-    end else begin
-      sweep_writing <= sweep_write;
-      sweep_fetch <= sweep_read;
-      sweep_capture <= sweep_fetch;
-    end
+    sweep_writing <= sweep_write;
+    sweep_fetch <= sweep_read;
+    sweep_capture <= sweep_fetch;
   end
 
   hrq_sram_256x128 u_ram (
@@ -314,13 +303,8 @@ module hrq_ctx_bank
 
   // register the buffer hit
   always_ff @(posedge clk) begin
-    if (rst) begin
-      data_phase <= 1'b0;
-      hit <= 1'b0;
-    end else begin
-      data_phase <= reading;
-      hit <= (reading || sweep_fetch) && |read_match;
-    end
+    data_phase <= reading;
+    hit <= (reading || sweep_fetch) && |read_match;
   end
 
   always_ff @(posedge clk) begin
@@ -337,9 +321,7 @@ module hrq_ctx_bank
 
   // capture the swept reuse count, the buffered word over the RAM word
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sweep_reuse <= '0;
-    end else if (sweep_capture) begin
+    if (sweep_capture) begin
       sweep_reuse <= (hit ? hit_data[CX_REUSE_LO +: REUSE_W] : ram_rdata[CX_REUSE_LO +: REUSE_W]) + REUSE_W'(SWEEP_REUSE_STEP);
     end
   end

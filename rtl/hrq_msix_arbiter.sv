@@ -25,13 +25,16 @@ module hrq_msix_arbiter #(
   logic                   candidate_valid;
   logic [5:0]             candidate_vector;
   logic                   msix_load;
+  logic                   take;
+  logic [NUM_VECTORS-1:0] candidate_onehot;
 
-  // Register the requests, masking a vector until its grant has cleared it
+  // Register the requests, masking a vector from its pick, while it waits as the
+  // candidate, until its grant has cleared it
   always_ff @(posedge clk) begin
     if (rst) begin
       request_reg <= '0;
     end else begin
-      request_reg <= request & ~winner & ~grant;
+      request_reg <= request & ~winner & ~(candidate_valid ? candidate_onehot : '0) & ~grant;
     end
   end
 
@@ -53,12 +56,17 @@ module hrq_msix_arbiter #(
 
   assign pick = !candidate_valid & (request_reg != '0);
 
+  // Grant the candidate when the output register takes it: the grant clears the
+  // vector's pending count and starts its holdoff, so records acknowledged while
+  // the candidate waits are announced by this interrupt.
+  assign take = msix_load & candidate_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       grant <= '0;
       priority_mask <= '0;
     end else begin
-      grant <= winner;
+      grant <= take ? candidate_onehot : '0;
       if (pick) begin
         priority_mask <= mask_next;
       end
@@ -79,6 +87,7 @@ module hrq_msix_arbiter #(
   always_ff @(posedge clk) begin
     if (pick) begin
       candidate_vector <= winner_index;
+      candidate_onehot <= winner;
     end
   end
 
@@ -97,7 +106,7 @@ module hrq_msix_arbiter #(
   always_ff @(posedge clk) begin
     if (rst) begin
       msix_vector <= '0;
-    end else if (msix_load & candidate_valid) begin
+    end else if (take) begin
       msix_vector <= candidate_vector;
     end
   end

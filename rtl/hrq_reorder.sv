@@ -176,10 +176,12 @@ module hrq_reorder
     end
   end
 
-  // A take of the picked queue in this cycle moves its head by up to the limit
-  // before the issue is decided, so read that many slots further.
+  // A take of the picked queue in this cycle moves its head before the issue is
+  // decided: a normal take by up to window_limit, the limit of the pick that it
+  // issues, and a bypass by one. Read that many slots further than the limit of
+  // this pick, which the take in flight may have been decided under another.
   assign pick_follows = (issue_valid && issue_queue == chosen_queue) || (s7_valid && s7_is_head && s7_queue == chosen_queue);
-  assign pick_reach = pick_follows ? {limit, 1'b0} : {1'b0, limit};
+  assign pick_reach = pick_follows ? {1'b0, window_limit} + {1'b0, limit} : {1'b0, limit};
 
   // A record write delays the pick only when it writes a bank that the pick
   // reads, or a slot of the picked queue, whose window would then be stale.

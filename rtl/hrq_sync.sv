@@ -1,7 +1,8 @@
 // Two-flop synchronizer
 
 module hrq_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic RESET_VALUE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -13,8 +14,8 @@ module hrq_sync #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      meta <= '0;
-      q <= '0;
+      meta <= {WIDTH{RESET_VALUE}};
+      q <= {WIDTH{RESET_VALUE}};
     end else begin
       meta <= d;
       q <= meta;

@@ -83,6 +83,7 @@ class scoreboard;
   longint acked_records [64];
   longint interrupts [64];
   longint first_ack_after_interrupt [64];
+  longint last_ack_cycle [64];
   longint last_interrupt_cycle [64];
 
   function new();
@@ -153,6 +154,7 @@ class scoreboard;
       acked_records[v] = 0;
       interrupts[v] = 0;
       first_ack_after_interrupt[v] = -1;
+      last_ack_cycle[v] = -1;
       last_interrupt_cycle[v] = -1;
     end
   endfunction
@@ -486,6 +488,7 @@ class scoreboard;
     vector = qvec[queue];
     if (vector >= num_vectors) return;
     acked_records[vector] += count;
+    last_ack_cycle[vector] = now;
     if (first_ack_after_interrupt[vector] < 0) first_ack_after_interrupt[vector] = now;
   endfunction
 
@@ -507,6 +510,16 @@ class scoreboard;
                      now, interrupts[vector], vector, acked_records[vector]));
       return;
     end
+
+    // The arbiter takes a vector as it enters the msix output register, so every interrupt needs a
+    // write response after the previous one. A response up to four cycles before the previous
+    // interrupt may still count toward this one, because it reaches the vector late.
+    if (last_interrupt_cycle[vector] >= 0 && last_ack_cycle[vector] < last_interrupt_cycle[vector] - 4) begin
+      fail($sformatf("cycle %0d: vector %0d announced again with no new records: its last write response was at cycle %0d, before its interrupt at cycle %0d",
+                     now, vector, last_ack_cycle[vector], last_interrupt_cycle[vector]));
+      return;
+    end
+
     if (last_interrupt_cycle[vector] >= moderation_since && min_holdoff > 1) begin
       spacing = now - last_interrupt_cycle[vector];
       if (spacing < longint'(min_holdoff - 1) * spacing_tick_cycles) begin

@@ -986,20 +986,24 @@ module hrq_tb;
     u_memory.w_ready_percent = 85;
     u_memory.b_delay_max = 20;
     u_msix.ready_percent = 70;
-    if (seed % 2 == 0) begin
-      u_engine.xs_ready_percent = 50;
-      u_memory.aw_ready_percent = 50;
-      u_memory.w_ready_percent = 60;
-      u_memory.b_ready_percent = 70;
-      u_engine.offer_percent = 60;
-      u_host.idle_percent = 20;
-    end
-    foreach (coalesce_values[epoch]) begin
-      set_coalesce(coalesce_values[epoch]);
-      u_memory.read_delay = $urandom_range(40);
-      run_traffic(700, 30000);
-      check_counters();
-      $display("[%0d] epoch %0d with COALESCE %0d done", cycle, epoch, coalesce_values[epoch]);
+
+    // epochs with quick handshakes, then with slow ones and host gaps
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant == 1) begin
+        u_engine.xs_ready_percent = 50;
+        u_memory.aw_ready_percent = 50;
+        u_memory.w_ready_percent = 60;
+        u_memory.b_ready_percent = 70;
+        u_engine.offer_percent = 60;
+        u_host.idle_percent = 20;
+      end
+      foreach (coalesce_values[epoch]) begin
+        set_coalesce(coalesce_values[epoch]);
+        u_memory.read_delay = $urandom_range(40);
+        run_traffic(700, 30000);
+        check_counters();
+        $display("[%0d] variant %0d epoch %0d with COALESCE %0d done", cycle, variant, epoch, coalesce_values[epoch]);
+      end
     end
     u_msix.ready_percent = 100;
     check_interrupts_settled();
@@ -2025,7 +2029,7 @@ module hrq_tb;
       wait_cycles(100);
       u_msix.record_served = 1'b0;
       served = u_msix.served;
-      // Count the first vector after the release as served. The arbiter may have taken it
+      // Count the first vector after the release as served. The arbiter may have picked it
       // before the sink opened, and the output register can hold a second one ahead of it.
       for (int i = 0; i < served.size(); i++) begin
         int vector;
@@ -2075,6 +2079,147 @@ module hrq_tb;
     check_counters();
   endtask
 
+  // waits on the msix port and the write responses
+  task automatic wait_presented(input int vector, input int timeout);
+    int waited;
+    waited = 0;
+    while (!(msix_valid && msix_vector == 6'(vector)) && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("cycle %0d: vector %0d not on msix within %0d cycles", cycle, vector, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_acked(input int vector, input longint records, input int timeout);
+    int waited;
+    waited = 0;
+    while (model.acked_records[vector] < records && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("cycle %0d: vector %0d has %0d records acknowledged, expected %0d", cycle, vector,
+                       model.acked_records[vector], records));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_interrupts(input int vector, input longint count, input int timeout);
+    int waited;
+    waited = 0;
+    while (u_msix.interrupt_count[vector] < count && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("cycle %0d: vector %0d has %0d interrupts, expected %0d", cycle, vector,
+                       u_msix.interrupt_count[vector], count));
+        return;
+      end
+    end
+  endtask
+
+  // Hold msix_ready while one vector waits in the output register and a second one gathers
+  // records behind it. The second vector is announced once for all of them when it enters the
+  // output register, and its holdoff runs from there.
+  task automatic test_msix_stall();
+    int stalled_queue;
+    int behind_queue;
+    int stalled_vector;
+    int behind_vector;
+    int number;
+    int stall_tail;
+    longint acked;
+    longint stalled_count;
+    longint behind_count;
+    longint first_cycle;
+    longint spacing;
+    max_cycles = 40000;
+    startup(4, 5);
+    set_queue_enables(64'hC);
+    set_coalesce(1);
+    set_moderation(2, 2, 1, 64);
+    u_engine.auto_events = 1'b0;
+
+    for (int round = 0; round < 8 && !failed; round++) begin
+      stalled_queue = (round % 2 == 0) ? 2 : 3;
+      behind_queue = 5 - stalled_queue;
+      stalled_vector = model.vector_of(stalled_queue);
+      behind_vector = model.vector_of(behind_queue);
+      stalled_count = u_msix.interrupt_count[stalled_vector];
+      behind_count = u_msix.interrupt_count[behind_vector];
+
+      // open one exchange on the stalled queue and four behind it
+      submit(make_request(stalled_queue, 0));
+      for (int i = 0; i < 4; i++) submit(make_request(behind_queue, 0));
+      wait_open(5, 2000);
+
+      // stall the port with the first vector in the output register
+      u_msix.hold_off = 1'b1;
+      wait_cycles(2);
+      u_engine.finish_exchange(open_in_order(stalled_queue, 0), 0);
+      wait_presented(stalled_vector, 1000);
+
+      // three records of the second vector arrive during the stall
+      wait_cycles(38);
+      acked = model.acked_records[behind_vector];
+      for (int i = 0; i < 3; i++) begin
+        number = open_in_order(behind_queue, i);
+        if (number < 0) begin
+          fail($sformatf("queue %0d has no open exchange %0d to finish", behind_queue, i));
+          return;
+        end
+        u_engine.finish_exchange(number, (i == 2) ? 3 : 0);
+      end
+      wait_acked(behind_vector, acked + 3, 1000);
+
+      // Release the port at a different time in each round. A holdoff started while the vector
+      // waited would run out before the release in some rounds and after it in others.
+      stall_tail = 20 + 45 * ((round + 1) % 4);
+      wait_cycles(stall_tail);
+      u_msix.hold_off = 1'b0;
+      wait_interrupts(behind_vector, behind_count + 1, 200);
+      first_cycle = model.last_interrupt_cycle[behind_vector];
+
+      // One more record, inside the holdoff in the later rounds. In the first four it follows the
+      // holdoff, so any interrupt before it repeats the three records.
+      if (round < 4) begin
+        wait_cycles((model.max_holdoff + 1) * model.tick_cycles);
+        if (u_msix.interrupt_count[behind_vector] != behind_count + 1)
+          fail($sformatf("cycle %0d: vector %0d announced its three records of the stall %0d times, expected once",
+                         cycle, behind_vector, u_msix.interrupt_count[behind_vector] - behind_count));
+      end
+      number = open_in_order(behind_queue, 0);
+      if (number < 0) begin
+        fail($sformatf("queue %0d has no open exchange for its fourth record", behind_queue));
+        return;
+      end
+      u_engine.finish_exchange(number, 0);
+      wait_acked(behind_vector, acked + 4, 1000);
+      if (u_msix.interrupt_count[behind_vector] != behind_count + 1)
+        fail($sformatf("cycle %0d: vector %0d announced its three records of the stall %0d times, expected once",
+                       cycle, behind_vector, u_msix.interrupt_count[behind_vector] - behind_count));
+      wait_interrupts(behind_vector, behind_count + 2, (model.max_holdoff + 2) * model.tick_cycles + 200);
+      spacing = model.last_interrupt_cycle[behind_vector] - first_cycle;
+
+      // settle before the next round
+      wait_drained(4000);
+      wait_cycles((model.max_holdoff + 2) * model.tick_cycles);
+      if (u_msix.interrupt_count[stalled_vector] != stalled_count + 1)
+        fail($sformatf("vector %0d raised %0d interrupts for one record, expected 1", stalled_vector,
+                       u_msix.interrupt_count[stalled_vector] - stalled_count));
+      if (u_msix.interrupt_count[behind_vector] != behind_count + 2)
+        fail($sformatf("vector %0d raised %0d interrupts in round %0d, expected 2", behind_vector,
+                       u_msix.interrupt_count[behind_vector] - behind_count, round));
+      $display("[%0d] round %0d: vector %0d waited %0d cycles behind vector %0d, announced its 3 records once at cycle %0d and one more %0d cycles later",
+               cycle, round, behind_vector, stall_tail, stalled_vector, first_cycle, spacing);
+    end
+    check_counters();
+    check_interrupts_settled();
+  endtask
+
   task automatic test_errors();
     max_cycles = 120000;
     startup(16, 5);
@@ -2122,8 +2267,61 @@ module hrq_tb;
     check_counters();
   endtask
 
+  // Lower COALESCE while a backlog of one queue leaves the coalescer. The head finishes last, so
+  // its record goes alone and the rest follow in takes of that queue in consecutive cycles. The
+  // head's final event leaves one cycle later in each round, counted from the pclk edge before
+  // the APB write, so the write lands in every cycle around the takes of the old and new setting.
+  task automatic lower_coalesce(input int old_value, input int new_value, input int rounds);
+    int queue;
+    int backlog;
+    int head;
+    longint entries;
+    queue = 44;
+    backlog = old_value + new_value + 3;
+    entries = u_memory.entries_written;
+    $display("[%0d] COALESCE %0d to %0d, the head finished 0 to %0d cycles after the pclk edge before the write", cycle,
+             old_value, new_value, rounds - 1);
+    for (int delay = 0; delay < rounds && !failed; delay++) begin
+      set_coalesce(old_value);
+
+      // open the backlog and finish all but its head, back to back
+      for (int i = 0; i < backlog; i++) submit(make_request(queue, 0));
+      wait_open(backlog, 4000);
+      head = open_in_order(queue, 0);
+      for (int i = 1; i < backlog; i++) u_engine.finish_exchange(open_in_order(queue, i), 0);
+      wait_script(4000);
+      wait_cycles(16);
+
+      // finish the head while the write crosses into the core
+      @(posedge pclk);
+      fork
+        set_coalesce(new_value);
+        u_engine.finish_exchange(head, delay);
+      join
+      wait_drained(4000);
+    end
+    $display("[%0d] COALESCE %0d to %0d done: %0d rounds of %0d records of queue %0d in %0d entries", cycle, old_value,
+             new_value, rounds, backlog, queue, u_memory.entries_written - entries);
+  endtask
+
+  task automatic test_coalesce_lowering();
+    int old_values [4] = '{4, 3, 2, 4};
+    int new_values [4] = '{3, 2, 1, 1};
+    max_cycles = cycle + 60000;
+    u_engine.auto_events = 1'b0;
+    u_engine.offer_percent = 100;
+    u_engine.data_max = 4;
+    u_memory.read_delay = 0;
+    ring_region = {8'h00, 8'($urandom), 16'($urandom), 32'h0};
+    startup(0, 0);
+    configure_queue(44, 5, 0);
+    set_queue_enables(64'd1 << 44);
+    foreach (old_values[i]) lower_coalesce(old_values[i], new_values[i], 24);
+    check_counters();
+  endtask
+
   // one process for each test, which keeps the generated functions small
-  string test_names [$] = '{"workload", "back_to_back", "random_order", "rejects", "reset_core", "reset_apb", "reset_both", "queues", "interrupts", "errors", "ring_limit"};
+  string test_names [$] = '{"workload", "back_to_back", "random_order", "rejects", "reset_core", "reset_apb", "reset_both", "queues", "interrupts", "errors", "ring_limit", "msix_stall", "coalesce_lowering"};
 
   initial begin
     #0.001;
@@ -2218,8 +2416,26 @@ module hrq_tb;
 
   initial begin
     #0.002;
+    // The bench holds twelve runs, so its ring_limit run goes on to lower COALESCE.
     if (test_name == "ring_limit") begin
       test_ring_limit();
+      test_coalesce_lowering();
+      finish_test();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "msix_stall") begin
+      test_msix_stall();
+      finish_test();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "coalesce_lowering") begin
+      test_coalesce_lowering();
       finish_test();
     end
   end
