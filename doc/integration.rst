@@ -357,6 +357,10 @@ The block relies on two rules that software must keep:
    has consumed must never exceed the ring's entry count. Every response entry
    carries at least one record, so the rule keeps the unread entries within the
    ring.
+#. After you clear a queue's enable bit, or after ``presetn``, enable the queue
+   again only when its QUEUE_ACTIVE bit reads 0. Posting can still hold an
+   entry of the queue until then, and that entry takes the old tail while the
+   next one would take entry 0.
 
 A request sent to a disabled queue is discarded and never gets a record, so
 send none. To bring a queue up:
@@ -365,6 +369,7 @@ send none. To bring a queue up:
 #. Write the queue's two state rows through QST_ROW, QST_WDATA_LO, QST_WDATA_HI
    and QST_WRITE, and its QVEC.
 #. Set COALESCE and MODERATION if the reset values do not suit.
+#. Clear the queue's ring in host memory to 0.
 #. Set the queue's enable bit. Its ring then starts at entry 0 with phase 1.
 
 To change a queue, clear its enable bit, wait until its QUEUE_ACTIVE bit reads
@@ -372,8 +377,9 @@ To change a queue, clear its enable bit, wait until its QUEUE_ACTIVE bit reads
 
 After ``rst_n`` alone, every request that was in flight is lost without a
 response, and every ring restarts at entry 0 with phase 1 while the queue
-enables stay set. Reset your ring state to match. After ``presetn`` alone,
-every queue is disabled, so enable the queues again.
+enables stay set. Clear every ring and reset your ring state to match before
+you send new requests. After ``presetn`` alone, every queue is disabled. Bring
+each queue up again once its QUEUE_ACTIVE bit reads 0.
 
 Hand-off views
 --------------

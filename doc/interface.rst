@@ -8,7 +8,7 @@ completion events. Software configures the block over APB on the west edge, and
 the scan chains enter on the east edge. The units behind the ports are described
 in *Sibuyan-HRQ specification*.
 
-The top module has one parameter, ``NUM_VECTORS`` (default 32, legal 16 to
+The top module has one parameter, ``NUM_VECTORS`` (default 16, legal 16 to
 48), the number of MSI-X vectors that moderation serves.
 
 Ports
@@ -452,7 +452,9 @@ Completion record
      - Completion code: 0 good, 1 reserved field not zero (no exchange),
        2 sequence error, 3 aborted
    * - [92:88]
-     - Submission number
+     - Submission number. It counts the queue's requests from 0 after
+       ``rst_n``, modulo 32, and a disable, an enable or ``presetn`` does not
+       restart it.
    * - [98:93]
      - Queue
    * - [125:99]
@@ -484,7 +486,10 @@ Entry *t* of a ring is written at the ring's base plus 64 *t*. The tail starts
 at 0 when the queue is enabled and after ``rst_n``, advances by one for every
 posted entry and wraps after the last entry of the ring. An entry that passed
 its enable check just before the queue was disabled is still posted at the
-next tail, and the ring then restarts at entry 0 with the next enable.
+next tail. The tail and phase return to 0 and 1 only once posting holds no
+entry of the queue, which its QUEUE_ACTIVE bit reading 0 shows, so enable the
+queue again only then (*Sibuyan-HRQ integration notes*, section Software
+rules).
 
 Queue state rows
 ~~~~~~~~~~~~~~~~
@@ -654,7 +659,10 @@ and the core registers by ``rst_n``.
      - The core is in reset, as the APB domain sees it
    * - STATUS
      - [1]
-     - The sweep after ``rst_n`` is done, as the APB domain sees it
+     - The sweep after ``rst_n`` is done, as the APB domain sees it. After
+       ``presetn`` alone it reads 0 until the fourth ``pclk`` edge after
+       ``presetn`` rises, when the sweep state has passed its synchronizer
+       again, so the first access after ``presetn`` can read it as 0.
    * - QUEUE_ENABLE_LO
      - [31:0]
      - Bit *q* enables queue *q*
@@ -766,7 +774,10 @@ Resets at the ports
    * - ``apb_pready``
      - Low while the APB domain is in reset
    * - ``apb_pslverr``
-     - Set for a core register access that ends while STATUS[0] is 1
+     - Set for a core register access that ends after the fourth ``pclk``
+       rising edge that follows the fall of ``rst_n``, until STATUS[0] clears.
+       An access that ends by that edge may end normally, with an answer that
+       the core gave before the reset.
 
 The minimum length of each reset, the time of the sweep and what each reset
 clears are given in *Sibuyan-HRQ specification*, section Resets.
@@ -835,11 +846,16 @@ Where requests meet
    * - An APB access in the first cycle after a reset ends
      - After ``presetn`` the access waits until ``apb_pready`` rises and then
        ends normally. An access whose setup phase fell while the APB domain was
-       still in reset is taken in its access phase. After ``rst_n`` a core
-       register access ends with ``apb_pslverr`` until STATUS[0] clears, and
-       normally after that, also during the sweep.
+       still in reset is taken in its access phase. ``presetn`` also holds the
+       bridge, so STATUS[0] reads 1 until the fourth ``pclk`` edge after
+       ``presetn`` rises. After either reset a core register access ends with
+       ``apb_pslverr`` until STATUS[0] clears, and normally after that, also
+       during the sweep.
    * - A core register access pending when a reset arrives
-     - With ``rst_n`` it ends with ``apb_pslverr``. With ``presetn`` it is
+     - With ``rst_n`` it ends with ``apb_pslverr``, unless it ends by the
+       fourth ``pclk`` rising edge after ``rst_n`` falls. It may then end
+       normally, with an answer that the core gave before the reset. With
+       ``presetn`` it is
        abandoned, and a write may or may not have taken effect. An abandoned
        read of a clear-on-read counter may already have cleared it, and the
        count that it would have returned is then lost.
