@@ -1,4 +1,4 @@
-include = ["signoff/hrq.limits.toml", "signoff/coverage.toml", "signoff/views.toml"]
+include = ["signoff/hrq.limits.toml", "signoff/coverage.toml", "signoff/views.toml", "signoff/power_sources.toml"]
 name = "hrq_eco"
 design = "design.json"
 patience = 4
