@@ -186,3 +186,28 @@ at SS. The balancing now stops on a round that does not narrow the spread only
 from the second round on, since the first pads by a guessed step and the later
 ones by the measured one. In r10's tree (d0), the first round narrowed the spread
 from 173.4 to 153.2 ps, so the flow's own tree is unchanged by it.
+
+c5d: the balancing past its first round
+---------------------------------------
+
+c5d is c5c with the balancing of ace3b5a, run as ``make grt FLOW_VARIANT=c5d
+PLACED_FROM=g3 HRQ_TRUNK_SEGMENT_UM=40 HRQ_TREE_SLEW_PS=45
+HRQ_SPLIT_BUFFER_SINKS=8`` and ``make report-grt-timing FLOW_VARIANT=c5d``
+(``runs/excerpts/c5d_tree_grt.txt``):
+
+* The first round widened the spread again (161.0 to 168.7 ps at SS); the
+  balancing went on, and nine rounds with 135 delay buffers left the tap
+  branches' means 26.1 ps apart at SS.
+* The global route's repair took three passes, the last routed at setup
+  +45.6 ps and hold 7.0 ps. ``make report-grt-timing``: setup +29.3 ps, hold
+  +7.0 ps, no pin over its slew limit, no register clock pin over 60 ps (worst
+  56.5 ps); ``clk`` 34,505 network pins, worst 59.5 ps at the input of tap 8's
+  level buffer, 0 over 60 ps; ``pclk`` worst 45.9 ps; skew 125.7 ps at SS
+  (insertion 568.2 to 693.9 ps) and 77.1 ps at FF; 5 and 3 of 22 macro clock
+  pins in the 30 to 40 ps window at SS and FF.
+
+Tap 8's level buffer input is driven by a trunk buffer, which neither the split
+nor the strengthening touches, so it has 0.5 ps of room at global route, less
+than the usual gap to the routed slew. c5d's detailed route was started and
+ended with the session before it finished, so no tree with these settings has
+been routed. The settings stay off in the flow.
