@@ -529,6 +529,36 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - *Clock tree with trunk repeaters*
+   * - m1
+     - 6a5e1d2
+     - ``make final`` on the repaired RTL in the flow's settings: global route's repair ended at setup +50.2 ps and hold +7.0 ps after three passes, no overflow; detailed route without violations after ten passes; the final stage's threshold repair made 59 swaps
+     - +1.1
+     - 0.0
+     - +0.1
+     - 0
+     - 0
+     - 19,902
+     - *RTL repairs and the new layout*
+   * - m1-whole
+     - 6a5e1d2
+     - ``signoff run signoff/hrq.toml --record`` whole on m1 (``scripts/signoff_all``): SIGNOFF PASS hrq, 28 checks; setup +1.1/+222.0/+316.3 ps and hold +16.7/+8.1/+0.14 ps at SS/TT/FF; beside it report-clock failed (73/4/4 pins over 60 ps) and read-views failed (1 figure at FF); the ECO's detailed route was ended unfinished
+     - +1.1
+     - 0.0
+     - +0.14
+     - 0
+     - 0
+     - 19,573
+     - *RTL repairs and the new layout*
+   * - c5d
+     - 992f184
+     - g3's placement, the tree stage of ace3b5a with c5c's settings, routed globally; clk network 0 pins over 60 ps (worst 59.5 ps at tap 8's level buffer input); skew 125.7 ps at SS, 77.1 ps at FF; detailed route ended unfinished with its session
+     - +29.3 (global route)
+     - 0.0
+     - +7.0 (global route)
+     - 0
+     - --
+     - --
+     - *Clock tree with trunk repeaters*
    * - ci-c853e84
      - 992f184
      - global placement without the timing-driven rounds, with checks and the early sign-off run; ``.ci/run`` passed in 782 s

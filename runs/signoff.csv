@@ -1,37 +1,19 @@
 name,figure,value
 hrq,bench_completion_latency_cycles,14
-hrq,bench_cycles,22261
+hrq,bench_cycles,22512
 hrq,bench_events_per_cycle,1
 hrq,bench_request_entries_per_cycle,0.5
 hrq,bench_response_entries_per_cycle,0.5
-hrq,cell_area_um2,19561.3
+hrq,cell_area_um2,19572.8
 hrq,core_area_um2,92888.3
 hrq,die_area_um2,96162.6
 hrq,excepted_endpoints,616
 hrq,exceptions,31
-hrq,hold_slack_ns,0.00015
+hrq,hold_slack_ns,0.000135
 hrq,max_delays_ns,1.111
 hrq,period_ns,1.111
-hrq,power_mw,156.661
-hrq,setup_slack_ns,0.00031
-hrq,synth_cells,108584
-hrq,timed_endpoints,116965
-hrq,wire_length_um,1.57496e+06
-hrq_eco,bench_completion_latency_cycles,14
-hrq_eco,bench_cycles,22261
-hrq_eco,bench_events_per_cycle,1
-hrq_eco,bench_request_entries_per_cycle,0.5
-hrq_eco,bench_response_entries_per_cycle,0.5
-hrq_eco,cell_area_um2,19596.9
-hrq_eco,core_area_um2,92888.3
-hrq_eco,die_area_um2,96162.6
-hrq_eco,excepted_endpoints,616
-hrq_eco,exceptions,31
-hrq_eco,hold_slack_ns,0.002832
-hrq_eco,max_delays_ns,1.111
-hrq_eco,period_ns,1.111
-hrq_eco,power_mw,156.732
-hrq_eco,setup_slack_ns,0.025089
-hrq_eco,synth_cells,108584
-hrq_eco,timed_endpoints,116965
-hrq_eco,wire_length_um,1.61855e+06
+hrq,power_mw,156.749
+hrq,setup_slack_ns,0.001104
+hrq,synth_cells,107468
+hrq,timed_endpoints,117016
+hrq,wire_length_um,1.58996e+06

@@ -16,65 +16,59 @@ pins on the edges), written by `make layout-picture FLOW_VARIANT=g3c`.
 
 ## Status
 
-`make signoff` on a clean checkout (run rel-eed4323, a clone of eed4323 with an empty build folder
-and HOME) rebuilt the base from the RTL to the GDS to the same figures as g3c, the layout of
-record, and `signoff run signoff/hrq.toml` on it ends **SIGNOFF PASS** (28 checks, `record` 20 of
-20 against the figures that g3c-whole-rec wrote to `runs/signoff.csv`). The project's scripts
-passed beside it, but for `make report-clock`, which fails on clock pins inside the tree. The run
-was ended by hand at the ECO's detailed route, so the command reached no verdict of its own and
-`hrq_eco` was not judged in it. The ECO on g3c with a repeater halfway along each posting output
-wire (eco-g3c-fix3b) ends **SIGNOFF PASS** in `signoff run signoff/hrq_eco.toml` whole (30 checks,
-eco-g3c-fix3b-whole), and its views read within 10 ps at every corner. The design is **not signed
-off**: the clock tree's inner pins miss the slew limit (a tree with trunk repeaters is in trial,
-off in the flow), and `make signoff` has not yet run to its end as one command. Each open item
-stands in `signoff/pending` and under *Open items*.
+The RTL was repaired (review findings R36 to R38, *RTL freeze*), and the base was synthesized and
+laid out again from it (run m1: `make final`, then `scripts/signoff_all`, on the RTL of 6a5e1d2).
+`signoff run signoff/hrq.toml --record` on that layout ends **SIGNOFF PASS** (28 checks, run
+m1-whole), and it wrote the base's figures to `runs/signoff.csv`. The project's scripts passed
+beside it but for `make report-clock`, which fails on clock pins inside the tree (pending
+`clock_slew`), and `make read-views`, with one output figure 10.2 ps off at FF (pending `views`).
+The ECO has not yet been laid out and signed off on m1: its edit ran, and its detailed route was
+ended unfinished with the session. The ECO's figures below come from eco-g3c-fix3b, the ECO on
+g3c, the base before the repairs. The design is **not signed off**: the clock tree's inner pins
+miss the slew limit, the ECO is not signed off on the repaired base, and `make signoff` has not
+yet run to its end as one command. Each open item stands in `signoff/pending` and under *Open
+items*.
 
 The runs in the table (all of them in `runs/index.rst`, with a record of each):
 
-- g3c, the base's layout: r10's placement and clock tree (main at 0f5c268, RTL of 992f184),
-  global routing with the repair at margins in three passes (907905a, run g3), detailed routing
-  (g3), and the final stage of 190d495, whose threshold swaps balance the clock tree and close
-  setup, hold and slew on the routed layout (`runs/clock_balance_swaps.rst`).
-- rel-eed4323, `make signoff` on a clean clone of eed4323, which pins each stage to the thread
-  count that g3c was built with (`runs/clean_rebuild.rst`); it repeated g3c stage by stage.
-- g3c-whole-rec, `signoff run signoff/hrq.toml -D layout_variant=g3c -D synth_variant=g3c
-  --record` whole on 0351330, which wrote the base's figures to `runs/signoff.csv`.
+- m1, the base's layout from the repaired RTL: synthesis to the final stage by `make final` in the
+  flow's settings (`runs/rtl_repair.rst`); m1-whole, its `signoff run signoff/hrq.toml --record`
+  whole, and m1-scripts, the project's scripts beside it, both from `scripts/signoff_all`.
+- fn-r2, `signoff run --only lock,design,bench,coverage,mutants` on the repaired RTL.
 - eco-g3c-fix3b, `make eco ECO_FROM=g3c` on 8fbebc0, which buffers every moved posting port and
   puts a repeater halfway along each posting output wire; eco-g3c-fix3b-whole, `signoff run
   signoff/hrq_eco.toml -D base_variant=g3c -D eco_home=...` whole on it, from 5dc7aa4
-  (`runs/eco_port_buffers.rst`); eco-g3c-fix2, the same ECO without the repeaters, and
-  eco-g3c-fix2-whole, its run with `--record`, which wrote the ECO's figures to
-  `runs/signoff.csv`; eco-g3c, the ECO before the port buffers (`runs/eco_on_g3c.rst`).
-- rv-g3c and rv-eco-g3c-fix3b, `make read-views` on each revision's views from `make handoff`;
-  scan-eco-g3c-fix3b, `scripts/scan_shift` on eco-g3c-fix3b's netlist.
-- fn-aim, the bench, coverage and mutant draw on the frozen RTL; ci-31d5c0e, `.ci/run` on a clean
-  clone of 31d5c0e with an empty HOME.
+  (`runs/eco_port_buffers.rst`). These are of the RTL before the repairs, on g3c.
+- rv-eco-g3c-fix3b, `make read-views` on the ECO's views; scan-eco-g3c-fix3b,
+  `scripts/scan_shift` on eco-g3c-fix3b's netlist.
+- ci-31d5c0e, `.ci/run` on a clean clone of 31d5c0e with an empty HOME, before the repairs and
+  the two reset-data steps that CI now runs beside the function checks.
 
-| Target (the specification's) | Base `hrq` | ECO `hrq_eco` | Runs |
+| Target (the specification's) | Base `hrq` (m1, repaired RTL) | ECO `hrq_eco` (on g3c, the RTL before the repairs) | Runs |
 |---|---|---|---|
-| Whole sign-off run, `signoff run` | SIGNOFF PASS, 28 checks, on g3c and again on the clean rebuild | SIGNOFF PASS, 30 checks, on eco-g3c-fix3b (`record` 20 of 20 against eco-g3c-fix2-whole's figures); eco-g3c-fix2 before it: 28 pass, `electrical` open on one slew pin | g3c-whole-rec, rel-eed4323, eco-g3c-fix3b-whole, eco-g3c-fix2-whole |
-| Core clock 900 MHz, setup at sign-off in both modes at SS, TT and FF | met: +0.3 ps at SS, +210.8 ps at TT, +298.5 ps at FF (`func`); `shift` +599.0 ps at SS | met: +25.1 ps at SS, +194.8 ps at TT, +267.8 ps at FF; `shift` +599.0 ps at SS | g3c-whole-rec, eco-g3c-fix3b-whole |
-| Hold at sign-off in both modes at SS, TT and FF | met: +2.4 ps at SS, +2.3 ps at TT, +0.15 ps at FF, the same in `shift` | met: +8.5 ps at SS, +5.3 ps at TT, +2.8 ps at FF, the same in `shift` | g3c-whole-rec, eco-g3c-fix3b-whole |
-| Clock-pin slew within 60 ps at TT | 37.4 ps at the worst register clock pin; `make report-clock` finds 17 pins inside the tree over 60 ps at TT (54 at SS, worst 225.7 ps at a trunk buffer input; pending `clock_slew`) | 37.4 ps (the tree is the base's) | g3c-whole-rec, g3c (`make report-clock`) |
-| Port registers within 5% of the period (55.6 ps) of the mean clock arrival | 49.1 ps at SS, 38.4 ps at TT, 34.1 ps at FF | 49.1 ps at SS | g3c-whole-rec |
-| `clk` skew within 110 ps at SS (the specification's clock budget) | 97.3 ps routed, after the final stage's clock swaps; 128.5 ps at global route | 97.3 ps | g3c-whole-rec, g3 |
-| Macros clocked 30 to 40 ps early at FF (R11) | 9 of 24 `clk` macro pins in the window, 11 3 to 26 ps early, 4 44 to 53 ps early, none late; hold met with 3,753 cells from the hold repair | the base's tree, held | g3c (`make report-clock`) |
-| Slew and capacitance within the Liberty and SDC limits | met: worst slew 309.9 ps at SS against 320 ps, worst load 14.7 fF against 23.0 fF | met with the halfway repeaters: `electrical` passes every item (eco-g3c-fix3b-whole); before them 1 pin over at SS, `eco_post_58/A` at 324.5 ps at the end of a 126 um posting output wire (eco-g3c-fix2-whole), and before the port buffers 2 pins at the moved inputs (eco-g3c-whole2) | g3c-whole-rec, eco-g3c-fix3b-whole, eco-g3c-fix2-whole |
-| Routing without violations | none after eight iterations of the detailed route (g3); `routing` passes | `routing` passes; the router's own count is 926 markers after 30 passes (pending `eco_route`) | g3, g3c-whole-rec, eco-g3c-fix3b |
-| Final netlist equal to the RTL (`rtl`) | passes: 83,207 compare points, 4 of them on 20,000 random cycles | passes, the same counts | g3c-whole-rec, eco-g3c-fix3b-whole |
-| Completion events per cycle at least 1.0; request and response entries at least 0.5 | 1.000, 0.500, 0.500 | the same RTL | g3c-whole-rec, rel-eed4323 (`bench`, `goals`) |
-| Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | the same RTL | reply-intake unit bench, g3c-whole-rec |
-| Planned size 108,000 synthesized cells (ceiling 216,000) | 108,584 synthesized (98,118 by `size`, buffers and ties aside), 119,424 placed, 130,712 final | 130,724 final | g3c-whole-rec, g3c (`make report-final`) |
-| SLVT at most 28% of cells | 1.2% (1,614 of 130,712) | 1.3% (1,714 of 130,724) | g3c (`make report-final`) |
-| Starting utilization 50%, 4:1 strip | 50.5% at the floorplan, 54.6% final; core 608.90 x 152.55 um | 54.6% final | g3c (`make report-final`) |
-| Die area at most 96,200 um2 | 96,163 um2 | the same outline | g3c-whole-rec (`goals`) |
-| Layers M1 to M7 | M2 to M7 carry the wires; `make check-floorplan` holds the layers and the outline | the same | g3c-whole-rec, ci |
-| IR drop within 3% | 2.52% (15.8 mV, VSS, at the free list 1 RAM) | 1.27% (8.0 mV) | g3c-whole-rec, eco-g3c-fix3b-whole |
-| DRC, LVS, power | pass (drc on 199 of 992 windows), pass, 156.7 mW at SS on the workload run | pass, pass, 156.7 mW | g3c-whole-rec, eco-g3c-fix3b-whole |
-| Testbench, twelve runs; coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | all pass on the RTL and the synthesized and final netlists; 99.9% lines, 99.6% branches; 28 of 30 and 19 of 20 | the same RTL | g3c-whole-rec |
-| Scan shift through every chain | 17 of 17 chains on the final netlist | 17 of 17 chains on the ECO's netlist | g3c and rel-eed4323 (`make scan-shift`), scan-eco-g3c-fix3b (`scripts/scan_shift`) |
-| No control output unknown after reset (four-state) | 0 unknown over 582 `clk` and 63 `pclk` samples | the same RTL | `make reset-xcheck` on the RTL of this release |
-| Hand-off views read at a top within 10 ps of flat timing | every one of 890 input and 488 output figures within 10 ps at SS, TT and FF | every one of 890 input and 488 output figures within 10 ps at SS, TT and FF (rv-eco-g3c, before the port buffers: up to 68 posting outputs over) | rv-g3c, rv-eco-g3c-fix3b |
+| Whole sign-off run, `signoff run` | SIGNOFF PASS, 28 checks, on m1 (`record` writing its figures) | SIGNOFF PASS, 30 checks, on eco-g3c-fix3b (`record` 20 of 20 against eco-g3c-fix2-whole's figures); eco-g3c-fix2 before it: 28 pass, `electrical` open on one slew pin | m1-whole, eco-g3c-fix3b-whole |
+| Core clock 900 MHz, setup at sign-off in both modes at SS, TT and FF | met: +1.1 ps at SS, +222.0 ps at TT, +316.3 ps at FF (`func`); `shift` +444.8 ps at SS | met: +25.1 ps at SS, +194.8 ps at TT, +267.8 ps at FF; `shift` +599.0 ps at SS | m1-whole, eco-g3c-fix3b-whole |
+| Hold at sign-off in both modes at SS, TT and FF | met: +16.7 ps at SS, +8.1 ps at TT, +0.14 ps at FF, the same in `shift` | met: +8.5 ps at SS, +5.3 ps at TT, +2.8 ps at FF, the same in `shift` | m1-whole, eco-g3c-fix3b-whole |
+| Clock-pin slew within 60 ps at TT | 38.4 ps at the worst register clock pin; `make report-clock` finds 4 pins inside the tree over 60 ps at TT (73 at SS, worst 272.4 ps at the trunk buffer `clktrunk_1/A`; pending `clock_slew`) | 37.4 ps (the tree is the base's) | m1-whole, m1-scripts (`make report-clock`) |
+| Port registers within 5% of the period (55.6 ps) of the mean clock arrival | 38.8 ps at SS | 49.1 ps at SS | m1-whole, eco-g3c-fix3b-whole |
+| `clk` skew within 110 ps at SS (the specification's clock budget) | 89.3 ps routed, after the final stage's clock swaps (68.2 ps at TT, 57.2 ps at FF) | 97.3 ps | m1-whole, m1-scripts |
+| Macros clocked 30 to 40 ps early at FF (R11) | 9 of 24 macro clock pins in the window at FF, 10 less early, 5 more; hold and setup met | the base's tree, held | m1-scripts (`make report-clock`) |
+| Slew and capacitance within the Liberty and SDC limits | met: `electrical` passes 13 of 13 items | met with the halfway repeaters: `electrical` passes every item (eco-g3c-fix3b-whole); before them 1 pin over at SS, `eco_post_58/A` at 324.5 ps at the end of a 126 um posting output wire (eco-g3c-fix2-whole), and before the port buffers 2 pins at the moved inputs (eco-g3c-whole2) | m1-whole, eco-g3c-fix3b-whole |
+| Routing without violations | none after ten iterations of the detailed route (m1); `routing` passes | `routing` passes; the router's own count is 926 markers after 30 passes (pending `eco_route`) | m1, m1-whole, eco-g3c-fix3b |
+| Final netlist equal to the RTL (`rtl`) | passes (`rtl`, 7 of 7 items) | passes, the same counts | m1-whole, eco-g3c-fix3b-whole |
+| Completion events per cycle at least 1.0; request and response entries at least 0.5 | 1.000, 0.500, 0.500 | the same RTL | m1-whole (`bench`, `goals`) |
+| Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | the same RTL | reply-intake unit bench, m1-whole |
+| Planned size 108,000 synthesized cells (ceiling 216,000) | 107,468 synthesized (97,741 by `size`, buffers and ties aside), 119,075 placed, 130,363 final | 130,724 final | m1-whole, m1-scripts (`make report-final`) |
+| SLVT at most 28% of cells | 1.1% (1,438 of 130,363) | 1.3% (1,714 of 130,724) | m1-scripts (`make report-final`) |
+| Starting utilization 50%, 4:1 strip | 54.6% final; core 608.90 x 152.55 um | 54.6% final | m1-scripts (`make report-final`) |
+| Die area at most 96,200 um2 | 96,163 um2 | the same outline | m1-whole (`goals`) |
+| Layers M1 to M7 | M2 to M7 carry the wires | the same | m1-whole |
+| IR drop within 3% | 2.52% (15.9 mV) | 1.27% (8.0 mV), with the grid fed over the whole length of each M7 strap; `signoff/hrq_eco.toml` now takes the base's 224 supply points, and the ECO's drop with them is not yet measured | m1-whole, eco-g3c-fix3b-whole |
+| DRC, LVS, power | pass, pass, 156.7 mW at SS on the workload run | pass, pass, 156.7 mW | m1-whole, eco-g3c-fix3b-whole |
+| Testbench, twelve runs; coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | all pass on the RTL and the synthesized and final netlists; 99.9% lines, 99.6% branches; 28 of 30 and 19 of 20 | the same RTL | m1-whole, fn-r2 |
+| Scan shift through every chain | 17 of 17 chains on the final netlist | 17 of 17 chains on the ECO's netlist | m1-scripts (`make scan-shift`), scan-eco-g3c-fix3b |
+| No control output unknown after reset (four-state) | 0 unknown over 582 `clk` and 63 `pclk` samples; `make reset-data-check` finds no register taking an asynchronously asserted reset as data | the same RTL | m1-scripts (`make reset-xcheck`, `make reset-data-check`) |
+| Hand-off views read at a top within 10 ps of flat timing | every input and output figure within 10 ps at SS and TT; at FF 1 of 488 output figures over (`xs_data[100]`, 10.2 ps; pending `views`) | every one of 890 input and 488 output figures within 10 ps at SS, TT and FF (rv-eco-g3c, before the port buffers: up to 68 posting outputs over) | m1-scripts, rv-eco-g3c-fix3b |
 | ECO: posting pins in the western quarter of the north edge; exchange-engine links at 500 ps | -- | 337 posting pins moved by -126.24 um, east end at 154.20 um against the quarter's 154.28 um; 500 ps read on every `xs_*` and `xc_*` port; a `BUFx4` at each of the 323 posting pins that no tie cell holds, and a `BUFx4` repeater halfway along each of the 318 posting output wires | eco-g3c, eco-g3c-fix3b |
 | ECO: at most 4% of the instances added or resized and 2% moved | -- | 653 added and 287 resized (0.72% together), none moved, of the base's 130,736; a copy with 3.04% moved is rejected | count-eco-g3c-fix3b (`scripts/eco_count.tcl`), eco-g3c (`make eco-count-bad`) |
 | CI within about 20 minutes | 5 of 5 steps in 486 s | -- | ci-31d5c0e |
@@ -107,12 +101,13 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make scan-shift`, `make scan-shift-broken`, `make scan-shift-bad` | The scan shift simulation through all 17 chains of the final netlist, the same on a copy with one chain cut, which must fail, and on a chain list with two flops of chain 3 swapped, which must fail on that chain's order. |
 | `make report-final`, `make report-final-bad` | Starting and final utilization and the threshold flavours, failing over 28% SLVT, and the same on a placement with a third of its cells swapped to SLVT, which must fail. |
 | `make power-sources` | Writes `signoff/power_sources.toml`, the IR-drop sources at the assumed M8 crossings. |
-| `make signoff` | Rebuilds the block from the checkout to the GDS, then (`scripts/signoff_all`) runs `signoff run signoff/hrq.toml` whole beside the project's own scripts, the base's hand-off views and the ECO's edit; then the ECO's detailed route alone, since it takes most of the machine's memory, its final stage and its counts (`make eco-count`, `make eco-count-bad`); then `signoff run signoff/hrq_eco.toml` whole beside the ECO's views; and ends with the count of steps passed and failed, each step's log in `build/signoff_all/`. While `runs/signoff.csv` has no `hrq_eco` row, the ECO's run is made with `--record`, which writes it, since the `record` check has nothing to compare with before that; the base's run always compares. It has not yet run as one command: the release figures come from its parts run as separate commands on g3c (see *Release*). |
+| `make signoff` | Rebuilds the block from the checkout to the GDS, then (`scripts/signoff_all`) runs `signoff run signoff/hrq.toml` whole beside the project's own scripts, the base's hand-off views and the ECO's edit; then the ECO's detailed route alone, since it takes most of the machine's memory, its final stage and its counts (`make eco-count`, `make eco-count-bad`); then `signoff run signoff/hrq_eco.toml` whole beside the ECO's views; and ends with the count of steps passed and failed, each step's log in `build/signoff_all/`. While `runs/signoff.csv` has no row for a revision, that revision's run is made with `--record`, which writes it, since the `record` check has nothing to compare with before that. It has not yet run as one command: the release figures come from its parts run as separate commands on g3c (see *Release*). |
 | `make eco`, `make eco-edit`, `make eco-count`, `make eco-count-bad` | The timing ECO on the routed base (`flow/eco.mk`, `eco/`): the posting pins moved into the western quarter of the north edge with a buffer just inside the core at each, timing with 500 ps on the exchange-engine links, repair by resizing and buffering with the clock tree held, placement of the changes, global and detailed routing of the changed nets, the final stage's threshold repair without its clock step, on ten threads (`ECO_CORES`), extraction and GDS, in `build/eco/`; the count of added, resized and moved instances against the base, failing over 4% added or resized or 2% moved; and the count on a copy with 3% of the cells moved, which must fail. |
 | `make handoff` | The hand-off views under `build/handoff/` (`REVISION=hrq_eco`: the ECO's, under `build/handoff_eco/`): GDS, LEF, Liberty at SS, TT and FF, each written in a session with that corner alone, with each input wire timed from its SDC driver and the clock ports' driving cells taken off, the netlist, SPEF for each corner and the SDC of each mode. It fails if a view is missing. |
 | `make read-views`, `make read-views-bad` | Reads a revision's views as a top level would (LEF and Liberty inside a wrapper, with the block's SDC) and compares the port timing of the model with the block's flat timing at each corner, failing over 10 ps (`scripts/read_views.tcl`); and the same on an FF model written with the driving cells left in, which must fail. |
 | `make model` | The Murphi models of the exchange messages and the context pipeline (outside CI). |
 | `make reset-xcheck` | The four-state reset simulation in Icarus. |
+| `make reset-data-check`, `make reset-data-check-bad` | Elaborates the RTL as synthesis does, lowers it to single-bit gates in Yosys and fails on any register or macro input outside the reset synchronizers that an asynchronously asserted reset (an `hrq_reset_sync` output, `rst_n` or `presetn`) reaches as data, other than as that register's own synchronous reset or set: with the reset asserted, `test_mode` at 0 and every other source unknown, the register's next state must be constant (`scripts/reset_data_check`, `scripts/reset_data_check.py`); and the same on a copy whose APB completer answers from the raw core reset, which must fail. Clock gate enables are judged like macro inputs. |
 | `make layout-picture` | Writes `runs/layout.png`, a picture of a stage's database (`LAYOUT_STAGE`, default `6_final`): the routed layout with its macros, cells, wires and pins, or a placed database's density. |
 
 Build outputs go to `build/`, which is never committed.
@@ -130,10 +125,14 @@ floorplan has a core of 608.90 x 152.55 um inside a die of 613.01 x 156.87 um (b
 floorplan keeps that outline whatever a later synthesis gives (`make check-floorplan` fails any
 other).
 
-Since the freeze, the RTL has changed once in function-neutral form: each context bank keeps its
-own sweep registers (`(* keep *)`), since synthesis had merged the eight banks' copies into one
-register that started 290 of the 400 worst setup endpoints at SS on base's global route (commit
-992f184; the bench passes, events 1.000, request and response entries 0.500 per cycle).
+Since the freeze, the RTL has changed twice. Each context bank keeps its own sweep registers
+(`(* keep *)`), since synthesis had merged the eight banks' copies into one register that started
+290 of the 400 worst setup endpoints at SS on base's global route (commit 992f184, function
+neutral). Three defects were then mended in one change (review findings R36 to R38): the
+coalescer's read after a COALESCE decrease between two takes of one queue, the MSI-X grant, which
+now comes when the output register takes the vector, and the core reset taken as data in the APB
+completer and in the context banks' drain decision. Each has a test that fails on the RTL before
+the change (the bench's `ring_limit` and `msix_stall` runs, `make reset-data-check`).
 
 ## Repository
 
@@ -155,37 +154,31 @@ register that started 290 of the 400 worst setup endpoints at SS on base's globa
 The design is flat, so its sign-off timing is flat timing. Misses that `signoff` judges stand in
 `signoff/pending`, with the project's own open items under keys without a colon.
 
-- **The ECO's router markers** (pending `eco_route`; `runs/eco_port_buffers.rst`): the ECO,
-  with a buffer at every moved posting port and a repeater halfway along each posting output
-  wire, signs off on g3c (eco-g3c-fix3b-whole, SIGNOFF PASS, 30 checks), but its detailed route
-  ends with 926 of the router's own markers after 30 passes (663 on eco-g3c-fix2) along the
-  posting nets' new path, while `signoff`'s routing and drc checks pass: the incremental global
-  router takes no usage from the standing wires (*Timing ECO on the closed base*).
-  `runs/signoff.csv`'s `hrq_eco` row comes from eco-g3c-fix2-whole, and eco-g3c-fix3b-whole's
-  figures lie within 2% of it. Before the threshold repair worked to 25 ps of slack, `signoff`
-  timed eco-g3c's `post_awready` paths 21 ps worse than the ECO's own extraction, a gap that was
-  not traced. The ECO has been signed off on g3c only; `make signoff` makes it again on the base
-  that it builds.
-- **Clock slew inside the tree** (pending `clock_slew`): `make report-clock` finds 54, 17 and 8
-  clock network pins over 60 ps at SS, TT and FF on g3c and on the clean rebuild, all inside the
-  `clk` tree (the trunk's first two segments, up to 225.7 ps at SS, and tap 8's leaf buffers); the
-  requirements ask for the limit at every pin of the tree at the slow corner. The tree stage now
-  has trunk repeaters and stronger tree buffers as settings (`HRQ_TRUNK_SEGMENT_UM`,
-  `HRQ_TREE_SLEW_PS`), off in the flow (run d0 showed the flow's tree unchanged). Trial c5 at
-  global route: 20 pins over 60 ps, worst 88.0 ps, against g3's 41 and 172.7 ps, and 87.7 ps of
-  skew at SS against 128.5 ps; trial c5b (40 um, strengthening at 45 ps before and after the
-  balancing): 5 pins over, worst 66.2 ps at tap 8's leaf buffers, whose level buffer is already the
-  strongest, and 97.9 ps of skew (`runs/clock_tree_trunk_repeaters.rst`). No tree with them has
-  been routed.
-- **One `make signoff` has not reached its verdict.** rel-eed4323 rebuilt and signed off the base
-  on a clean checkout and was ended at the ECO's detailed route, since the rest would have ended
-  after this session's landing time; the whole command takes about 5 h 20 min on this machine.
-  Its clone did not stand beside the specification's lock folder, so its `lock` check had nothing
-  to compare (CI's does).
-- **The tree at global route** is 128.5 ps of `clk` skew at SS (r10's tree, g3) against the
-  budget of 110 ps; the final stage's clock swaps take the routed tree to 97.3 ps.
-- **Macro clock offsets** (R11, R19): 9 of the 24 `clk` macro pins are in the 30 to 40 ps early
-  window at FF, 11 are less early and 4 more; none is late, and hold and setup are met, so the
+- **The ECO on the repaired base** (pending `eco_route`): on m1 the ECO's edit ran (737 added,
+  4 resized, none moved, every posting net routed globally to its moved port), and its detailed
+  route was ended unfinished with the session, so `hrq_eco` has no layout or sign-off run of the
+  repaired RTL. `runs/signoff.csv` has no `hrq_eco` row, so its next run records one. On g3c the
+  ECO signed off (eco-g3c-fix3b-whole), with 926 of the router's own markers left along the
+  posting nets' new path. Its static IR drop at the base's 224 supply points is not yet measured.
+- **Clock slew inside the tree** (pending `clock_slew`): `make report-clock` on m1 finds 73, 4 and
+  4 clock network pins over 60 ps at SS, TT and FF, all inside the `clk` tree (the trunk's first
+  segments, up to 272.4 ps at SS, and split and leaf buffers up to 77.5 ps). The trunk repeaters,
+  stronger tree buffers and load splits are settings of the tree stage, off in the flow; c5d, with
+  all three on g3's placement, left no `clk` network pin over 60 ps at global route (worst
+  59.5 ps) and 125.7 ps of skew at SS, and was not routed
+  (`runs/clock_tree_trunk_repeaters.rst`).
+- **One view at FF** (pending `views`): `make read-views` on m1 finds `xs_data[100]`'s output
+  figure 10.2 ps off flat timing at FF; every other figure is within 10 ps. Not traced.
+- **One `make signoff` has not reached its verdict.** m1 ran its parts as separate commands
+  (`make final`, then `scripts/signoff_all`, ended at the ECO's detailed route); the whole command
+  takes about 5 h 20 min on this machine.
+- **The APB answer window** of four `pclk` edges after `rst_n` falls, in which a core register
+  access can still end with the core's answer, comes from the structure; no simulation shows it.
+- **The tree at global route** was 128.5 ps of `clk` skew at SS on g3 against the budget of
+  110 ps; m1's tree was not timed at global route (`make report-grt-timing` not run), and routed,
+  after the final stage's clock swaps, it is 89.3 ps.
+- **Macro clock offsets** (R11, R19): on m1, 9 of the 24 macro clock pins are in the 30 to 40 ps
+  early window at FF, 10 are less early and 5 more; hold and setup are met, so the
   window stays a target of the tree (specification, *Clocking, scan and clock gating*).
 - **`make route-repair`** has never given a routed database and writes its database after an
   extraction, which drops the router's patches (pending `route_repair`); the final stage's
