@@ -137,12 +137,14 @@ power-sources: floorplan
 
 # The committed layout picture, runs/layout.png, from a stage's database
 # A routed database is drawn with its macros, cells, wires and pins, a placed one as its
-# placement density.
+# placement density. The ECO's picture, runs/layout_eco.png, is made with
+# LAYOUT_ODB=build/eco/results/6_final.odb LAYOUT_IMAGE=$(CURDIR)/runs/layout_eco.png.
 LAYOUT_STAGE ?= 6_final
+LAYOUT_ODB ?= $(RESULTS)/$(LAYOUT_STAGE).odb
 LAYOUT_IMAGE ?= $(CURDIR)/runs/layout.png
 .PHONY: layout-picture
 layout-picture:
-	HRQ_ODB=$(RESULTS)/$(LAYOUT_STAGE).odb HRQ_IMAGE=$(LAYOUT_IMAGE) QT_QPA_PLATFORM=offscreen \
+	HRQ_ODB=$(LAYOUT_ODB) HRQ_IMAGE=$(LAYOUT_IMAGE) QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(FLOW_CPUS) openroad -no_init -threads $(NUM_CORES) -exit scripts/layout_picture.tcl
 
 # utilization at the floorplan and on the final layout, and the threshold flavours

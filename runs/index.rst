@@ -549,6 +549,26 @@ give the cause and fix of each run that decided something.
      - 0
      - 19,573
      - *RTL repairs and the new layout*
+   * - eco-m1
+     - 6a5e1d2
+     - ``make eco`` on m1 at b66d25f: posting pins moved, 500 ps links, 737 added, 341 resized, none moved; detailed route 6,193 s after three DRT-1231 attempts, 3,616 router markers from its sixth pass to its thirty-first; final stage 164 swaps
+     - +25.7
+     - 0.0
+     - +2.5
+     - 0
+     - 3,616 (router)
+     - 19,648
+     - *RTL repairs and the new layout*
+   * - eco-m1-whole
+     - 6a5e1d2
+     - ``signoff run signoff/hrq_eco.toml --record`` whole on eco-m1, with the base's 224 supply points: SIGNOFF PASS hrq_eco, 29 checks; setup +25.7/+178.3/+236.3 ps and hold +16.7/+10.2/+2.5 ps at SS/TT/FF; IR 2.52%; ``routing`` and ``drc`` pass; beside it (eco-m1-scripts) eco-count 0.83% added or resized, none moved, read-views REVISION=hrq_eco failed at FF on 1 figure, scan shift 17 of 17
+     - +25.7
+     - 0.0
+     - +2.5
+     - 0
+     - 0
+     - 19,648
+     - *RTL repairs and the new layout*
    * - c5d
      - 992f184
      - g3's placement, the tree stage of ace3b5a with c5c's settings, routed globally; clk network 0 pins over 60 ps (worst 59.5 ps at tap 8's level buffer input); skew 125.7 ps at SS, 77.1 ps at FF; detailed route ended unfinished with its session

@@ -2,7 +2,8 @@ RTL repairs and the new layout
 ==============================
 
 Three defects of the frozen RTL were mended in one change (review findings R36
-to R38), and the base was synthesized and laid out again from it.
+to R38), the base was synthesized and laid out again from it, and the timing
+ECO was made again on that base. Both revisions end SIGNOFF PASS.
 
 The mends and their tests
 -------------------------
@@ -115,7 +116,87 @@ Beside it, ``make scan-shift`` passed 17 of 17 chains, ``make reset-xcheck``,
 and each bad case failed as it must. ``make report-clock`` failed on the tree's
 inner pins (pending ``clock_slew``), and ``make read-views`` failed at FF on
 one output figure, ``xs_data[100]``, 10.2 ps off flat timing (pending
-``views``). The ECO's edit on m1 added 737 cells and resized 4, moved none, and
-routed every posting net globally to its moved port. Its detailed route was
-ended unfinished with the session, so the ECO has no layout or sign-off run of
-the repaired RTL.
+``views``). The ECO's edit on m1 (eco-m1's first step) is described below.
+
+The ECO on m1
+-------------
+
+eco-m1 is ``make eco`` on m1 at b66d25f, the ECO scripts of 8fbebc0 with
+the base of the repaired RTL (``runs/excerpts/eco_m1.txt``):
+
+* Edit (``eco/eco.tcl``, 242 s): 337 posting pins moved by -144.38 um, their
+  east end at 154.20 um against the quarter's 154.28 um; a ``BUFx4`` at each of
+  the 323 posting ports that no tie cell holds and a repeater halfway along each
+  of the 318 posting output wires; with 500 ps on the ``xs_*`` and ``xc_*``
+  links the resizer's estimate went from -41.1 ps setup at SS (``xs_in``, the
+  base's own paths under the ECO's budget) to +1.1 ps, and hold at FF from
+  +0.1 to +3.0 ps; 737 cells added, 4 resized to another footprint, none moved;
+  the wires taken off 811 of the 1,871 nets of the changed cells and their
+  1,085 neighbours; every posting net routed globally to its moved port.
+* Detailed route (``eco/eco_route.tcl``, 6,193 s on ten threads, peak 45.2 GB):
+  2,339 nets without wires. DRT-1231 stopped the first three attempts, at
+  ``u_reply.bank[2].u_bank.entry[4].stored_data[109]``'s D pin, then
+  ``u_reply.bank[1].u_bank.entry[10].stored_data[97]``'s scan enable, then, in
+  the third pass of the third attempt, ``u_post.aq_address1[38]``'s scan input;
+  each was mended by taking that net's wires off. In the fourth attempt the
+  router's count fell from 9,358 after the first pass to 3,616 after the sixth
+  and stayed there to the thirty-first, with no antenna violation. Of the 3,616
+  markers in the report of the last pass, 1,601 are shorts and 1,430 end-of-line
+  keep-outs, mostly on M2 and M4; 370 involve a supply net and 26 a posting net;
+  1,812 lie in the top 17 um of the die along the posting nets' new path, and
+  1,095 east of x = 425 um between y = 20 and 90 um, which was not traced. The
+  route left 1,641,035 um of wire, 51 mm more than m1.
+* Final stage: the threshold repair without its clock step found setup -1.3 ps
+  and hold +2.5 ps on its extraction and made 164 cells faster in one round
+  (setup +25.7 ps); the final session gave setup +25.7 ps at SS and hold +2.5 ps
+  at FF.
+* ``make eco-count``: 737 added (0.57%) and 341 resized (0.26%), 0.83% together
+  against 4%; none moved (against 2%), none removed.
+
+eco-m1-whole is ``signoff run signoff/hrq_eco.toml --record`` whole on eco-m1,
+the first with the base's 224 supply points in the ECO's configuration
+(``runs/excerpts/eco_m1_whole_signoff.txt``); ``runs/signoff.csv`` had no
+``hrq_eco`` row, so the run wrote one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - m1 (base)
+     - eco-m1 (ECO)
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - Setup in ``func`` at SS, TT, FF (ps)
+     - +1.1, +222.0, +316.3
+     - +25.7, +178.3, +236.3
+   * - Setup in ``shift`` at SS (ps)
+     - +444.8
+     - +444.8
+   * - Hold at SS, TT, FF, both modes (ps)
+     - +16.7, +8.1, +0.14
+     - +16.7, +10.2, +2.5
+   * - ``clk`` skew at SS; port registers (ps)
+     - 89.3; 38.8
+     - 89.3; 38.6
+   * - Static IR drop, VDD and VSS, at the 224 supply points
+     - 2.49%, 2.52%
+     - 2.49% (15.7 mV), 2.52% (15.9 mV)
+   * - Power at SS on the workload run
+     - 156.7 mW
+     - 156.8 mW
+   * - Final cells, SLVT, utilization
+     - 130,363, 1.1%, 54.6%
+     - 131,100, 1.3%, 54.7%
+
+With the same supply points, grid and power within 0.1 mW, the ECO's drop is the
+base's to the tenth of a millivolt; the 1.27% of the ECO's earlier runs came from
+feeding the grid over the whole length of each M7 strap.
+Beside the run, ``make handoff REVISION=hrq_eco`` wrote the ECO's eleven
+views; ``make read-views REVISION=hrq_eco`` passed at SS and TT and failed at
+FF on the one output figure that fails on m1, ``xs_data[100]``, the model
+10.3 ps earlier than flat timing (pending ``views``); ``scripts/scan_shift`` on
+the ECO's netlist shifted 17 of 17 chains; ``scripts/report_final.tcl`` on the
+ECO's final database gave utilization 54.7% and SLVT 1,651 of 131,100 cells
+(1.3%). The router's own 3,616 markers stand beside ``routing`` and ``drc``
+passing in ``signoff`` (pending ``eco_route``); they were not traced one by one.

@@ -11,8 +11,10 @@ western quarter of the north edge and raises the exchange-engine link budgets fr
 
 ![Final layout](runs/layout.png)
 
-The picture is the routed base of run g3c (macros outlined, cells in grey, M5 and M7 wiring,
-pins on the edges), written by `make layout-picture FLOW_VARIANT=g3c`.
+The picture is the routed base of run m1 (macros outlined, cells in grey, M5 and M7 wiring,
+pins on the edges), written by `make layout-picture`; `runs/layout_eco.png` is the ECO of run
+eco-m1, its posting pins in the western quarter of the north edge, written by `make
+layout-picture LAYOUT_ODB=build/eco/results/6_final.odb LAYOUT_IMAGE=$PWD/runs/layout_eco.png`.
 
 ## Status
 
@@ -22,12 +24,14 @@ laid out again from it (run m1: `make final`, then `scripts/signoff_all`, on the
 m1-whole), and it wrote the base's figures to `runs/signoff.csv`. The project's scripts passed
 beside it but for `make report-clock`, which fails on clock pins inside the tree (pending
 `clock_slew`), and `make read-views`, with one output figure 10.2 ps off at FF (pending `views`).
-The ECO has not yet been laid out and signed off on m1: its edit ran, and its detailed route was
-ended unfinished with the session. The ECO's figures below come from eco-g3c-fix3b, the ECO on
-g3c, the base before the repairs. The design is **not signed off**: the clock tree's inner pins
-miss the slew limit, the ECO is not signed off on the repaired base, and `make signoff` has not
-yet run to its end as one command. Each open item stands in `signoff/pending` and under *Open
-items*.
+The timing ECO was then made on m1 (run eco-m1: `make eco`), and `signoff run
+signoff/hrq_eco.toml --record` on it ends **SIGNOFF PASS** (29 checks, run eco-m1-whole), with
+the base's 224 supply points in its `ir` check; it wrote the ECO's figures to `runs/signoff.csv`.
+Beside it the ECO's netlist shifts every scan chain, and `make read-views REVISION=hrq_eco`
+fails at FF on the same output figure as the base's. The design is **not signed off**: the clock
+tree's inner pins miss the slew limit, which the requirements ask `make signoff` to fail on, and
+`make signoff` has not yet run to its end as one command (m1 and eco-m1 ran its parts as separate
+commands). Each open item stands in `signoff/pending` and under *Open items*.
 
 The runs in the table (all of them in `runs/index.rst`, with a record of each):
 
@@ -35,42 +39,41 @@ The runs in the table (all of them in `runs/index.rst`, with a record of each):
   flow's settings (`runs/rtl_repair.rst`); m1-whole, its `signoff run signoff/hrq.toml --record`
   whole, and m1-scripts, the project's scripts beside it, both from `scripts/signoff_all`.
 - fn-r2, `signoff run --only lock,design,bench,coverage,mutants` on the repaired RTL.
-- eco-g3c-fix3b, `make eco ECO_FROM=g3c` on 8fbebc0, which buffers every moved posting port and
-  puts a repeater halfway along each posting output wire; eco-g3c-fix3b-whole, `signoff run
-  signoff/hrq_eco.toml -D base_variant=g3c -D eco_home=...` whole on it, from 5dc7aa4
-  (`runs/eco_port_buffers.rst`). These are of the RTL before the repairs, on g3c.
-- rv-eco-g3c-fix3b, `make read-views` on the ECO's views; scan-eco-g3c-fix3b,
-  `scripts/scan_shift` on eco-g3c-fix3b's netlist.
+- eco-m1, `make eco` on m1 at b66d25f, which moves the posting pins, buffers every moved posting
+  port and puts a repeater halfway along each posting output wire; eco-m1-whole, its `signoff run
+  signoff/hrq_eco.toml --record` whole, and eco-m1-scripts beside it: `make eco-count`, `make
+  handoff REVISION=hrq_eco`, `make read-views REVISION=hrq_eco`, `scripts/scan_shift` on the
+  ECO's netlist and `scripts/report_final.tcl` on its final database (`runs/rtl_repair.rst`).
 - ci-31d5c0e, `.ci/run` on a clean clone of 31d5c0e with an empty HOME, before the repairs and
   the two reset-data steps that CI now runs beside the function checks.
 
-| Target (the specification's) | Base `hrq` (m1, repaired RTL) | ECO `hrq_eco` (on g3c, the RTL before the repairs) | Runs |
+| Target (the specification's) | Base `hrq` (m1, repaired RTL) | ECO `hrq_eco` (eco-m1, on m1) | Runs |
 |---|---|---|---|
-| Whole sign-off run, `signoff run` | SIGNOFF PASS, 28 checks, on m1 (`record` writing its figures) | SIGNOFF PASS, 30 checks, on eco-g3c-fix3b (`record` 20 of 20 against eco-g3c-fix2-whole's figures); eco-g3c-fix2 before it: 28 pass, `electrical` open on one slew pin | m1-whole, eco-g3c-fix3b-whole |
-| Core clock 900 MHz, setup at sign-off in both modes at SS, TT and FF | met: +1.1 ps at SS, +222.0 ps at TT, +316.3 ps at FF (`func`); `shift` +444.8 ps at SS | met: +25.1 ps at SS, +194.8 ps at TT, +267.8 ps at FF; `shift` +599.0 ps at SS | m1-whole, eco-g3c-fix3b-whole |
-| Hold at sign-off in both modes at SS, TT and FF | met: +16.7 ps at SS, +8.1 ps at TT, +0.14 ps at FF, the same in `shift` | met: +8.5 ps at SS, +5.3 ps at TT, +2.8 ps at FF, the same in `shift` | m1-whole, eco-g3c-fix3b-whole |
-| Clock-pin slew within 60 ps at TT | 38.4 ps at the worst register clock pin; `make report-clock` finds 4 pins inside the tree over 60 ps at TT (73 at SS, worst 272.4 ps at the trunk buffer `clktrunk_1/A`; pending `clock_slew`) | 37.4 ps (the tree is the base's) | m1-whole, m1-scripts (`make report-clock`) |
-| Port registers within 5% of the period (55.6 ps) of the mean clock arrival | 38.8 ps at SS | 49.1 ps at SS | m1-whole, eco-g3c-fix3b-whole |
-| `clk` skew within 110 ps at SS (the specification's clock budget) | 89.3 ps routed, after the final stage's clock swaps (68.2 ps at TT, 57.2 ps at FF) | 97.3 ps | m1-whole, m1-scripts |
+| Whole sign-off run, `signoff run` | SIGNOFF PASS, 28 checks, on m1 (`record` writing its figures) | SIGNOFF PASS, 29 checks, on eco-m1 (`record` writing its figures) | m1-whole, eco-m1-whole |
+| Core clock 900 MHz, setup at sign-off in both modes at SS, TT and FF | met: +1.1 ps at SS, +222.0 ps at TT, +316.3 ps at FF (`func`); `shift` +444.8 ps at SS | met: +25.7 ps at SS, +178.3 ps at TT, +236.3 ps at FF (`func`); `shift` +444.8 ps at SS | m1-whole, eco-m1-whole |
+| Hold at sign-off in both modes at SS, TT and FF | met: +16.7 ps at SS, +8.1 ps at TT, +0.14 ps at FF, the same in `shift` | met: +16.7 ps at SS, +10.2 ps at TT, +2.5 ps at FF, the same in `shift` | m1-whole, eco-m1-whole |
+| Clock-pin slew within 60 ps at TT | 38.4 ps at the worst register clock pin; `make report-clock` finds 4 pins inside the tree over 60 ps at TT (73 at SS, worst 272.4 ps at the trunk buffer `clktrunk_1/A`; pending `clock_slew`) | 38.4 ps (the tree is the base's, held by the ECO) | m1-whole, m1-scripts (`make report-clock`), eco-m1-whole |
+| Port registers within 5% of the period (55.6 ps) of the mean clock arrival | 38.8 ps at SS | 38.6 ps at SS | m1-whole, eco-m1-whole |
+| `clk` skew within 110 ps at SS (the specification's clock budget) | 89.3 ps routed, after the final stage's clock swaps (68.2 ps at TT, 57.2 ps at FF) | 89.3 ps | m1-whole, m1-scripts, eco-m1-whole |
 | Macros clocked 30 to 40 ps early at FF (R11) | 9 of 24 macro clock pins in the window at FF, 10 less early, 5 more; hold and setup met | the base's tree, held | m1-scripts (`make report-clock`) |
-| Slew and capacitance within the Liberty and SDC limits | met: `electrical` passes 13 of 13 items | met with the halfway repeaters: `electrical` passes every item (eco-g3c-fix3b-whole); before them 1 pin over at SS, `eco_post_58/A` at 324.5 ps at the end of a 126 um posting output wire (eco-g3c-fix2-whole), and before the port buffers 2 pins at the moved inputs (eco-g3c-whole2) | m1-whole, eco-g3c-fix3b-whole |
-| Routing without violations | none after ten iterations of the detailed route (m1); `routing` passes | `routing` passes; the router's own count is 926 markers after 30 passes (pending `eco_route`) | m1, m1-whole, eco-g3c-fix3b |
-| Final netlist equal to the RTL (`rtl`) | passes (`rtl`, 7 of 7 items) | passes, the same counts | m1-whole, eco-g3c-fix3b-whole |
+| Slew and capacitance within the Liberty and SDC limits | met: `electrical` passes 13 of 13 items | met: `electrical` passes 13 of 13 items | m1-whole, eco-m1-whole |
+| Routing without violations | none after ten iterations of the detailed route (m1); `routing` passes | `routing` and `drc` pass; the router's own count is 3,616 markers from its sixth pass to its thirty-first (pending `eco_route`) | m1, m1-whole, eco-m1, eco-m1-whole |
+| Final netlist equal to the RTL (`rtl`) | passes (`rtl`, 7 of 7 items) | passes (`rtl`, 7 of 7 items) | m1-whole, eco-m1-whole |
 | Completion events per cycle at least 1.0; request and response entries at least 0.5 | 1.000, 0.500, 0.500 | the same RTL | m1-whole (`bench`, `goals`) |
 | Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | the same RTL | reply-intake unit bench, m1-whole |
-| Planned size 108,000 synthesized cells (ceiling 216,000) | 107,468 synthesized (97,741 by `size`, buffers and ties aside), 119,075 placed, 130,363 final | 130,724 final | m1-whole, m1-scripts (`make report-final`) |
-| SLVT at most 28% of cells | 1.1% (1,438 of 130,363) | 1.3% (1,714 of 130,724) | m1-scripts (`make report-final`) |
-| Starting utilization 50%, 4:1 strip | 54.6% final; core 608.90 x 152.55 um | 54.6% final | m1-scripts (`make report-final`) |
+| Planned size 108,000 synthesized cells (ceiling 216,000) | 107,468 synthesized (97,741 by `size`, buffers and ties aside), 119,075 placed, 130,363 final | 131,100 final | m1-whole, m1-scripts (`make report-final`), eco-m1-scripts |
+| SLVT at most 28% of cells | 1.1% (1,438 of 130,363) | 1.3% (1,651 of 131,100) | m1-scripts (`make report-final`), eco-m1-scripts |
+| Starting utilization 50%, 4:1 strip | 54.6% final; core 608.90 x 152.55 um | 54.7% final, the same outline | m1-scripts (`make report-final`), eco-m1-scripts |
 | Die area at most 96,200 um2 | 96,163 um2 | the same outline | m1-whole (`goals`) |
 | Layers M1 to M7 | M2 to M7 carry the wires | the same | m1-whole |
-| IR drop within 3% | 2.52% (15.9 mV) | 1.27% (8.0 mV), with the grid fed over the whole length of each M7 strap; `signoff/hrq_eco.toml` now takes the base's 224 supply points, and the ECO's drop with them is not yet measured | m1-whole, eco-g3c-fix3b-whole |
-| DRC, LVS, power | pass, pass, 156.7 mW at SS on the workload run | pass, pass, 156.7 mW | m1-whole, eco-g3c-fix3b-whole |
+| IR drop within 3% | 2.52% (15.9 mV, VSS; VDD 2.49%), at the 224 points of the M7 straps under the assumed M8 straps | 2.52% (15.9 mV, VSS; VDD 2.49%), at the same 224 points | m1-whole, eco-m1-whole |
+| DRC, LVS, power | pass, pass, 156.7 mW at SS on the workload run | pass, pass, 156.8 mW | m1-whole, eco-m1-whole |
 | Testbench, twelve runs; coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | all pass on the RTL and the synthesized and final netlists; 99.9% lines, 99.6% branches; 28 of 30 and 19 of 20 | the same RTL | m1-whole, fn-r2 |
-| Scan shift through every chain | 17 of 17 chains on the final netlist | 17 of 17 chains on the ECO's netlist | m1-scripts (`make scan-shift`), scan-eco-g3c-fix3b |
+| Scan shift through every chain | 17 of 17 chains on the final netlist | 17 of 17 chains on the ECO's netlist | m1-scripts (`make scan-shift`), eco-m1-scripts |
 | No control output unknown after reset (four-state) | 0 unknown over 582 `clk` and 63 `pclk` samples; `make reset-data-check` finds no register taking an asynchronously asserted reset as data | the same RTL | m1-scripts (`make reset-xcheck`, `make reset-data-check`) |
-| Hand-off views read at a top within 10 ps of flat timing | every input and output figure within 10 ps at SS and TT; at FF 1 of 488 output figures over (`xs_data[100]`, 10.2 ps; pending `views`) | every one of 890 input and 488 output figures within 10 ps at SS, TT and FF (rv-eco-g3c, before the port buffers: up to 68 posting outputs over) | m1-scripts, rv-eco-g3c-fix3b |
-| ECO: posting pins in the western quarter of the north edge; exchange-engine links at 500 ps | -- | 337 posting pins moved by -126.24 um, east end at 154.20 um against the quarter's 154.28 um; 500 ps read on every `xs_*` and `xc_*` port; a `BUFx4` at each of the 323 posting pins that no tie cell holds, and a `BUFx4` repeater halfway along each of the 318 posting output wires | eco-g3c, eco-g3c-fix3b |
-| ECO: at most 4% of the instances added or resized and 2% moved | -- | 653 added and 287 resized (0.72% together), none moved, of the base's 130,736; a copy with 3.04% moved is rejected | count-eco-g3c-fix3b (`scripts/eco_count.tcl`), eco-g3c (`make eco-count-bad`) |
+| Hand-off views read at a top within 10 ps of flat timing | every input and output figure within 10 ps at SS and TT; at FF 1 of 488 output figures over (`xs_data[100]`, 10.2 ps; pending `views`) | the same: at FF 1 of 488 output figures over (`xs_data[100]`, 10.3 ps; pending `views`), every other figure within 10 ps | m1-scripts, eco-m1-scripts |
+| ECO: posting pins in the western quarter of the north edge; exchange-engine links at 500 ps | -- | 337 posting pins moved by -144.38 um, east end at 154.20 um against the quarter's 154.28 um; 500 ps read on every `xs_*` and `xc_*` port; a `BUFx4` at each of the 323 posting pins that no tie cell holds, and a `BUFx4` repeater halfway along each of the 318 posting output wires | eco-m1 |
+| ECO: at most 4% of the instances added or resized and 2% moved | -- | 737 added and 341 resized (0.83% together), none moved, of the base's 130,387; a copy with 3.04% moved is rejected | eco-m1-scripts (`make eco-count`), m1-scripts (`make eco-count-bad`) |
 | CI within about 20 minutes | 5 of 5 steps in 486 s | -- | ci-31d5c0e |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so those
@@ -92,7 +95,7 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make synth floorplan place-gp` | The flow stages through global placement. Each stage reruns only when the content of its inputs changes. |
 | `make ci-flow` | Global placement, then the flow checks in `func` and `shift` and the floorplan check, side by side. The placed timing report, `make report-placed`, judges nothing and is not part of CI. |
 | `make early` | `signoff run --early` on the placed database. |
-| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics (after the flow's own repair, slew, capacitance, setup and hold once more with the margins that r10's routed layout called for, `flow/grt_repair.tcl`), detailed routing, and the final stage: fill, the threshold repair of the routed layout, which swaps cells between their R, L and SL flavours and leaves every cell and wire in place (`flow/route_vt.tcl`: first the clock gates and buffers whose `clk` registers arrive too far from the mean, then setup, hold and the pins near their slew limit), the final report and the GDS. Each stage runs at the thread count of the layout of record, g3c, since a stage repeats exactly only at the thread count that made it: the floorplan and global placement on four (`PLACE_CORES`), detailed placement, scan stitching and the clock tree on twelve pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`), global routing on eight (`GRT_CORES`), detailed routing on ten (`ROUTE_CORES`) and the final stage on five (`FINAL_CORES`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
+| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics (after the flow's own repair, slew, capacitance, setup and hold once more with the margins that r10's routed layout called for, `flow/grt_repair.tcl`), detailed routing, and the final stage: fill, the threshold repair of the routed layout, which swaps cells between their R, L and SL flavours and leaves every cell and wire in place (`flow/route_vt.tcl`: first the clock gates and buffers whose `clk` registers arrive too far from the mean, then setup, hold and the pins near their slew limit), the final report and the GDS. Each stage runs at the thread count of the layouts of record (g3c, then m1), since a stage repeats exactly only at the thread count that made it: the floorplan and global placement on four (`PLACE_CORES`), detailed placement, scan stitching and the clock tree on twelve pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`), global routing on eight (`GRT_CORES`), detailed routing on ten (`ROUTE_CORES`) and the final stage on five (`FINAL_CORES`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
 | `make route-repair` | Slew, setup and hold repair on the routed database with extracted parasitics, the clock leaf nets with slow clock pins put up for routing again, placement of the changes (`flow/route_repair.tcl`, `flow/clock_reroute.tcl`), then in a second session global and detailed routing of the changed nets (`flow/route_repair_route.tcl`), and the final report and GDS again. Run in parts on a copy of base-r2 (rr-t1, `runs/route_repair_trial.rst`): the repair and the global route ran; detailed routing went over the whole die and past the machine's memory, and was stopped. Not part of `make signoff`. |
 | `make route-vt-bad` | Gives one buffer of the filled database another footprint before the threshold repair's own check, which must reject it. |
 | `make report-grt-timing` | Setup, hold, setup TNS, pins over their slew limit, the worst register clock-pin slew, the register clock pins over 60 ps, the `clk` insertion and skew and each macro's clock offset at both corners, of the globally routed database timed with its global routes' parasitics (`scripts/report_grt_timing.tcl`), so that a change to the tree, the layers or the repair can be judged before detailed routing. A report; it judges nothing. |
@@ -101,7 +104,7 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make scan-shift`, `make scan-shift-broken`, `make scan-shift-bad` | The scan shift simulation through all 17 chains of the final netlist, the same on a copy with one chain cut, which must fail, and on a chain list with two flops of chain 3 swapped, which must fail on that chain's order. |
 | `make report-final`, `make report-final-bad` | Starting and final utilization and the threshold flavours, failing over 28% SLVT, and the same on a placement with a third of its cells swapped to SLVT, which must fail. |
 | `make power-sources` | Writes `signoff/power_sources.toml`, the IR-drop sources at the assumed M8 crossings. |
-| `make signoff` | Rebuilds the block from the checkout to the GDS, then (`scripts/signoff_all`) runs `signoff run signoff/hrq.toml` whole beside the project's own scripts, the base's hand-off views and the ECO's edit; then the ECO's detailed route alone, since it takes most of the machine's memory, its final stage and its counts (`make eco-count`, `make eco-count-bad`); then `signoff run signoff/hrq_eco.toml` whole beside the ECO's views; and ends with the count of steps passed and failed, each step's log in `build/signoff_all/`. While `runs/signoff.csv` has no row for a revision, that revision's run is made with `--record`, which writes it, since the `record` check has nothing to compare with before that. It has not yet run as one command: the release figures come from its parts run as separate commands on g3c (see *Release*). |
+| `make signoff` | Rebuilds the block from the checkout to the GDS, then (`scripts/signoff_all`) runs `signoff run signoff/hrq.toml` whole beside the project's own scripts, the base's hand-off views and the ECO's edit; then the ECO's detailed route alone, since it takes most of the machine's memory, its final stage and its counts (`make eco-count`, `make eco-count-bad`); then `signoff run signoff/hrq_eco.toml` whole beside the ECO's views; and ends with the count of steps passed and failed, each step's log in `build/signoff_all/`. While `runs/signoff.csv` has no row for a revision, that revision's run is made with `--record`, which writes it, since the `record` check has nothing to compare with before that. It has not yet run as one command: the figures above come from its parts run as separate commands on m1 and eco-m1 (see *Release*). |
 | `make eco`, `make eco-edit`, `make eco-count`, `make eco-count-bad` | The timing ECO on the routed base (`flow/eco.mk`, `eco/`): the posting pins moved into the western quarter of the north edge with a buffer just inside the core at each, timing with 500 ps on the exchange-engine links, repair by resizing and buffering with the clock tree held, placement of the changes, global and detailed routing of the changed nets, the final stage's threshold repair without its clock step, on ten threads (`ECO_CORES`), extraction and GDS, in `build/eco/`; the count of added, resized and moved instances against the base, failing over 4% added or resized or 2% moved; and the count on a copy with 3% of the cells moved, which must fail. |
 | `make handoff` | The hand-off views under `build/handoff/` (`REVISION=hrq_eco`: the ECO's, under `build/handoff_eco/`): GDS, LEF, Liberty at SS, TT and FF, each written in a session with that corner alone, with each input wire timed from its SDC driver and the clock ports' driving cells taken off, the netlist, SPEF for each corner and the SDC of each mode. It fails if a view is missing. |
 | `make read-views`, `make read-views-bad` | Reads a revision's views as a top level would (LEF and Liberty inside a wrapper, with the block's SDC) and compares the port timing of the model with the block's flat timing at each corner, failing over 10 ps (`scripts/read_views.tcl`); and the same on an FF model written with the driving cells left in, which must fail. |
@@ -154,12 +157,11 @@ the change (the bench's `ring_limit` and `msix_stall` runs, `make reset-data-che
 The design is flat, so its sign-off timing is flat timing. Misses that `signoff` judges stand in
 `signoff/pending`, with the project's own open items under keys without a colon.
 
-- **The ECO on the repaired base** (pending `eco_route`): on m1 the ECO's edit ran (737 added,
-  4 resized, none moved, every posting net routed globally to its moved port), and its detailed
-  route was ended unfinished with the session, so `hrq_eco` has no layout or sign-off run of the
-  repaired RTL. `runs/signoff.csv` has no `hrq_eco` row, so its next run records one. On g3c the
-  ECO signed off (eco-g3c-fix3b-whole), with 926 of the router's own markers left along the
-  posting nets' new path. Its static IR drop at the base's 224 supply points is not yet measured.
+- **The ECO's router markers** (pending `eco_route`): eco-m1's detailed route ended with 3,616 of
+  the router's own markers, the same count from its sixth pass to its thirty-first, about half
+  of them in the top 17 um of the die along the posting nets' new path and a third east of
+  x = 425 um; `signoff`'s `routing` and `drc` pass on that layout. The markers were not traced one
+  by one.
 - **Clock slew inside the tree** (pending `clock_slew`): `make report-clock` on m1 finds 73, 4 and
   4 clock network pins over 60 ps at SS, TT and FF, all inside the `clk` tree (the trunk's first
   segments, up to 272.4 ps at SS, and split and leaf buffers up to 77.5 ps). The trunk repeaters,
@@ -167,11 +169,14 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
   all three on g3's placement, left no `clk` network pin over 60 ps at global route (worst
   59.5 ps) and 125.7 ps of skew at SS, and was not routed
   (`runs/clock_tree_trunk_repeaters.rst`).
-- **One view at FF** (pending `views`): `make read-views` on m1 finds `xs_data[100]`'s output
-  figure 10.2 ps off flat timing at FF; every other figure is within 10 ps. Not traced.
-- **One `make signoff` has not reached its verdict.** m1 ran its parts as separate commands
-  (`make final`, then `scripts/signoff_all`, ended at the ECO's detailed route); the whole command
-  takes about 5 h 20 min on this machine.
+- **One view at FF** (pending `views`): `make read-views` finds `xs_data[100]`'s output figure
+  off flat timing at FF by 10.2 ps on m1 and 10.3 ps on eco-m1; every other figure is within
+  10 ps. Not traced.
+- **One `make signoff` has not reached its verdict.** m1 and eco-m1 ran its parts as separate
+  commands (`make final` and `scripts/signoff_all`, ended at the ECO's detailed route; then `make
+  eco`, the ECO's sign-off run with `--record` and the ECO's scripts, in another session); the
+  whole command would take about 7 h 15 min on this machine (about 3 h 45 min for the base, 36 min
+  for its sign-off run, 2 h for the ECO and 53 min for its sign-off run, from m1 and eco-m1).
 - **The APB answer window** of four `pclk` edges after `rst_n` falls, in which a core register
   access can still end with the core's answer, comes from the structure; no simulation shows it.
 - **The tree at global route** was 128.5 ps of `clk` skew at SS on g3 against the budget of
@@ -185,8 +190,9 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
   threshold swaps do its work without a detailed route.
 - **Weaknesses**: the threshold repair times the functional mode only, so its clock swaps and
   faster cells are judged in `shift` by `signoff` alone (hold met there, +0.15 ps at FF); the
-  ECO's detailed route stops on DRT-1231 at scan enable pins twice before it runs, each attempt
-  costing about six minutes; `make grt-correlation` counted 212 failing setup
+  ECO's detailed route stops on DRT-1231 at pins of nets that the ECO did not touch (three times
+  on eco-m1, about an hour of its 6,193 s, the third in its third pass), each mended by taking that
+  net's wires off and starting again; `make grt-correlation` counted 212 failing setup
   endpoints and 551 slew pins on r10 where `signoff` counted 230 and 544, not traced; the
   detailed routes ran with a memory allocator preloaded by hand in eco-g3c (the committed flow
   does not, and the router's result was bit-identical with it on a small test design).
@@ -208,9 +214,8 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
 
 ## Release
 
-Release 1.0 has not been made: the one `make signoff` on a clean checkout so far, rel-eed4323,
-signed off the base and was ended before the ECO, which does not yet sign off, and the clock tree
-misses the slew limit inside it. The base's figures above rest on g3c and on rel-eed4323, which
-repeated it from eed4323; the ECO's on eco-g3c-fix2 (eed4323's ECO on g3c). The landed commit
-keeps their RTL, constraints and sign-off configuration; its ECO adds the halfway repeaters
-(8fbebc0), which no routed run has judged, and its tree stage the trial settings, off.
+Release 1.0 has not been made: the clock tree misses the slew limit inside it, and no `make
+signoff` on a clean checkout has reached its end (rel-eed4323, the one so far, signed off the base
+of the RTL before the repairs and was ended before the ECO). The figures above rest on m1 and
+eco-m1, made from the RTL, constraints, flow and ECO scripts that the landed commit holds, on one
+build folder that was not emptied between them.
