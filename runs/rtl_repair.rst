@@ -200,3 +200,18 @@ the ECO's netlist shifted 17 of 17 chains; ``scripts/report_final.tcl`` on the
 ECO's final database gave utilization 54.7% and SLVT 1,651 of 131,100 cells
 (1.3%). The router's own 3,616 markers stand beside ``routing`` and ``drc``
 passing in ``signoff`` (pending ``eco_route``); they were not traced one by one.
+
+The view at FF
+--------------
+
+A probe (the set-up part of ``scripts/read_views.tcl`` with ``report_checks -to
+xs_data[100]`` after it, not committed) timed the port on both sides at FF on
+m1's views. Flat, the path runs from ``u_req.xs_data[100]`` through an inverter
+to the output buffer ``output1367`` (``BUFx2``), which stands 61 um east of the
+port (389.3 against 328.3 um, on the south edge) and drives 32.1 fF through a
+wire of 68.4 ps, the slew rising from 96.8 ps at the buffer to 219.7 ps at the
+port; the port's arrival is 503.2 ps. The model's arc gives 493.0 ps at the same
+load. ``xs_data[4]``'s buffer stands 0.1 um from its port and its wire takes
+0.6 ps, with the model within 0.1 ps. ``xs_data[101]``, 8.2 ps off, has its
+buffer 28 um away. Placing the output buffers at their ports needs a new
+layout, which has not run.

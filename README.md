@@ -44,8 +44,7 @@ The runs in the table (all of them in `runs/index.rst`, with a record of each):
   signoff/hrq_eco.toml --record` whole, and eco-m1-scripts beside it: `make eco-count`, `make
   handoff REVISION=hrq_eco`, `make read-views REVISION=hrq_eco`, `scripts/scan_shift` on the
   ECO's netlist and `scripts/report_final.tcl` on its final database (`runs/rtl_repair.rst`).
-- ci-31d5c0e, `.ci/run` on a clean clone of 31d5c0e with an empty HOME, before the repairs and
-  the two reset-data steps that CI now runs beside the function checks.
+- ci-f93e2eb, `.ci/run` on a clean clone of f93e2eb with an empty HOME.
 
 | Target (the specification's) | Base `hrq` (m1, repaired RTL) | ECO `hrq_eco` (eco-m1, on m1) | Runs |
 |---|---|---|---|
@@ -74,7 +73,7 @@ The runs in the table (all of them in `runs/index.rst`, with a record of each):
 | Hand-off views read at a top within 10 ps of flat timing | every input and output figure within 10 ps at SS and TT; at FF 1 of 488 output figures over (`xs_data[100]`, 10.2 ps; pending `views`) | the same: at FF 1 of 488 output figures over (`xs_data[100]`, 10.3 ps; pending `views`), every other figure within 10 ps | m1-scripts, eco-m1-scripts |
 | ECO: posting pins in the western quarter of the north edge; exchange-engine links at 500 ps | -- | 337 posting pins moved by -144.38 um, east end at 154.20 um against the quarter's 154.28 um; 500 ps read on every `xs_*` and `xc_*` port; a `BUFx4` at each of the 323 posting pins that no tie cell holds, and a `BUFx4` repeater halfway along each of the 318 posting output wires | eco-m1 |
 | ECO: at most 4% of the instances added or resized and 2% moved | -- | 737 added and 341 resized (0.83% together), none moved, of the base's 130,387; a copy with 3.04% moved is rejected | eco-m1-scripts (`make eco-count`), m1-scripts (`make eco-count-bad`) |
-| CI within about 20 minutes | 5 of 5 steps in 486 s | -- | ci-31d5c0e |
+| CI within about 20 minutes | 7 of 7 steps in 757 s | -- | ci-f93e2eb |
 
 Timing through the kit's fake RAMs rests on their typical-only views with a 10% derate, so those
 figures are estimates. `ram_1r1w_64x64`'s SS and FF views are scaled from its typical view by the
@@ -171,7 +170,10 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
   (`runs/clock_tree_trunk_repeaters.rst`).
 - **One view at FF** (pending `views`): `make read-views` finds `xs_data[100]`'s output figure
   off flat timing at FF by 10.2 ps on m1 and 10.3 ps on eco-m1; every other figure is within
-  10 ps. Not traced.
+  10 ps. Traced on m1 (a `report_checks` probe on both sides, not a committed script): the
+  port's output buffer stands 61 um east of the port on the south edge and drives it through a
+  wire of 68.4 ps, and the model's arc at that load comes out 10.2 ps shorter than the flat path;
+  placing the output buffers at their ports needs a new layout.
 - **One `make signoff` has not reached its verdict.** m1 and eco-m1 ran its parts as separate
   commands (`make final` and `scripts/signoff_all`, ended at the ECO's detailed route; then `make
   eco`, the ECO's sign-off run with `--record` and the ECO's scripts, in another session); the
