@@ -7,7 +7,11 @@ BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_AS
   N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # resizing
-export PRE_RESIZE_TCL = $(HRQ_ROOT)/flow/resize.tcl
+# HRQ_PORT_BUFFERS_AT_PINS = 1 puts each port buffer at its pin before the resizing
+# (flow/resize_port_buffers.tcl); 0 leaves them where global placement put them, as in m1.
+export HRQ_PORT_BUFFERS_AT_PINS ?= 0
+RESIZE_HOOK = flow/$(if $(filter 1,$(HRQ_PORT_BUFFERS_AT_PINS)),resize_port_buffers.tcl,resize.tcl)
+export PRE_RESIZE_TCL = $(HRQ_ROOT)/$(RESIZE_HOOK)
 
 # clock tree
 export PRE_CTS_TCL = $(HRQ_ROOT)/flow/clock.tcl

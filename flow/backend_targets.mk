@@ -16,7 +16,7 @@ else
 endif
 
 # stage keys
-PLACE_DP_KEY := $(call key,$(GP_KEY) $(call content,flow/resize.tcl) $(BACKEND_DONT_USE))
+PLACE_DP_KEY := $(call key,$(GP_KEY) $(call content,$(sort flow/resize.tcl $(RESIZE_HOOK))) $(BACKEND_DONT_USE))
 SCAN_KEY := $(call key,$(PLACE_DP_KEY) $(call content,scripts/scan_stitch.tcl))
 CTS_KEY := $(call key,$(SCAN_KEY) $(call content,flow/clock.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(HRQ_FUNC_SDC)) \
   $(call settings,CTS_ARGS HRQ_MACRO_OFFSET_PS HRQ_MACRO_AIM_SHIFT_PS HRQ_TRUNK_SEGMENT_UM HRQ_TREE_SLEW_PS \
