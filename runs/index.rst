@@ -569,6 +569,16 @@ give the cause and fix of each run that decided something.
      - 0
      - 19,648
      - *RTL repairs and the new layout*
+   * - m2
+     - 6a5e1d2
+     - m1's global placement, the port buffers at their pins (6c44743) and c5d's tree settings, through the tree stage: 935 port buffers moved, trunk of 39 buffers, tap branches within 28.4 ps at SS on the placement estimate; global route ended unfinished with the session
+     - -0.5 (tree stage)
+     - --
+     - +1.8 (tree stage)
+     - --
+     - --
+     - --
+     - *Base trial m2*
    * - c5d
      - 992f184
      - g3's placement, the tree stage of ace3b5a with c5c's settings, routed globally; clk network 0 pins over 60 ps (worst 59.5 ps at tap 8's level buffer input); skew 125.7 ps at SS, 77.1 ps at FF; detailed route ended unfinished with its session

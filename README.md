@@ -94,7 +94,7 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make synth floorplan place-gp` | The flow stages through global placement. Each stage reruns only when the content of its inputs changes. |
 | `make ci-flow` | Global placement, then the flow checks in `func` and `shift` and the floorplan check, side by side. The placed timing report, `make report-placed`, judges nothing and is not part of CI. |
 | `make early` | `signoff run --early` on the placed database. |
-| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics (after the flow's own repair, slew, capacitance, setup and hold once more with the margins that r10's routed layout called for, `flow/grt_repair.tcl`), detailed routing, and the final stage: fill, the threshold repair of the routed layout, which swaps cells between their R, L and SL flavours and leaves every cell and wire in place (`flow/route_vt.tcl`: first the clock gates and buffers whose `clk` registers arrive too far from the mean, then setup, hold and the pins near their slew limit), the final report and the GDS. Each stage runs at the thread count of the layouts of record (g3c, then m1), since a stage repeats exactly only at the thread count that made it: the floorplan and global placement on four (`PLACE_CORES`), detailed placement, scan stitching and the clock tree on twelve pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`), global routing on eight (`GRT_CORES`), detailed routing on ten (`ROUTE_CORES`) and the final stage on five (`FINAL_CORES`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `grt` fails when overflow remains. |
+| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics (after the flow's own repair, slew, capacitance, setup and hold once more with the margins that r10's routed layout called for, `flow/grt_repair.tcl`), detailed routing, and the final stage: fill, the threshold repair of the routed layout, which swaps cells between their R, L and SL flavours and leaves every cell and wire in place (`flow/route_vt.tcl`: first the clock gates and buffers whose `clk` registers arrive too far from the mean, then setup, hold and the pins near their slew limit), the final report and the GDS. Each stage runs at the thread count of the layouts of record (g3c, then m1), since a stage repeats exactly only at the thread count that made it: the floorplan and global placement on four (`PLACE_CORES`), detailed placement, scan stitching and the clock tree on twelve pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`), global routing on eight (`GRT_CORES`), detailed routing on ten (`ROUTE_CORES`) and the final stage on five (`FINAL_CORES`). `PLACED_FROM=VARIANT` takes another variant's saved placement. `HRQ_PORT_BUFFERS_AT_PINS=1` puts each port buffer at its pin before the resizing (`flow/resize_port_buffers.tcl`, a trial setting, off as in m1). `grt` fails when overflow remains. |
 | `make route-repair` | Slew, setup and hold repair on the routed database with extracted parasitics, the clock leaf nets with slow clock pins put up for routing again, placement of the changes (`flow/route_repair.tcl`, `flow/clock_reroute.tcl`), then in a second session global and detailed routing of the changed nets (`flow/route_repair_route.tcl`), and the final report and GDS again. Run in parts on a copy of base-r2 (rr-t1, `runs/route_repair_trial.rst`): the repair and the global route ran; detailed routing went over the whole die and past the machine's memory, and was stopped. Not part of `make signoff`. |
 | `make route-vt-bad` | Gives one buffer of the filled database another footprint before the threshold repair's own check, which must reject it. |
 | `make report-grt-timing` | Setup, hold, setup TNS, pins over their slew limit, the worst register clock-pin slew, the register clock pins over 60 ps, the `clk` insertion and skew and each macro's clock offset at both corners, of the globally routed database timed with its global routes' parasitics (`scripts/report_grt_timing.tcl`), so that a change to the tree, the layers or the repair can be judged before detailed routing. A report; it judges nothing. |
@@ -167,13 +167,16 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
   stronger tree buffers and load splits are settings of the tree stage, off in the flow; c5d, with
   all three on g3's placement, left no `clk` network pin over 60 ps at global route (worst
   59.5 ps) and 125.7 ps of skew at SS, and was not routed
-  (`runs/clock_tree_trunk_repeaters.rst`).
+  (`runs/clock_tree_trunk_repeaters.rst`). m2, those settings with the port buffers at their pins
+  on m1's placement, ran through the tree stage (`runs/base_trial_m2.rst`); its global route was
+  ended unfinished with the session, so it has no slew or skew figure yet.
 - **One view at FF** (pending `views`): `make read-views` finds `xs_data[100]`'s output figure
   off flat timing at FF by 10.2 ps on m1 and 10.3 ps on eco-m1; every other figure is within
   10 ps. Traced on m1 (a `report_checks` probe on both sides, not a committed script): the
   port's output buffer stands 61 um east of the port on the south edge and drives it through a
   wire of 68.4 ps, and the model's arc at that load comes out 10.2 ps shorter than the flat path;
-  placing the output buffers at their ports needs a new layout.
+  placing the output buffers at their ports needs a new layout, which m2 tries
+  (`HRQ_PORT_BUFFERS_AT_PINS=1`, not yet routed).
 - **One `make signoff` has not reached its verdict.** m1 and eco-m1 ran its parts as separate
   commands (`make final` and `scripts/signoff_all`, ended at the ECO's detailed route; then `make
   eco`, the ECO's sign-off run with `--record` and the ECO's scripts, in another session); the
