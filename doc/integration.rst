@@ -349,7 +349,7 @@ out of a RAM at any corner.
 Software rules
 --------------
 
-The block relies on two rules that software must keep:
+The block relies on three rules that software must keep:
 
 #. Change a queue's state rows (queue state 0 and 1) and its QVEC only while
    the queue is disabled and its QUEUE_ACTIVE bit reads 0.

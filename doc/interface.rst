@@ -777,7 +777,9 @@ Resets at the ports
      - Set for a core register access that ends after the fourth ``pclk``
        rising edge that follows the fall of ``rst_n``, until STATUS[0] clears.
        An access that ends by that edge may end normally, with an answer that
-       the core gave before the reset.
+       the core gave before the reset. After ``presetn`` alone it is set for a
+       core register access whose setup phase ends by the fourth ``pclk``
+       rising edge after ``presetn`` rises.
 
 The minimum length of each reset, the time of the sweep and what each reset
 clears are given in *Sibuyan-HRQ specification*, section Resets.
@@ -844,8 +846,8 @@ Where requests meet
        read returns 0 and a write is ignored. The pclk registers work as
        usual.
    * - An APB access in the first cycle after a reset ends
-     - After ``presetn`` the access waits until ``apb_pready`` rises and then
-       ends normally. An access whose setup phase fell while the APB domain was
+     - After ``presetn`` the access waits until ``apb_pready`` rises. A pclk
+       register access then ends normally. An access whose setup phase fell while the APB domain was
        still in reset is taken in its access phase. ``presetn`` also holds the
        bridge, so STATUS[0] reads 1 until the fourth ``pclk`` edge after
        ``presetn`` rises. After either reset a core register access ends with
