@@ -171,7 +171,10 @@ shows the fix works.
      - The sweep reads each context's reuse count and rebuilds the free list
        with the count advanced by two.
      - ``reset_core`` (late events after the reset, also with the new request
-       on the same exchange number and target)
+       on the same exchange number and target; a reset while the newest
+       initial context of exchange 0 waits in its bank's write buffer, and
+       resets between the sweep's read and write of that row, each followed by
+       a check of the next start's reuse count)
    * - R15
      - Forwarding by the 11-bit exchange number hides the initial context of a
        reused exchange. A late frame of the previous use of exchange 9 arrives

@@ -695,6 +695,10 @@ settled. The bridge's toggles are still cleared by the core reset itself. The
 context banks keep their write buffers through a reset, so their drain
 decision does not read the reset, and their RAM port and sweep registers take
 none. A drain launched in the cycle where the reset arrives then completes.
+The sweep is held instead. A register of reply intake that the core reset
+clears holds the sweep's steps, reads, writes and buffer clear until the second
+cycle after the reset, so no bank reads a row for the sweep while the core is in
+reset.
 
 While either domain is in reset, both toggles of the bridge are held clear and
 an APB access to a core register ends with ``apb_pslverr``. No port accepts a
@@ -773,11 +777,14 @@ may overlap in any way.
 Sweep after ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~~
 
-After the core reset is released, reply intake sweeps the context banks. It
+After the core reset is released, reply intake sweeps the context banks,
+starting in the second cycle after the release. It
 reads row *r* of all eight banks in one cycle and writes it to the RAM as FREE
 three cycles later, with the reuse count advanced by two, interleaved with the
 reads of the next rows. Each read takes the bank's buffered word for the row
-over the RAM word, like an event read, and retires that buffer entry. The
+over the RAM word, like an event read. The buffer entry is retired in the cycle
+that the row's FREE word is written, so a reset that falls between the read and
+the write leaves the entry, and the next sweep reads it again. The
 eight OX_IDs of the row, with the new count, go to the free list. The 256 rows take 515 cycles. The sweep ends, and ``hreq_ready`` and
 ``xc_ready`` may rise, at most 600 ``clk`` cycles after ``rst_n`` rises.
 STATUS[1] shows the end of the sweep.

@@ -171,9 +171,11 @@ module hrq_ctx_bank
   assign launch = drain_blocked ? '0 : candidate;
   assign drain = |launch;
 
-  // The sweep retires the entry of a row once it has read it, and clears every
-  // valid bit in its last cycle so that unknown power-up contents are gone too.
-  assign sweep_retire = sweep_fetch ? read_match : '0;
+  // The sweep retires the entries of a row in the cycle that the row's FREE word
+  // goes to the RAM, and clears every valid bit in its last cycle so that unknown
+  // power-up contents are gone too. Retiring at the read would lose the newest
+  // count to a reset that falls between the read and the write.
+  assign sweep_retire = sweep_writing ? read_match : '0;
 
   // A write that meets the draining entry keeps it valid. The RAM then takes the
   // new word, because the drain reads the entry one cycle after the launch.

@@ -125,6 +125,7 @@ module hrq_reply_intake
 
   // sweep
   logic [9:0]         sweep_step;
+  logic               sweep_run;
   logic               sweep_active;
   logic               sweep_clear;
   logic               sweep_read;
@@ -378,21 +379,33 @@ module hrq_reply_intake
   // Sweep every row after reset. Row r is read through the write buffers at step
   // 2r and written back as FREE at step 2r + 3, once its reuse count has come
   // back from all eight banks. The buffers are cleared at the last step.
+  // sweep_run, which the reset clears, holds the steps, reads, writes and the clear
+  // until the second cycle after the reset, since the banks' RAM port and sweep
+  // registers take no reset and would otherwise read row 0 and retire its buffered
+  // entries in every cycle of the reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_run <= 1'b0;
+    end else begin
+      sweep_run <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_step <= '0;
       sweep_done <= 1'b0;
-    end else if (!sweep_done) begin
+    end else if (sweep_run && !sweep_done) begin
       sweep_step <= sweep_step + 10'd1;
       sweep_done <= sweep_step == 10'(SWEEP_LAST);
     end
   end
 
   assign sweep_active = !sweep_done;
-  assign sweep_clear = !sweep_done && sweep_step == 10'(SWEEP_LAST);
+  assign sweep_clear = sweep_run && !sweep_done && sweep_step == 10'(SWEEP_LAST);
   assign sweep_write_row = ROW_W'((sweep_step - 10'd3) >> 1);
-  assign sweep_read = !sweep_done && !sweep_step[0] && sweep_step < 10'(2 << ROW_W);
-  assign sweep_write = !sweep_done && sweep_step[0] && sweep_step >= 10'd3 && sweep_step < 10'(SWEEP_LAST);
+  assign sweep_read = sweep_run && !sweep_done && !sweep_step[0] && sweep_step < 10'(2 << ROW_W);
+  assign sweep_write = sweep_run && !sweep_done && sweep_step[0] && sweep_step >= 10'd3 && sweep_step < 10'(SWEEP_LAST);
   assign sweep_row = sweep_step[0] ? sweep_write_row : sweep_step[ROW_W:1];
 
   // hand the swept numbers to the free list

@@ -106,6 +106,14 @@ class scoreboard;
 
   // core reset
   function void reset_core();
+    // Mark the three oldest free numbers as possibly used once more without a start seen here,
+    // because an initial context is written as its number is popped and the exchange start can
+    // still wait in the two-entry start buffer or the xs register when the reset arrives. Only a
+    // request still waiting for its start can have popped a number, which also leaves a reset
+    // inside the sweep without a mark.
+    for (int i = 0; i < 3 && i < free_order.size() && i < exchange_wait.size(); i++)
+      contexts[free_order[i]].unseen_start = 1'b1;
+
     for (int n = 0; n < EXCHANGES; n++) begin
       if (contexts[n].state == CONTEXT_OPEN) begin
         contexts[n].stale_valid = 1'b1;
@@ -115,7 +123,9 @@ class scoreboard;
         contexts[n].stale_oxid = '0;
       end
       contexts[n].state = CONTEXT_FREE;
-      contexts[n].last_known = 1'b0;
+
+      // Count resets since the last start up to 16, where every even step is allowed.
+      if (contexts[n].last_known && contexts[n].resets_since_start < 5'd16) contexts[n].resets_since_start++;
       context_request[n] = -1;
     end
     requests.delete();
@@ -249,6 +259,16 @@ class scoreboard;
     host_outstanding[queue]--;
   endfunction
 
+  // Allow an even step of 2 to 2k after k core resets, because each sweep adds two and a reset
+  // during a sweep can leave a row unswept. Allow one more after a start that was not seen.
+  function bit reuse_step_allowed(input logic [4:0] step, input int resets, input bit unseen_start);
+    for (int sweeps = 1; sweeps <= resets; sweeps++) begin
+      if (step == 5'(2 * sweeps)) return 1'b1;
+      if (unseen_start && step == 5'(2 * sweeps + 1)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // exchange start at xs
   function int exchange_started(input logic [127:0] xs);
     int id;
@@ -296,10 +316,21 @@ class scoreboard;
                      now, number, contexts[number].oxid, xs[15:0]));
       return -1;
     end
-    if (contexts[number].last_known && xs[15:11] != contexts[number].last_oxid[15:11] + 5'd1) begin
+    if (contexts[number].last_known && contexts[number].resets_since_start == 0 &&
+        xs[15:11] != contexts[number].last_oxid[15:11] + 5'd1) begin
       fail($sformatf("cycle %0d: exchange %0d reuse count %0d, expected %0d after OX_ID %h",
                      now, number, xs[15:11], contexts[number].last_oxid[15:11] + 5'd1,
                      contexts[number].last_oxid));
+      return -1;
+    end
+    if (contexts[number].last_known && contexts[number].resets_since_start != 0 &&
+        !reuse_step_allowed(xs[15:11] - contexts[number].last_oxid[15:11],
+                            int'(contexts[number].resets_since_start), contexts[number].unseen_start)) begin
+      string unseen;
+      unseen = contexts[number].unseen_start ? ", or one more for a start lost in a reset" : "";
+      fail($sformatf("cycle %0d: exchange %0d reuse count %0d after OX_ID %h and %0d core resets, expected its count plus an even step of 2 to %0d%s",
+                     now, number, xs[15:11], contexts[number].last_oxid, contexts[number].resets_since_start,
+                     2 * contexts[number].resets_since_start, unseen));
       return -1;
     end
     if (contexts[number].stale_valid && xs[15:0] == contexts[number].stale_oxid) begin
@@ -322,6 +353,8 @@ class scoreboard;
     contexts[number].seq_error = 1'b0;
     contexts[number].last_known = 1'b1;
     contexts[number].last_oxid = xs[15:0];
+    contexts[number].resets_since_start = '0;
+    contexts[number].unseen_start = 1'b0;
     context_request[number] = id;
     requests[id].uncertain = 1'b0;
     requests[id].started = 1'b1;

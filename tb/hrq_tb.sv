@@ -1227,14 +1227,36 @@ module hrq_tb;
   int busy_numbers [4];
   int busy_next = 0;
   longint busy_events = 0;
+  bit busy_refused = 1'b0;
 
+  // With busy_refused set, send each event with the reuse count of a later use. The context refuses
+  // it after the bank read, so it takes no write-buffer entry and xc_ready stays high with the bank
+  // read in every cycle. Accepted events fill the buffer until xc_ready falls.
   always @(posedge clk) begin
     if (bank_busy && rst_n && u_engine.script.size() < 2) begin
-      u_engine.push_script(busy_numbers[busy_next], EVENT_DATA, 0, 1'b0);
+      if (busy_refused) begin
+        logic [127:0] refused;
+        refused = u_engine.build_event(busy_numbers[busy_next], EVENT_DATA, 1'b0);
+        refused[15:11] = refused[15:11] + 5'd1;
+        u_engine.push_raw(refused, 0);
+      end else begin
+        u_engine.push_script(busy_numbers[busy_next], EVENT_DATA, 0, 1'b0);
+      end
       busy_next = (busy_next + 1) % 4;
       busy_events++;
     end
   end
+
+  // open 2,047 exchanges, 31 on the given queue and 32 on each other one
+  task automatic hold_all_but_zero(input int queue);
+    for (int i = 0; i < EXCHANGES - 1; i++) submit(make_request((i < 31) ? queue : (i - 31) / 32, 0));
+    wait_open(EXCHANGES - 1, 12000);
+    if (u_engine.open_position[0] >= 0) begin
+      fail("exchange 0 was taken again before the other 2,047");
+      return;
+    end
+    $display("[%0d] %0d exchanges open, number 0 is the only free one", cycle, u_engine.open_size);
+  endtask
 
   // Late frames of every use of exchange number 0 before a core reset, which the sweep must leave
   // unable to match. The uses follow each other while four other exchanges of bank 0 take events,
@@ -1277,16 +1299,8 @@ module hrq_tb;
     use_rxid[0] = model.contexts[0].rxid;
 
     // open 2,047 exchanges, so the free list holds number 0 alone
-    for (int i = 0; i < EXCHANGES - 1; i++) begin
-      entry = make_request((i < 31) ? queue : (i - 31) / 32, 0);
-      submit(entry);
-    end
-    wait_open(EXCHANGES - 1, 12000);
-    if (u_engine.open_position[0] >= 0) begin
-      fail("exchange 0 was taken again before the other 2,047");
-      return;
-    end
-    $display("[%0d] %0d exchanges open, number 0 is the only free one", cycle, u_engine.open_size);
+    hold_all_but_zero(queue);
+    if (failed) return;
 
     // four other exchanges of bank 0 keep its RAM busy
     found = 0;
@@ -1464,6 +1478,163 @@ module hrq_tb;
     traffic_on = 1'b0;
     wait_drained(20000);
     $display("[%0d] %0d exchanges allocated since the last core reset", cycle, model.allocations);
+    check_counters();
+  endtask
+
+  // wait for the next exchange start
+  task automatic wait_exchange_start(input string since, output bit started);
+    int waited;
+    waited = 0;
+    started = 1'b0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("cycle %0d: no exchange start within 2000 cycles of %s", cycle, since));
+        return;
+      end
+    end while (!(xs_valid && xs_ready));
+    started = 1'b1;
+  endtask
+
+  // Pulse rst_n again a given number of clock edges after its release.
+  task automatic pulse_core_reset_after(input int edges);
+    repeat (edges) @(posedge clk);
+    #(period_ns * 0.25);
+    pulse_core_reset();
+  endtask
+
+  // Request number 0, which must be the oldest free number after a sweep, and check its count.
+  task automatic expect_start_of_zero(input int queue, input logic [4:0] expected, input string rule);
+    bit started;
+    submit(make_request(queue, 0));
+    wait_exchange_start("the sweep", started);
+    if (!started) return;
+    if (xs_data[10:0] != 11'd0)
+      fail($sformatf("cycle %0d: first exchange after the sweep is %0d, expected 0", cycle, xs_data[10:0]));
+    else if (xs_data[15:11] != expected)
+      fail($sformatf("cycle %0d: exchange 0 starts with reuse count %0d after the sweep, expected %0d, %s",
+                     cycle, xs_data[15:11], expected, rule));
+    else
+      $display("[%0d] exchange 0 starts with reuse count %0d after the sweep, %s", cycle, expected, rule);
+  endtask
+
+  // end the use of number 0
+  task automatic finish_zero();
+    wait_open(1, 100);
+    u_engine.finish_exchange(0, 0);
+    wait_drained(4000);
+  endtask
+
+  // Reuse exchange number 0 while bank 0 is read in every cycle, so that its initial context is
+  // still in the write buffer when the core reset arrives one cycle after its exchange start. The
+  // RAM word then holds the count of the use before. Number 0 must be the last free number and
+  // idle when this starts. Each entry of later_resets pulses rst_n again that many clock edges
+  // after the last release, inside the sweep.
+  task automatic reuse_zero_and_reset(input int queue, input logic [4:0] last_count, input int later_resets [$],
+                                      output logic [4:0] buffered_count);
+    bit started;
+    buffered_count = 'x;
+
+    // hold every other number, so the free list offers number 0 alone
+    hold_all_but_zero(queue);
+    if (failed) return;
+    wait_cycles(64);
+
+    // read bank 0 in every cycle with refused events to rows 1 to 4
+    for (int i = 0; i < 4; i++) busy_numbers[i] = 8 * (i + 1);
+    busy_next = 0;
+    busy_events = 0;
+    busy_refused = 1'b1;
+    bank_busy = 1'b1;
+    wait_cycles(8);
+
+    // reuse number 0 and reset the core in the cycle after its exchange start
+    submit(make_request(queue, 0));
+    wait_exchange_start("the request", started);
+    if (!started) return;
+    buffered_count = xs_data[15:11];
+    if (xs_data[10:0] != 11'd0 || buffered_count != last_count + 5'd1) begin
+      fail($sformatf("cycle %0d: exchange start %0d with reuse count %0d, expected 0 with %0d", cycle, xs_data[10:0],
+                     buffered_count, last_count + 5'd1));
+      return;
+    end
+    #(period_ns * 0.25);
+    bank_busy = 1'b0;
+    busy_refused = 1'b0;
+    pulse_core_reset();
+    $display("[%0d] exchange 0 restarted with reuse count %0d after %0d events to bank 0, core reset for %0.1f ns",
+             cycle, buffered_count, busy_events, reset_length_ns);
+
+    // reset again inside the sweep
+    foreach (later_resets[i]) begin
+      pulse_core_reset_after(later_resets[i]);
+      $display("[%0d] core reset again %0d clock edges after the last release", cycle, later_resets[i]);
+    end
+    wait_sweep();
+  endtask
+
+  // The sweep must take a count that is still buffered over the older RAM word, also when a
+  // reset interrupts it, so the first start of number 0 after it carries the newest count plus
+  // two for each sweep that wrote row 0 back.
+  task automatic test_sweep_buffered();
+    int queue;
+    logic [4:0] first_count;
+    logic [4:0] buffered_count;
+    max_cycles = cycle + 40000;
+
+    // start from a quiet bench
+    traffic_on = 1'b0;
+    u_engine.auto_events = 1'b0;
+    u_host.stress_in_reset = 1'b0;
+    u_memory.stress_in_reset = 1'b0;
+    u_engine.stress_in_reset = 1'b0;
+    startup(64, 5);
+    set_queue_enables('1);
+    queue = 63;
+
+    // use number 0 once and let its context drain to the RAM
+    submit(make_request(queue, 0));
+    wait_open(1, 4000);
+    if (u_engine.open_numbers[0] != 0) begin
+      fail($sformatf("first exchange after the sweep is %0d, expected 0", u_engine.open_numbers[0]));
+      return;
+    end
+    first_count = model.contexts[0].oxid[15:11];
+    u_engine.finish_exchange(0, 0);
+    wait_drained(4000);
+    $display("[%0d] exchange 0 used with reuse count %0d, finished and left idle", cycle, first_count);
+
+    // one reset with the count buffered
+    reuse_zero_and_reset(queue, first_count, '{}, buffered_count);
+    if (failed) return;
+    expect_start_of_zero(queue, buffered_count + 5'd2,
+                         $sformatf("the buffered %0d plus two for the one sweep", buffered_count));
+    if (failed) return;
+    finish_zero();
+
+    // Reset again 4 and then 5 edges after each release, once the sweep has read row 0 and before
+    // it writes the row back. Neither interrupted sweep writes row 0, so the buffered count must
+    // survive both resets.
+    reuse_zero_and_reset(queue, buffered_count + 5'd2, '{4, 5}, buffered_count);
+    if (failed) return;
+    expect_start_of_zero(queue, buffered_count + 5'd2,
+                         $sformatf("the buffered %0d plus two, since only the last of three sweeps wrote row 0",
+                                   buffered_count));
+    if (failed) return;
+    finish_zero();
+
+    // Reset again 6 edges after the release, where the sweep launches the write-back of row 0. The
+    // write and the retirement of the buffered entry both complete in the reset, so the next sweep
+    // reads the new RAM word.
+    reuse_zero_and_reset(queue, buffered_count + 5'd2, '{6}, buffered_count);
+    if (failed) return;
+    expect_start_of_zero(queue, buffered_count + 5'd4,
+                         $sformatf("the buffered %0d plus four, since both sweeps wrote row 0", buffered_count));
+    if (failed) return;
+
+    // end the new use
+    finish_zero();
     check_counters();
   endtask
 
@@ -2321,7 +2492,7 @@ module hrq_tb;
   endtask
 
   // one process for each test, which keeps the generated functions small
-  string test_names [$] = '{"workload", "back_to_back", "random_order", "rejects", "reset_core", "reset_apb", "reset_both", "queues", "interrupts", "errors", "ring_limit", "msix_stall", "coalesce_lowering"};
+  string test_names [$] = '{"workload", "back_to_back", "random_order", "rejects", "reset_core", "reset_apb", "reset_both", "queues", "interrupts", "errors", "ring_limit", "msix_stall", "coalesce_lowering", "sweep_buffered"};
 
   initial begin
     #0.001;
@@ -2368,8 +2539,10 @@ module hrq_tb;
 
   initial begin
     #0.002;
+    // The bench holds twelve runs, so its reset_core run goes on to reset with a count still buffered.
     if (test_name == "reset_core") begin
       test_reset_core();
+      test_sweep_buffered();
       finish_test();
     end
   end
@@ -2436,6 +2609,14 @@ module hrq_tb;
     #0.002;
     if (test_name == "coalesce_lowering") begin
       test_coalesce_lowering();
+      finish_test();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "sweep_buffered") begin
+      test_sweep_buffered();
       finish_test();
     end
   end

@@ -82,6 +82,8 @@ package hrq_tb_pkg;
     logic seq_error;
     logic last_known;
     logic [15:0] last_oxid;
+    logic [4:0] resets_since_start;
+    logic unseen_start;
     logic stale_valid;
     logic [15:0] stale_oxid;
   } context_t;
