@@ -7,9 +7,10 @@ BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_AS
   N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # resizing
-# HRQ_PORT_BUFFERS_AT_PINS = 1 puts each port buffer at its pin before the resizing
-# (flow/resize_port_buffers.tcl); 0 leaves them where global placement put them, as in m1.
-export HRQ_PORT_BUFFERS_AT_PINS ?= 0
+# Each port buffer is put at its pin before the resizing (flow/resize_port_buffers.tcl), since a
+# buffer left 61 um from its output port in m1 made the FF view of that port 10.2 ps short.
+# HRQ_PORT_BUFFERS_AT_PINS = 0 leaves them where global placement put them, as in m1.
+export HRQ_PORT_BUFFERS_AT_PINS ?= 1
 RESIZE_HOOK = flow/$(if $(filter 1,$(HRQ_PORT_BUFFERS_AT_PINS)),resize_port_buffers.tcl,resize.tcl)
 export PRE_RESIZE_TCL = $(HRQ_ROOT)/$(RESIZE_HOOK)
 
@@ -27,12 +28,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware 
   -sink_clustering_max_diameter 20 -macro_clustering_size 10 -macro_clustering_max_diameter 20 \
   -clk_nets {clk pclk} -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export HRQ_MACRO_OFFSET_PS = 30 40
-# Trunk repeaters and the strengthening of tree buffers for the clock slew limit (see clock.tcl);
-# 0 leaves either out, as in the layout of record, g3c. Trial c5b: 40 um and 45 ps.
-export HRQ_TRUNK_SEGMENT_UM ?= 0
-export HRQ_TREE_SLEW_PS ?= 0
-# Halve a tree net that drives more tree buffers than this (see clock.tcl); 0 leaves it out, as in g3c
-export HRQ_SPLIT_BUFFER_SINKS ?= 0
+# Trunk repeaters every 40 um and tree buffers strengthened above 45 ps of sink slew at SS, for
+# the clock slew limit inside the tree, which m1's trunk missed up to 272.4 ps (see clock.tcl);
+# 0 leaves either out, as in m1.
+export HRQ_TRUNK_SEGMENT_UM ?= 40
+export HRQ_TREE_SLEW_PS ?= 45
+# Halve a tree net that drives more tree buffers than this (see clock.tcl); 0 leaves it out, as in m1
+export HRQ_SPLIT_BUFFER_SINKS ?= 8
 # The aim on placement parasitics is made this much later than the window (see clock.tcl)
 export HRQ_MACRO_AIM_SHIFT_PS = 14
 # Keep the flow's own hold margin small. The constraints already carry 10 ps of hold uncertainty,
