@@ -579,6 +579,36 @@ give the cause and fix of each run that decided something.
      - --
      - --
      - *Base trial m2*
+   * - fn-s1
+     - c7137b2
+     - ``signoff run --only lock,design,bench,coverage,mutants``, ``make reset-xcheck`` and ``make reset-data-check`` on the mended RTL: all pass; 99.9% lines, 99.6% branches, mutants 28 of 30 and 19 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *The sweep repair and the layout from it*
+   * - s1
+     - c7137b2
+     - ``make final`` with the flow of 52275e7 (port buffers at their pins, trunk repeaters, stronger tree buffers, load splits): overflow cleared in 12 rounds, detailed route clean after 8 iterations, 67 threshold swaps
+     - +1.3
+     - 0.0
+     - -8.1
+     - 0
+     - 0
+     - 19,674
+     - *The sweep repair and the layout from it*
+   * - s1-whole
+     - c7137b2
+     - ``signoff run signoff/hrq.toml`` whole on s1: SIGNOFF FAIL hrq, 27 checks pass, ``slack`` (hold -0.17/-8.1 ps at TT/FF on input paths) and ``electrical`` (1 slew pin) fail; setup +1.3/+228.7/+317.1 ps; beside it report-clock failed (13/5/3 pins over 60 ps, skew 298.6 ps from ``u_post.qst_re``), read-views passed at every corner, scan shift 17 of 17, report-final 54.7% and 1.6% SLVT
+     - +1.3
+     - 0.0
+     - -8.1
+     - 0
+     - 0
+     - 19,674
+     - *The sweep repair and the layout from it*
    * - c5d
      - 992f184
      - g3's placement, the tree stage of ace3b5a with c5c's settings, routed globally; clk network 0 pins over 60 ps (worst 59.5 ps at tap 8's level buffer input); skew 125.7 ps at SS, 77.1 ps at FF; detailed route ended unfinished with its session
