@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(HRQ_ROOT)/flow/setup.tcl
 source $::env(HRQ_ROOT)/eco/eco_report.tcl
+source $::env(HRQ_ROOT)/flow/routed_edit.tcl
 set ::eco_start [clock seconds]
 
 # Load the routed base
@@ -39,10 +40,7 @@ eco_step "parasitics read"
 eco_report "base"
 
 # Record every instance before the edits
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [hrq_edit_record]
 
 # Start the incremental router
 # The standing wires already take their tracks from the router, so the layer reserves of the
@@ -211,27 +209,7 @@ eco_step "$repeaters posting output wires given a repeater halfway"
 eco_report "pins moved"
 
 # Keep the clock tree out of the repair
-# Every clock net and every cell that drives one is left untouched, so the tree and every flop's
-# clock leaf stay as they are. The clock gates are the exception: the resizer will not buffer a net
-# that ends on a pin of an untouched cell (RSZ-3006 on a gate's enable in trial eco-r10a), and it
-# cannot resize them anyway, since every ICG cell is barred from use.
-set clock_nets {}
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  lappend clock_nets [sta::find_net [$net getName]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend clock_cells [sta::find_instance [[$iterm getInst] getName]]
-    }
-  }
-}
-if {[llength $clock_nets] == 0 || [llength $clock_cells] == 0} {
-  error "eco: found no clock net or clock cell to hold"
-}
-set_dont_touch $clock_nets
-set_dont_touch $clock_cells
-puts "eco: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
+set held [hrq_edit_hold_clocks eco]
 
 # Repair by resizing and buffering only
 # Buffer removal, gate cloning and pin swaps change a net whose own cells stay as they were,
@@ -243,104 +221,15 @@ repair_timing_helper -setup -max_iterations 150 -skip_buffer_removal -skip_gate_
 eco_step "setup repaired"
 repair_timing_helper -hold -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 eco_step "hold repaired"
-unset_dont_touch $clock_nets
-unset_dont_touch $clock_cells
+hrq_edit_release_clocks $held
 eco_report "repaired"
 
-# Return the master's name without its threshold flavour
-proc eco_footprint {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
-  return $base
-}
-
 # Legalize the new and resized cells with every other cell locked where it stands
-set locked {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-    continue
-  }
-  if {[eco_footprint [lindex [dict get $before $name] 0]] ne [eco_footprint [[$inst getMaster] getName]]} {
-    incr resized
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: $added cells added, $resized resized to another footprint, [llength $locked] locked"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+hrq_edit_place eco $before
 eco_step "placed"
 
-# Take the wires off every net of an added, resized or moved cell
-set dirty [dict create]
-set changed_insts {}
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set changed 1
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master x y orient
-    lassign [$inst getLocation] new_x new_y
-    set shifted [expr {$x != $new_x || $y != $new_y || $orient ne [$inst getOrient]}]
-    incr moved $shifted
-    set changed [expr {$shifted || [eco_footprint $master] ne [eco_footprint [[$inst getMaster] getName]]}]
-  }
-  if {!$changed} continue
-  lappend changed_insts $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set dirty [$net getName] $net
-  }
-}
-
-# Take the wires off the nets of each cell beside a changed one
-# A new or moved cell can take the access points of a standing neighbour's pins, whose wires then
-# block the router, which stops with DRT-1231: in eco-r10b, 20 minutes into its first pass, at the
-# scan enable pin of u_reply.bank[3].u_bank.hit_data[33]. Cells in the same row within two sites
-# of a changed cell have their nets routed again too.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set reach [expr {2 * $site_width}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours 0
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x0 x1 other
-    if {$other eq $inst || $x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
-    incr neighbours
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-puts "eco: [llength $changed_insts] cells changed, $neighbours neighbours beside them"
-set unwired 0
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-}
-puts "eco: $moved cells moved, wires taken off $unwired of [dict size $dirty] nets"
+# Take the wires off every net of an added, resized or moved cell and of the cells beside it
+hrq_edit_unwire eco $before
 
 # Route the changed nets globally
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose

@@ -23,7 +23,9 @@ CTS_KEY := $(call key,$(SCAN_KEY) $(call content,flow/clock.tcl flow/cts_repair.
   HRQ_SPLIT_BUFFER_SINKS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
 GRT_KEY := $(call key,$(CTS_KEY) $(call content,flow/route.tcl flow/grt_repair.tcl) $(call settings,MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS))
 ROUTE_KEY := $(call key,$(GRT_KEY) $(call settings,MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION))
-FINAL_KEY := $(call key,$(ROUTE_KEY) $(call content,flow/route_vt.tcl flow/route_vt_apply.tcl flow/routed_timing.tcl $(HRQ_FUNC_SDC)))
+FINAL_KEY := $(call key,$(ROUTE_KEY) $(call content,flow/route_vt.tcl flow/route_vt_apply.tcl flow/routed_timing.tcl \
+  flow/route_mend.tcl flow/route_mend_route.tcl flow/routed_edit.tcl flow/route.tcl flow/final_swaps.txt $(HRQ_FUNC_SDC)) \
+  $(call settings,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
 
 # Drop a stamp whose database is gone
 $(foreach pair,place_dp:3_5_place_dp scan:3_place cts:4_cts grt:5_1_grt route:5_route final:6_final, \
@@ -35,9 +37,10 @@ BACKEND_CORES ?= 12
 BACKEND_CPUS ?= 0-11
 STAGE_CPUS = $(BACKEND_CPUS)
 STAGE_CORES = $(BACKEND_CORES)
-BACKEND = taskset -c $(STAGE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+BACKEND_ON = taskset -c $(1) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(STAGE_CORES) DONT_USE_CELLS='$(BACKEND_DONT_USE)'
+  NUM_CORES=$(2) DONT_USE_CELLS='$(BACKEND_DONT_USE)'
+BACKEND = $(call BACKEND_ON,$(STAGE_CPUS),$(STAGE_CORES))
 
 .PHONY: place-dp scan cts grt route final
 place-dp: $(STAMPS)/place_dp.$(PLACE_DP_KEY)
@@ -112,8 +115,14 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/grt.$(GRT_KEY)
 # final database, report and GDS
 # The last setup and hold misses are repaired by threshold swaps on the filled, routed database,
 # which leave every wire as it is: route_vt.tcl finds them with extracted parasitics, and
-# route_vt_apply.tcl makes them on the database as the router left it, before the final report
-# extracts again. The stage runs on five threads, as g3c's did.
+# route_vt_apply.tcl makes them on the database as the router left it. What swaps cannot reach
+# (hold cells on a path, a stronger driver, a clock leaf that a tap drives far ahead of the tree)
+# is then mended by an edit of the routed database (route_mend.tcl) whose changed nets are routed
+# again in a session of its own (route_mend_route.tcl), and the threshold swaps run once more on
+# the result. Last come the swaps listed in flow/final_swaps.txt, each with the sign-off miss that
+# it mends and that the flow's own timing does not see, before the final report extracts again.
+# The stage runs on five threads, as g3c's did, and its detailed route on the detailed-route
+# stage's ten.
 FINAL_CORES ?= 5
 FINAL_CPUS ?= 0-4
 $(STAMPS)/final.$(FINAL_KEY): private STAGE_CPUS = $(FINAL_CPUS)
@@ -123,6 +132,13 @@ $(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	$(BACKEND) do-6_1_fill do-6_1_fill.sdc
 	$(BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_vt.tcl RUN_LOG_NAME_STEM=6_0_route_vt run
 	$(BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_route_vt_apply run
+	$(BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_mend.tcl RUN_LOG_NAME_STEM=6_0_route_mend run
+	$(call BACKEND_ON,$(ROUTE_CPUS),$(ROUTE_CORES)) RUN_SCRIPT=$(CURDIR)/flow/route_mend_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_route_mend_route run
+	$(BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_vt.tcl RUN_LOG_NAME_STEM=6_0_route_vt_mended run
+	$(BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_route_vt_apply_mended run
+	$(BACKEND) HRQ_VT_SWAPS=$(CURDIR)/flow/final_swaps.txt RUN_SCRIPT=$(CURDIR)/flow/route_vt_apply.tcl \
+	  RUN_LOG_NAME_STEM=6_0_final_swaps run
 	$(BACKEND) do-6_final.sdc do-6_report
 	$(BACKEND) do-gds
 	@rm -f $(STAMPS)/final.*

@@ -38,9 +38,9 @@ eco_settings = $(foreach name,$(1),$(name)=$($(name)))
 ifneq ($(filter eco%,$(MAKECMDGOALS)),)
   ECO_BASE_KEY := $(call content,$(ECO_START)/6_final.odb $(ECO_START)/6_final.spef)
   ECO_EDIT_KEY := $(call eco_key,$(ECO_BASE_KEY) \
-    $(call content,eco/eco.tcl eco/eco_report.tcl flow/setup.tcl flow/route.tcl $(HRQ_FUNC_SDC)) \
+    $(call content,eco/eco.tcl eco/eco_report.tcl flow/routed_edit.tcl flow/setup.tcl flow/route.tcl $(HRQ_FUNC_SDC)) \
     $(call eco_settings,ECO_LINK_PS BACKEND_DONT_USE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
-  ECO_ROUTE_KEY := $(call eco_key,$(ECO_EDIT_KEY) $(call content,eco/eco_route.tcl) \
+  ECO_ROUTE_KEY := $(call eco_key,$(ECO_EDIT_KEY) $(call content,eco/eco_route.tcl flow/routed_edit.tcl) \
     $(call eco_settings,DETAILED_ROUTE_END_ITERATION))
   ECO_FINAL_KEY := $(call eco_key,$(ECO_ROUTE_KEY) $(call content,eco/eco_final.tcl flow/route_vt.tcl \
     flow/route_vt_apply.tcl flow/routed_timing.tcl) $(call eco_settings,ECO_VT_SETUP_MARGIN_PS))

@@ -2,6 +2,7 @@
 #
 # Makes the swaps that route_vt.tcl listed on 6_1_fill.odb as the router left it, and rewrites
 # it. Each swap must keep the cell's footprint, and every listed cell and master must exist.
+# HRQ_VT_SWAPS names another list (lines starting with # are comments).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -15,9 +16,11 @@ proc hrq_footprint {master} {
 }
 
 # Make each listed swap
-set list [open $::env(RESULTS_DIR)/6_0_vt_swaps.txt]
+set path [expr {[info exists ::env(HRQ_VT_SWAPS)] && $::env(HRQ_VT_SWAPS) ne "" ? $::env(HRQ_VT_SWAPS) : "$::env(RESULTS_DIR)/6_0_vt_swaps.txt"}]
+set list [open $path]
 set count 0
 while {[gets $list line] >= 0} {
+  if {[string match "#*" [string trim $line]]} continue
   if {[llength $line] != 2} {
     error "route_vt_apply: cannot read the line '$line'"
   }
