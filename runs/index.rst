@@ -609,6 +609,46 @@ give the cause and fix of each run that decided something.
      - 0
      - 19,674
      - *The sweep repair and the layout from it*
+   * - s1m
+     - c7137b2
+     - ``make final`` with the mend of the routed database on s1's detailed route: 9 delay buffers in front of ``u_post.qst_re``'s leaf, 35 slew and 22 hold buffers, 214 nets routed again (2,247 router markers left, three DRT-1231 restarts), 2 threshold swaps after it
+     - +0.4
+     - 0.0
+     - +3.2
+     - 0
+     - 2,247
+     - --
+     - *The sweep repair and the layout from it*
+   * - s1m-whole
+     - c7137b2
+     - ``signoff run signoff/hrq.toml`` whole on s1m: SIGNOFF FAIL, 26 checks pass; ``slack`` fails on setup at SS (-9.9 ps, 18 endpoints from ``post_wready``) and on the two pending rows of s1 with nothing left under them, ``electrical`` on its pending row alone; hold, slew, ``drc`` and ``routing`` met
+     - -9.9
+     - -90.6
+     - met
+     - 0
+     - 0
+     - --
+     - *The sweep repair and the layout from it*
+   * - s2
+     - c7137b2
+     - s1m with the final stage's listed swap (``hold31275`` to SLVT, ``flow/final_swaps.txt``), the stage's last steps run by hand in the recipe's order
+     - +0.4
+     - 0.0
+     - +3.2
+     - 0
+     - 2,247
+     - --
+     - *The sweep repair and the layout from it*
+   * - s2-whole
+     - c7137b2
+     - ``signoff run signoff/hrq.toml --record`` whole on s2: SIGNOFF FAIL, 27 checks pass; ``slack`` fails on setup at SS (-7.4 ps, 10 endpoints from ``hreq_valid``, behind a hold cell that the mend put at the port); hold +8.9/+8.1/+3.2 ps, skew 92.9 ps, ``electrical``, ``drc`` and ``routing`` pass; beside it report-clock failed (13/5/3 tree pins over 60 ps), read-views passed at every corner, scan shift 17 of 17, report-final 54.7% and 1.6% SLVT
+     - -7.4
+     - -32.6
+     - +3.2
+     - 0
+     - 0
+     - --
+     - *The sweep repair and the layout from it*
    * - c5d
      - 992f184
      - g3's placement, the tree stage of ace3b5a with c5c's settings, routed globally; clk network 0 pins over 60 ps (worst 59.5 ps at tap 8's level buffer input); skew 125.7 ps at SS, 77.1 ps at FF; detailed route ended unfinished with its session

@@ -148,3 +148,80 @@ The RTL checks of c7137b2 (fn-s1) passed: the bench 12 of 12, coverage 99.9% of
 lines and 99.6% of branches, mutants 28 of 30 and 19 of 20 with survivors in
 ``hrq_ctx_bank`` (``recent1`` of bank 7), ``hrq_free_list`` (``push_fill``) and
 ``hrq_posting`` (``tail_busy``), the same three as on fn-r2.
+
+The mend of the routed database (s1m, s2)
+-----------------------------------------
+
+The three misses of s1 are all of a kind that threshold swaps cannot reach, so
+the final stage gained a mend of the routed database between its threshold
+swaps and its report (``flow/route_mend.tcl``, ``flow/route_mend_route.tcl``,
+with the edit and routing procs that the ECO now shares,
+``flow/routed_edit.tcl``). The cause of the early ``u_post.qst_re`` was traced
+first: its clock pin hangs on ``clktap_18`` directly, with no tree below the
+tap, and the tap balancing of the tree stage (``flow/clock.tcl``) measures a
+branch by its first cell below the tap and passes over a register that hangs on
+the tap itself. The balancing is left as it is, since changing it would change
+the tree of record; the mend puts delay buffers in front of such a leaf instead.
+
+s1m is ``make final`` with the mend, on s1's detailed route (the stages before
+the final one were not run again). From ``6_0_route_mend.log`` and
+``6_0_route_mend_route.log``:
+
+* Loaded with the wires that the threshold repair extracted: setup +1.3 ps and
+  hold -6.9 ps at SS, hold -20.6 ps at FF (TNS -113.7 ps), one pin over its
+  slew limit, on the flow's own timing with both corners in one session.
+* Clock: ``clktap_18``'s leaf, 252.8 ps ahead of the mean at SS, got nine
+  ``BUFx4`` delay buffers in two rounds and ends 19.3 ps ahead.
+* Repair with the clock tree held: 35 buffers for slew (36 nets, with a 10%
+  margin), no setup move, 22 hold buffers; then setup +1.3 ps, hold +8.9 ps at
+  SS and +3.1 ps at FF, no slew pin over.
+* 66 cells added and placed with the other 119,743 locked, none moved; wires
+  taken off 148 nets (the changed cells' and their 60 neighbours'); 214 nets
+  routed globally and then in detail on ten threads in 5,418 s. The router
+  stopped three times on DRT-1231 at pins that the mend did not touch, each
+  mended by taking that net's wires off and starting again, and ended its
+  thirtieth pass with 2,247 of its own markers, the same count from its fifth
+  pass on (pending ``mend_route``).
+* The threshold repair again: setup +0.4 ps, hold +3.2 ps, 2 swaps for slew.
+
+s1m-whole, ``signoff run signoff/hrq.toml`` on s1m
+(``runs/excerpts/s1m_whole_signoff.txt``), ended SIGNOFF FAIL: hold and slew
+were met, so the two pending rows of s1 had nothing under them, and setup
+missed at SS by 9.9 ps on 18 endpoints, all from ``post_wready`` to the clock
+gate enables of ``u_post.u_hold1_gate``. On s1 those paths had 80.9 ps. The
+mend's hold repair had put a ``HB4xp67`` (102 ps at SS) at the ``post_wready``
+port, and the flow's own timing did not see the cost: ``route_vt.tcl`` timed
+the paths at +0.4 ps, and a probe with the slow corner alone at +7.6 ps. The
+port delays are set against the register whose clock arrives nearest the mean;
+signoff's run took one that arrives at 693.9 ps at SS, the flow's two-corner
+session one at 676.0 ps. Through that hold cell, hold is met by 84.6 ps at FF
+and 120.4 ps at SS in probes of one corner each, so the cell was not needed by
+either view; the two-corner session's hold at SS (-6.9 ps against signoff's
++6.4 ps on s1) is the likely reason that the repair put it there, not traced.
+
+s2 is s1m with the swap of that cell to its SLVT flavour, which the final stage
+now makes last from a committed list (``flow/final_swaps.txt``, through
+``flow/route_vt_apply.tcl``). The stage's steps after the mend's second
+threshold repair (the swap, the final report and the GDS) were run by hand on
+s1m's results in the recipe's order, and the stage's stamp then set to the
+committed recipe's key, so the stages before were not run again. One session of
+the threshold repair with the slow corner alone was tried before the list and
+made no swap (setup +0.4 ps on its timing); its scripts were not kept.
+
+s2-whole, ``signoff run signoff/hrq.toml --record`` whole on s2
+(``runs/excerpts/s2_whole_signoff.txt``; the run failed, so its row in
+``runs/signoff.csv`` was not kept), ends SIGNOFF FAIL: post_wready's paths are
+met, and setup at SS now misses by 7.4 ps on 10 endpoints from ``hreq_valid``
+to the clock gate enables of ``u_req.u_capture.u_gate1``, behind
+``hold31276``, another ``HB4xp67`` (105.2 ps at SS) that the mend's hold repair
+put at a port. Probes of one corner a session on s2 time those paths at
++10.1 ps at SS, and hold through the cell at +74.7 ps at FF and +139.5 ps at SS.
+The two misses have one cause: the flow's own timing of port paths is not
+``signoff``'s, even with one corner a session, so the mend's hold repair put
+cells at ports that neither view needs for hold, at a setup cost that only
+``signoff`` shows. Swapping such cells one by one after each sign-off run does
+not reach the cause, and was not done further; the mend is to time the repairs
+of port paths against the register that ``signoff`` takes for the port delays
+(or with a margin that covers the difference), and then to run the final stage
+again (about 2 h 10 min on this machine, 1 h 30 min of it the detailed route of
+the changed nets).

@@ -11,7 +11,7 @@ western quarter of the north edge and raises the exchange-engine link budgets fr
 
 ![Final layout](runs/layout.png)
 
-The picture is the routed base of run s1 (macros outlined, cells in grey, M5 and M7 wiring,
+The picture is the routed base of run s2 (macros outlined, cells in grey, M5 and M7 wiring,
 pins on the edges), written by `make layout-picture`; `runs/layout_eco.png` is the ECO of run
 eco-m1, made on m1, its posting pins in the western quarter of the north edge, written by `make
 layout-picture LAYOUT_ODB=build/eco/results/6_final.odb LAYOUT_IMAGE=$PWD/runs/layout_eco.png`.
@@ -20,24 +20,30 @@ layout-picture LAYOUT_ODB=build/eco/results/6_final.odb LAYOUT_IMAGE=$PWD/runs/l
 
 The sweep after `rst_n` was mended (c7137b2, *RTL freeze*), and the base was synthesized and laid
 out again from that RTL with the port buffers at their pins and the tree's trunk repeaters,
-stronger tree buffers and load splits (run s1: `make final` with the flow of 52275e7). `signoff
-run signoff/hrq.toml` on s1 ends **SIGNOFF FAIL** (run s1-whole): hold misses at TT and FF on five
-input endpoints (worst -8.1 ps at FF, `scan_in[12]` to the scan input of
-`u_reply.s4_push_oxid[11]`), one pin over its slew limit (`place24063/A`, 373.2 ps at SS against
-320 ps); the other 27 checks pass. Both misses were put in `signoff/pending` after that run. Beside it, `make read-views` passes at every corner (the `views` miss of m1 is gone),
-and `make report-clock` fails on 13, 5 and 3 clock network pins inside the tree at SS, TT and FF
-(m1: 73, 4 and 4), and finds `u_post.qst_re` clocked 252.8 ps before the mean at SS, which makes
-the `clk` skew 298.6 ps. The timing ECO has not yet been made on s1: its figures below are those
-of eco-m1, made on m1, the layout of the RTL before c7137b2. The design is **not signed off**.
-Each open item stands in `signoff/pending` and under *Open items*.
+stronger tree buffers and load splits (run s1: `make final` with the flow of 52275e7). s1 missed
+hold on five input paths and the slew limit on one pin, and clocked `u_post.qst_re` 252.8 ps
+before the mean, each out of reach of the final stage's threshold swaps. The final stage now
+mends the routed database (run s1m: delay buffers in front of `qst_re`, hold and slew buffers,
+the changed nets routed again) and ends with one listed threshold swap (run s2), for a setup miss
+at the `post_wready` port that signoff found on s1m and the flow's own timing does not see.
+`signoff run signoff/hrq.toml` on s2 ends **SIGNOFF FAIL** (run s2-whole): setup at SS misses by
+7.4 ps on 10 endpoints from `hreq_valid`, behind another hold cell that the mend put at that port,
+since the flow's own timing of port paths is not `signoff`'s (pending `hrq:slack:setup/*`); hold,
+slew, the `clk` skew (92.9 ps at SS) and the other 27 checks pass. `make read-views` passes at every
+corner, and `make report-clock` still fails on 13, 5 and 3 clock network pins inside the tree.
+The timing ECO has not yet been made on the new base: its figures below are those of eco-m1,
+made on m1, the layout of the RTL before c7137b2. The design is **not signed off** until the ECO
+on s2 is. Each open item stands in `signoff/pending` and under *Open items*.
 
 The runs in the table (all of them in `runs/index.rst`, with a record of each):
 
 - s1, the base's layout from the RTL of c7137b2: synthesis to the final stage by `make final`
-  with the flow of 52275e7 (`runs/sweep_repair.rst`); s1-whole, its `signoff run
-  signoff/hrq.toml` whole, and s1-scripts, the project's scripts beside it, run one after
-  another: `make report-clock`, `make handoff`, `make read-views`, `make scan-shift` and `make
-  report-final` (the bad cases and the ECO's edit were not run on s1).
+  with the flow of 52275e7; s1m, the final stage again on s1's detailed route with the mend of
+  the routed database; s2, s1m with the final stage's listed swap (`flow/final_swaps.txt`), the
+  stage's last steps run by hand in the recipe's order (`runs/sweep_repair.rst`). s2-whole is
+  `signoff run signoff/hrq.toml --record` whole on s2, and s2-scripts the project's scripts
+  beside it, one after another: `make report-clock`, `make handoff`, `make read-views`, `make
+  scan-shift` and `make report-final`. s1-whole and s1m-whole are the runs on s1 and s1m.
 - fn-s1, the RTL checks of c7137b2: `signoff run --only lock,design,bench,coverage,mutants`, `make
   reset-xcheck` and `make reset-data-check` on that RTL (`runs/sweep_repair.rst`).
 - eco-m1, `make eco` on m1 at b66d25f (RTL of 6a5e1d2, before c7137b2), which moves the posting
@@ -46,31 +52,31 @@ The runs in the table (all of them in `runs/index.rst`, with a record of each):
   beside it (`runs/rtl_repair.rst`).
 - ci-f93e2eb, `.ci/run` on a clean clone of f93e2eb with an empty HOME.
 
-| Target (the specification's) | Base `hrq` (s1, RTL of c7137b2) | ECO `hrq_eco` (eco-m1, on m1: RTL before c7137b2) | Runs |
+| Target (the specification's) | Base `hrq` (s2, RTL of c7137b2) | ECO `hrq_eco` (eco-m1, on m1: RTL before c7137b2) | Runs |
 |---|---|---|---|
-| Whole sign-off run, `signoff run` | SIGNOFF FAIL on s1: `slack` (hold), `electrical` (one slew pin); 27 checks pass | SIGNOFF PASS, 29 checks, on eco-m1 (`record` writing its figures) | s1-whole, eco-m1-whole |
-| Core clock 900 MHz, setup at sign-off in both modes at SS, TT and FF | met: +1.3 ps at SS, +228.7 ps at TT, +317.1 ps at FF (`func`); `shift` +469.2 ps at SS | met: +25.7 ps at SS, +178.3 ps at TT, +236.3 ps at FF (`func`); `shift` +444.8 ps at SS | s1-whole, eco-m1-whole |
-| Hold at sign-off in both modes at SS, TT and FF | missed: +6.4 ps at SS, -0.17 ps at TT (1 endpoint), -8.1 ps at FF (5 endpoints, 13.3 ps in all), the same in `shift`; every miss on an input path (pending `hrq:slack`) | met: +16.7 ps at SS, +10.2 ps at TT, +2.5 ps at FF, the same in `shift` | s1-whole, eco-m1-whole |
-| Clock-pin slew within 60 ps at TT | 39.4 ps at the worst register clock pin; `make report-clock` finds 5 pins inside the tree over 60 ps at TT (13 at SS, worst 70.5 ps at `clkbuf_split_6/A`; pending `clock_slew`) | 38.4 ps (m1's tree, held by the ECO) | s1-whole, s1-scripts (`make report-clock`), eco-m1-whole |
-| Port registers within 5% of the period (55.6 ps) of the mean clock arrival | 33.6 ps at SS | 38.6 ps at SS | s1-whole, eco-m1-whole |
-| `clk` skew within 110 ps at SS (the specification's clock budget) | missed: 298.6 ps at SS in `signoff` and `make report-clock`, since `u_post.qst_re` is clocked 252.8 ps before the mean (the other 26,050 registers span 93.0 ps) | 89.3 ps | s1-whole, s1-scripts, eco-m1-whole |
-| Macros clocked 30 to 40 ps early at FF (R11) | not counted on s1 (`make report-clock` lists each offset at SS, TT and FF) | m1's tree, held | s1-scripts (`make report-clock`) |
-| Slew and capacitance within the Liberty and SDC limits | missed: `electrical` passes 7 of 13 items; `place24063/A` at 373.2 ps at SS, 342.7 ps at TT and 325.7 ps at FF against 320 ps (pending `hrq:electrical`) | met: `electrical` passes 13 of 13 items | s1-whole, eco-m1-whole |
-| Routing without violations | none after eight iterations of the detailed route (s1); `routing` and `drc` pass | `routing` and `drc` pass; the router's own count is 3,616 markers from its sixth pass to its thirty-first (pending `eco_route`) | s1, s1-whole, eco-m1, eco-m1-whole |
-| Final netlist equal to the RTL (`rtl`) | passes (`rtl`, 7 of 7 items) | passes (`rtl`, 7 of 7 items) | s1-whole, eco-m1-whole |
-| Completion events per cycle at least 1.0; request and response entries at least 0.5 | 1.000, 0.500, 0.500 | the RTL before c7137b2: 1.000, 0.500, 0.500 | s1-whole (`bench`, `goals`), eco-m1-whole |
-| Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | the same | reply-intake unit bench, s1-whole |
-| Planned size 108,000 synthesized cells (ceiling 216,000) | 107,543 synthesized (97,738 by `size`, buffers and ties aside), 119,743 placed, 131,031 final | 131,100 final | s1-whole, eco-m1-scripts |
-| SLVT at most 28% of cells | 1.6% (2,080 of 131,031) | 1.3% (1,651 of 131,100) | s1-scripts (`make report-final`), eco-m1-scripts |
-| Starting utilization 50%, 4:1 strip | 54.7% final (50.4% at the floorplan); core 608.90 x 152.55 um | 54.7% final, the same outline | s1-whole, eco-m1-scripts |
-| Die area at most 96,200 um2 | 96,163 um2 | the same outline | s1-whole (`goals`) |
-| Layers M1 to M7 | M2 to M7 carry the wires | the same | s1-whole |
-| IR drop within 3% | 2.52% (15.9 mV), at the 224 points of the M7 straps under the assumed M8 straps | 2.52% (15.9 mV, VSS; VDD 2.49%), at the same 224 points | s1-whole, eco-m1-whole |
-| DRC, LVS, power | pass, pass, 157.4 mW at SS on the workload run | pass, pass, 156.8 mW | s1-whole, eco-m1-whole |
-| Testbench, twelve runs; coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | all pass on the RTL and the synthesized and final netlists; coverage and mutants pass (99.9% lines, 99.6% branches; 28 of 30 and 19 of 20) | the RTL before c7137b2: all pass; 99.9% lines, 99.6% branches; 28 of 30 and 19 of 20 | s1-whole, fn-r2 |
-| Scan shift through every chain | 17 of 17 chains on the final netlist (26,133 flops, longest 1,620) | 17 of 17 chains on the ECO's netlist | s1-scripts (`make scan-shift`), eco-m1-scripts |
+| Whole sign-off run, `signoff run` | SIGNOFF FAIL on s2: `slack` (setup at SS on `hreq_valid`'s paths); 27 checks pass (s1: `slack` on hold, `electrical`; s1m: `slack` on setup at `post_wready`) | SIGNOFF PASS, 29 checks, on eco-m1 (`record` writing its figures) | s2-whole, eco-m1-whole |
+| Core clock 900 MHz, setup at sign-off in both modes at SS, TT and FF | missed: -7.4 ps at SS (10 endpoints from `hreq_valid`, 32.6 ps in all; pending `hrq:slack:setup/*`), +210.1 ps at TT, +316.6 ps at FF (`func`); `shift` +468.7 ps at SS | met: +25.7 ps at SS, +178.3 ps at TT, +236.3 ps at FF (`func`); `shift` +444.8 ps at SS | s2-whole, eco-m1-whole |
+| Hold at sign-off in both modes at SS, TT and FF | met: +8.9 ps at SS, +8.1 ps at TT, +3.2 ps at FF, the same in `shift` | met: +16.7 ps at SS, +10.2 ps at TT, +2.5 ps at FF, the same in `shift` | s2-whole, eco-m1-whole |
+| Clock-pin slew within 60 ps at TT | 39.4 ps at the worst register clock pin; `make report-clock` finds 5 pins inside the tree over 60 ps at TT (13 at SS, worst 70.4 ps at `clkbuf_split_6/A`; pending `clock_slew`) | 38.4 ps (m1's tree, held by the ECO) | s2-whole, s2-scripts (`make report-clock`), eco-m1-whole |
+| Port registers within 5% of the period (55.6 ps) of the mean clock arrival | 33.7 ps at SS | 38.6 ps at SS | s2-whole, eco-m1-whole |
+| `clk` skew within 110 ps at SS (the specification's clock budget) | met: 92.9 ps at SS in `signoff` and `make report-clock` (s1: 298.6 ps, `u_post.qst_re` 252.8 ps before the mean, now 19.3 ps on the flow's timing after nine delay buffers) | 89.3 ps | s2-whole, s2-scripts, eco-m1-whole |
+| Macros clocked 30 to 40 ps early at FF (R11) | not counted on s2 (`make report-clock` lists each offset at SS, TT and FF) | m1's tree, held | s2-scripts (`make report-clock`) |
+| Slew and capacitance within the Liberty and SDC limits | met: `electrical` passes 13 of 13 items (s1: `place24063/A` at 373.2 ps at SS against 320 ps) | met: `electrical` passes 13 of 13 items | s2-whole, eco-m1-whole |
+| Routing without violations | `routing` and `drc` pass; the router's own count after the mend's route of 214 nets is 2,247 markers from its fifth pass to its thirtieth (pending `mend_route`; s1's full route ended with none) | `routing` and `drc` pass; the router's own count is 3,616 markers from its sixth pass to its thirty-first (pending `eco_route`) | s1m, s2-whole, eco-m1, eco-m1-whole |
+| Final netlist equal to the RTL (`rtl`) | passes (`rtl`, 7 of 7 items) | passes (`rtl`, 7 of 7 items) | s2-whole, eco-m1-whole |
+| Completion events per cycle at least 1.0; request and response entries at least 0.5 | 1.000, 0.500, 0.500 | the RTL before c7137b2: 1.000, 0.500, 0.500 | s2-whole (`bench`, `goals`), eco-m1-whole |
+| Completion to the coalescer within 9 cycles | 8 cycles (14 from `xc` acceptance to `post_awvalid`) | the same | reply-intake unit bench, s2-whole |
+| Planned size 108,000 synthesized cells (ceiling 216,000) | 107,543 synthesized (97,738 by `size`, buffers and ties aside), 119,743 placed, 131,097 final | 131,100 final | s2-whole, s2-scripts, eco-m1-scripts |
+| SLVT at most 28% of cells | 1.6% (2,083 of 131,097) | 1.3% (1,651 of 131,100) | s2-scripts (`make report-final`), eco-m1-scripts |
+| Starting utilization 50%, 4:1 strip | 54.7% final (50.4% at the floorplan); core 608.90 x 152.55 um | 54.7% final, the same outline | s2-whole, s2-scripts, eco-m1-scripts |
+| Die area at most 96,200 um2 | 96,163 um2 | the same outline | s2-whole (`goals`) |
+| Layers M1 to M7 | M2 to M7 carry the wires | the same | s2-whole |
+| IR drop within 3% | 2.52% (15.9 mV, VSS; VDD 2.48%), at the 224 points of the M7 straps under the assumed M8 straps | 2.52% (15.9 mV, VSS; VDD 2.49%), at the same 224 points | s2-whole, eco-m1-whole |
+| DRC, LVS, power | pass, pass, 157.4 mW at SS on the workload run | pass, pass, 156.8 mW | s2-whole, eco-m1-whole |
+| Testbench, twelve runs; coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | all pass on the RTL and the synthesized and final netlists; coverage and mutants pass (99.9% lines, 99.6% branches; 28 of 30 and 19 of 20) | the RTL before c7137b2: all pass; 99.9% lines, 99.6% branches; 28 of 30 and 19 of 20 | s2-whole, fn-r2 |
+| Scan shift through every chain | 17 of 17 chains on the final netlist (26,133 flops, longest 1,620) | 17 of 17 chains on the ECO's netlist | s2-scripts (`make scan-shift`), eco-m1-scripts |
 | No control output unknown after reset (four-state) | 0 unknown over 583 `clk` and 63 `pclk` samples (fn-s1); `make reset-data-check` finds no register taking an asynchronously asserted reset as data (fn-s1) | the RTL before c7137b2 | fn-s1 (`make reset-xcheck`, `make reset-data-check`) |
-| Hand-off views read at a top within 10 ps of flat timing | every input and output figure within 10 ps at SS, TT and FF (0 of 890 and 0 of 488 over) | at FF 1 of 488 output figures over (`xs_data[100]`, 10.3 ps; pending `views`), every other figure within 10 ps | s1-scripts (`make handoff`, `make read-views`), eco-m1-scripts |
+| Hand-off views read at a top within 10 ps of flat timing | every input and output figure within 10 ps at SS, TT and FF (0 of 890 and 0 of 488 over) | at FF 1 of 488 output figures over (`xs_data[100]`, 10.3 ps; pending `views`), every other figure within 10 ps | s2-scripts (`make handoff`, `make read-views`), eco-m1-scripts |
 | ECO: posting pins in the western quarter of the north edge; exchange-engine links at 500 ps | -- | 337 posting pins moved by -144.38 um, east end at 154.20 um against the quarter's 154.28 um; 500 ps read on every `xs_*` and `xc_*` port; a `BUFx4` at each of the 323 posting pins that no tie cell holds, and a `BUFx4` repeater halfway along each of the 318 posting output wires | eco-m1 |
 | ECO: at most 4% of the instances added or resized and 2% moved | -- | 737 added and 341 resized (0.83% together), none moved, of m1's 130,387; a copy with 3.04% moved is rejected | eco-m1-scripts (`make eco-count`), m1-scripts (`make eco-count-bad`) |
 | CI within about 20 minutes | 7 of 7 steps in 757 s | -- | ci-f93e2eb |
@@ -94,7 +100,7 @@ OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayo
 | `make synth floorplan place-gp` | The flow stages through global placement. Each stage reruns only when the content of its inputs changes. |
 | `make ci-flow` | Global placement, then the flow checks in `func` and `shift` and the floorplan check, side by side. The placed timing report, `make report-placed`, judges nothing and is not part of CI. |
 | `make early` | `signoff run --early` on the placed database. |
-| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics (after the flow's own repair, slew, capacitance, setup and hold once more with the margins that r10's routed layout called for, `flow/grt_repair.tcl`), detailed routing, and the final stage: fill, the threshold repair of the routed layout, which swaps cells between their R, L and SL flavours and leaves every cell and wire in place (`flow/route_vt.tcl`: first the clock gates and buffers whose `clk` registers arrive too far from the mean, then setup, hold and the pins near their slew limit), the final report and the GDS. Each stage runs at the thread count of the layouts of record (g3c, then m1), since a stage repeats exactly only at the thread count that made it: the floorplan and global placement on four (`PLACE_CORES`), detailed placement, scan stitching and the clock tree on twelve pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`), global routing on eight (`GRT_CORES`), detailed routing on ten (`ROUTE_CORES`) and the final stage on five (`FINAL_CORES`). `PLACED_FROM=VARIANT` takes another variant's saved placement. Each port buffer is put at its pin before the resizing (`flow/resize_port_buffers.tcl`), and the tree stage adds trunk repeaters every 40 um, strengthens tree buffers above 45 ps of sink slew at SS and halves wide tree nets (`HRQ_TRUNK_SEGMENT_UM`, `HRQ_TREE_SLEW_PS`, `HRQ_SPLIT_BUFFER_SINKS`). `HRQ_PORT_BUFFERS_AT_PINS=0` and the three tree settings at 0 give m1's stages, the flow of b66d25f. `grt` fails when overflow remains. |
+| `make place-dp scan cts grt route final` | The stages after global placement: detailed placement, scan stitching, the clock tree with the scan chains ordered along its leaves, global routing with repair on its parasitics (after the flow's own repair, slew, capacitance, setup and hold once more with the margins that r10's routed layout called for, `flow/grt_repair.tcl`), detailed routing, and the final stage: fill, the threshold repair of the routed layout, which swaps cells between their R, L and SL flavours and leaves every cell and wire in place (`flow/route_vt.tcl`: first the clock gates and buffers whose `clk` registers arrive too far from the mean, then setup, hold and the pins near their slew limit); then the mend of the routed database for what swaps cannot reach (`flow/route_mend.tcl`: delay buffers in front of each `clk` leaf that a tap of the trunk drives without a tree below it and whose registers arrive ahead of the clock budget's band, then slew and capacitance, setup and hold repaired by resizing and buffering with the clock tree held, the changes placed with every other cell locked and their nets and their neighbours' routed again globally; `flow/route_mend_route.tcl`: the detailed route of those nets on ten threads, which starts only if a net lost its wires), the threshold repair once more, the final report and the GDS. Each stage runs at the thread count of the layouts of record (g3c, then m1), since a stage repeats exactly only at the thread count that made it: the floorplan and global placement on four (`PLACE_CORES`), detailed placement, scan stitching and the clock tree on twelve pinned to cores 0 to 11 (`BACKEND_CORES`, `BACKEND_CPUS`), global routing on eight (`GRT_CORES`), detailed routing on ten (`ROUTE_CORES`) and the final stage on five (`FINAL_CORES`). `PLACED_FROM=VARIANT` takes another variant's saved placement. Each port buffer is put at its pin before the resizing (`flow/resize_port_buffers.tcl`), and the tree stage adds trunk repeaters every 40 um, strengthens tree buffers above 45 ps of sink slew at SS and halves wide tree nets (`HRQ_TRUNK_SEGMENT_UM`, `HRQ_TREE_SLEW_PS`, `HRQ_SPLIT_BUFFER_SINKS`). `HRQ_PORT_BUFFERS_AT_PINS=0` and the three tree settings at 0 give m1's stages, the flow of b66d25f. `grt` fails when overflow remains. |
 | `make route-repair` | Slew, setup and hold repair on the routed database with extracted parasitics, the clock leaf nets with slow clock pins put up for routing again, placement of the changes (`flow/route_repair.tcl`, `flow/clock_reroute.tcl`), then in a second session global and detailed routing of the changed nets (`flow/route_repair_route.tcl`), and the final report and GDS again. Run in parts on a copy of base-r2 (rr-t1, `runs/route_repair_trial.rst`): the repair and the global route ran; detailed routing went over the whole die and past the machine's memory, and was stopped. Not part of `make signoff`. |
 | `make route-vt-bad` | Gives one buffer of the filled database another footprint before the threshold repair's own check, which must reject it. |
 | `make report-grt-timing` | Setup, hold, setup TNS, pins over their slew limit, the worst register clock-pin slew, the register clock pins over 60 ps, the `clk` insertion and skew and each macro's clock offset at both corners, of the globally routed database timed with its global routes' parasitics (`scripts/report_grt_timing.tcl`), so that a change to the tree, the layers or the repair can be judged before detailed routing. A report; it judges nothing. |
@@ -164,20 +170,32 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
   of them in the top 17 um of the die along the posting nets' new path and a third east of
   x = 425 um; `signoff`'s `routing` and `drc` pass on that layout. The markers were not traced one
   by one.
-- **Hold and one slew pin on s1** (pending `hrq:slack:hold/*`, `hrq:electrical:slew/*`): five
-  input paths miss hold at FF by up to 8.1 ps (one at TT by 0.17 ps), and `place24063/A` is at
-  373.2 ps at SS against 320 ps; the final stage's threshold swaps cannot mend either, so they
-  need an ECO on the routed database (hold buffers, a stronger driver), not yet written.
-- **The ECO on s1**: the timing ECO has not been made on the new base, so `hrq_eco`'s figures are
-  still eco-m1's, on the RTL before c7137b2.
-- **Clock skew on s1**: `u_post.qst_re` is clocked 252.8 ps before the mean `clk` arrival at SS,
-  so the skew is 298.6 ps against the budget of 110 ps (the other registers span 93.0 ps); its
-  clock path was not traced. `u_qst0.u_macro/wr_clk` is also 177.1 ps later than the `pclk`
-  registers' mean at SS.
-- **Clock slew inside the tree** (pending `clock_slew`): `make report-clock` on s1 finds 13, 5 and
-  3 clock network pins over 60 ps at SS, TT and FF, all inside the `clk` tree (worst 70.5 ps at
-  `clkbuf_split_6/A` at SS), against 73, 4 and 4 (worst 272.4 ps) on m1, whose tree had no trunk
-  repeaters.
+- **The mend's router markers** (pending `mend_route`): the final stage's detailed route of the
+  mend's 214 changed nets on s1m ended with 2,247 of the router's own markers, the same count from
+  its fifth pass to its thirtieth, spread over the whole die, and stopped three times on DRT-1231
+  at pins of nets that the mend did not touch; `signoff`'s `routing` and `drc` pass on s1m. The
+  markers were not traced one by one.
+- **The flow's timing of port paths differs from `signoff`'s**: the port delays are set against
+  the register whose clock arrives nearest the mean, and on s1m `signoff` took one that arrives
+  17.9 ps later at SS than the one that the flow's two-corner session took. The mend's hold repair
+  therefore put a hold cell on `post_wready` that no single-corner timing needs and that cost
+  setup that the flow did not see; the final stage's listed swap (`flow/final_swaps.txt`) mends
+  that one cell by hand. The flow's repairs of port paths are not yet timed as `signoff` times
+  them.
+- **The ECO on the new base**: the timing ECO has not been made on s2, so `hrq_eco`'s figures are
+  still eco-m1's, on the RTL before c7137b2. Its edit session (`make eco-edit`, with the edit and
+  routing procs now shared with the mend) ran on s1m before the listed swap: 642 cells added and 4
+  resized, none moved; its detailed route, final stage and sign-off run were not made.
+- **The tap balancing of the tree** (`flow/clock.tcl`) passes over a register that hangs on a tap
+  of the trunk directly (on s1, `u_post.qst_re` on `clktap_18`, 252.8 ps before the mean at SS);
+  the final stage's mend delays such a leaf on the routed database (s2: `clk` skew 92.9 ps at SS
+  in `make report-clock`), and the tree stage itself is left as it is, since a change there
+  changes the tree of record. `u_qst0.u_macro/wr_clk` is 177.1 ps later than the `pclk`
+  registers' mean at SS, not traced.
+- **Clock slew inside the tree** (pending `clock_slew`): `make report-clock` on s2 finds 13, 5 and
+  3 clock network pins over 60 ps at SS, TT and FF, all inside the `clk` tree (worst 70.4 ps at
+  `clkbuf_split_6/A` at SS), as on s1, against 73, 4 and 4 (worst 272.4 ps) on m1, whose tree had
+  no trunk repeaters.
 - **One view at FF on the ECO** (pending `views`): `make read-views` on eco-m1 finds
   `xs_data[100]`'s output figure 10.3 ps off flat timing at FF, since that port's output buffer
   stood 61 um from its pin on m1. On s1, whose port buffers stand at their pins, every figure is
@@ -224,9 +242,10 @@ The design is flat, so its sign-off timing is flat timing. Misses that `signoff`
 
 ## Release
 
-Release 1.0 has not been made: the base of the mended RTL (s1) fails sign-off on hold and one slew
-pin, the ECO has not been made on it, the clock tree misses the slew limit inside it, and no `make
-signoff` on a clean checkout has reached its end (rel-eed4323, the one so far, signed off the base
-of the RTL before the repairs and was ended before the ECO). The base's figures above rest on s1,
-made from the RTL, constraints and flow that the landed commit holds; the ECO's rest on eco-m1,
-made on m1 from the RTL of 6a5e1d2 with the flow and ECO scripts of b66d25f.
+Release 1.0 has not been made: the ECO has not been made on the base of the mended RTL (s2), the
+clock tree misses the slew limit inside it, and no `make signoff` on a clean checkout has reached
+its end (rel-eed4323, the one so far, signed off the base of the RTL before the repairs and was
+ended before the ECO). The base's figures above rest on s2, made from the RTL, constraints and
+flow that the landed commit holds, with its final stage's last steps run by hand on s1m's results
+(`runs/sweep_repair.rst`); the ECO's rest on eco-m1, made on m1 from the RTL of 6a5e1d2 with the
+flow and ECO scripts of b66d25f.
