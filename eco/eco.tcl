@@ -14,16 +14,6 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 eco_step "base loaded, [llength [$block getInsts]] instances"
 
-# Read the functional constraints with the tree built and the revised link budget
-set ::clock_tree_built 1
-read_sdc $::env(HRQ_FUNC_SDC)
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-
-# Print the link delays as the session read them
-eco_link_delays $::env(REPORTS_DIR)/eco_func_loaded.sdc
-
 # Take the fill out of the rows
 # This comes ahead of the estimator, which would otherwise see the fill's supply pins go.
 remove_fillers
@@ -37,6 +27,22 @@ foreach scene {slow fast} {
   read_spef -corner $scene $::env(HRQ_ECO_START)/6_final.spef
 }
 eco_step "parasitics read"
+
+# Read the functional constraints with the tree built and the revised link budget
+# They come after the extracted wires, since the port delays count from the register whose clock
+# arrives nearest the mean as the session times it when the constraints are read: read before the
+# wires, that register arrived 15.1 ps ahead of the mean of the routed wires at SS on s3, and the
+# session timed the paths from hreq_valid 17.5 ps better than signoff (a probe with signoff's
+# parasitics of s3, runs/sweep_repair.rst).
+set ::clock_tree_built 1
+read_sdc $::env(HRQ_FUNC_SDC)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Print the link delays as the session read them
+eco_link_delays $::env(REPORTS_DIR)/eco_func_loaded.sdc
+
 eco_report "base"
 
 # Record every instance before the edits

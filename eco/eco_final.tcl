@@ -8,9 +8,6 @@ set ::eco_start [clock seconds]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(HRQ_FUNC_SDC)
-eco_link_delays $::env(RESULTS_DIR)/6_final.sdc
 
 # Write the final views
 # They are written ahead of the extraction, which drops the router's patches from the wires
@@ -31,4 +28,10 @@ foreach scene {slow fast} {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
 eco_step "extracted"
+
+# Read the functional constraints after the extracted wires (see eco.tcl), and write them with the
+# port delays' reference register that they chose as 6_final.sdc
+set ::clock_tree_built 1
+read_sdc $::env(HRQ_FUNC_SDC)
+eco_link_delays $::env(RESULTS_DIR)/6_final.sdc
 eco_report "routed"
