@@ -649,6 +649,56 @@ give the cause and fix of each run that decided something.
      - 0
      - --
      - *The sweep repair and the layout from it*
+   * - s3
+     - c7137b2
+     - s2 with the second listed swap (``hold31276`` at ``hreq_valid`` to SLVT, ``flow/final_swaps.txt``), the stage's last steps run through ``make`` on s2's results in the recipe's order
+     - +0.4
+     - 0.0
+     - +3.2
+     - 0
+     - 2,247
+     - --
+     - *The sweep repair and the layout from it*
+   * - s3-whole-1
+     - c7137b2
+     - ``signoff run signoff/hrq.toml --record`` on s3, stopped after 852 s: ``slack`` passed every timing item and failed only on the pending row ``hrq:slack:setup/*`` with nothing under it; the row was removed
+     - +0.4
+     - 0.0
+     - +3.2
+     - --
+     - --
+     - --
+     - *The sweep repair and the layout from it*
+   * - s3-whole
+     - c7137b2
+     - ``signoff run signoff/hrq.toml --record`` whole on s3: SIGNOFF PASS hrq, 28 checks; setup +0.4/+224.5/+316.6 ps and hold +8.9/+8.1/+3.2 ps at SS/TT/FF, skew 92.9 ps, IR 2.52%; beside it (s3-scripts) report-clock failed (13/5/3 tree pins over 60 ps), read-views passed at every corner, scan shift 17 of 17, report-final 54.7% and 1.6% SLVT, the five bad cases rejected
+     - +0.4
+     - 0.0
+     - +3.2
+     - 0
+     - 0
+     - 19,683
+     - *The sweep repair and the layout from it*
+   * - eco-s3
+     - c7137b2
+     - ``make eco`` on s3 at 14570c1: posting pins moved, 500 ps links, 641 added, 4 resized, none moved; detailed route of 1,276 nets in 2,756 s, no DRT-1231 stop, no router marker; final stage 110 swaps
+     - +16.1
+     - 0.0
+     - +3.2
+     - 0
+     - 0
+     - --
+     - *The sweep repair and the layout from it*
+   * - eco-s3-whole
+     - c7137b2
+     - ``signoff run signoff/hrq_eco.toml --record`` whole on eco-s3: SIGNOFF PASS hrq_eco, 29 checks; setup +16.1/+191.7/+256.6 ps and hold +11.2/+9.3/+3.2 ps at SS/TT/FF; IR 2.52%; ``routing`` and ``drc`` pass; beside it (eco-s3-scripts) eco-count 0.64% added or resized, none moved, read-views REVISION=hrq_eco passed at every corner, scan shift 17 of 17, 1.7% SLVT
+     - +16.1
+     - 0.0
+     - +3.2
+     - 0
+     - 0
+     - 19,748
+     - *The sweep repair and the layout from it*
    * - c5d
      - 992f184
      - g3's placement, the tree stage of ace3b5a with c5c's settings, routed globally; clk network 0 pins over 60 ps (worst 59.5 ps at tap 8's level buffer input); skew 125.7 ps at SS, 77.1 ps at FF; detailed route ended unfinished with its session

@@ -225,3 +225,120 @@ of port paths against the register that ``signoff`` takes for the port delays
 (or with a margin that covers the difference), and then to run the final stage
 again (about 2 h 10 min on this machine, 1 h 30 min of it the detailed route of
 the changed nets).
+
+The port delays' reference register (s3)
+----------------------------------------
+
+The cause of the two port misses was traced on s2 and s3 with probes of one
+corner a session that load ``signoff``'s own inputs of a run (its database,
+its extracted parasitics, its Liberty and the functional constraints, read in
+its order) and time the block with ``report_checks``; the probe scripts were
+not committed. On s2 they give ``signoff``'s figures of s2-whole exactly:
+setup -7.4 ps and hold +8.9 ps at SS, +210.1 and +8.1 ps at TT, +316.6 and
++3.2 ps at FF. On s3, at SS:
+
+* With the constraints read after the wires, as ``signoff`` reads them, the
+  port delays count from ``u_reply.bank[6].u_bank.entry[7].stored_data[54]``,
+  whose clock arrives at the mean (646.3 ps over 26,051 registers), and the
+  paths from ``hreq_valid`` through ``hold31276`` meet setup by 38.1 ps. The
+  same register and figures came out with the flow's own extraction
+  (``6_final.spef``) in place of ``signoff``'s, and with the kit's sequential
+  Liberty in place of ``signoff``'s copy without the clock gates' ``when``
+  conditions: neither the extraction nor the Liberty differs.
+* With the constraints read before the wires, the session takes
+  ``u_reorder.queue[43].bits[8]``, 15.1 ps ahead of the routed mean, and times
+  the same paths at +55.6 ps, 17.5 ps better than ``signoff``: the difference
+  between the flow's +10.1 ps and ``signoff``'s -7.4 ps on s2.
+
+``at_mean_arrival`` picks the register from the timing of the session at the
+moment the constraints are read. ``flow/route_mend.tcl`` reads them right
+after the database and before the extracted wires (it took
+``u_reply.bank[0].u_bank.entry[0].stored_data[114]``, 15.6 ps ahead of the
+routed mean at SS), and ``flow/route_vt.tcl`` times with ``6_1_fill.sdc``, the
+constraints as the tree stage wrote them, whose register the tree stage chose
+on its placement estimate (``u_reply.bank[6].u_bank.entry[3].stored_row[0]``).
+So the mend's hold repair judged port paths against a register earlier than
+``signoff``'s, and put hold cells at ``post_wready`` and ``hreq_valid`` whose
+setup cost only ``signoff`` saw. The ECO's edit and final sessions read the
+constraints after the wires from 14570c1 on; the final stage's sessions
+(``route_mend.tcl``, ``route_vt.tcl``) still read them as described, since a
+change there changes the final stage's recipe and calls for the stage to run
+again (about 2 h 10 min), which this stop did not do.
+
+s3 is s2 with the second hold cell, ``hold31276`` at ``hreq_valid``, swapped
+to its SLVT flavour from the same committed list (``flow/final_swaps.txt``).
+The probe on s2 with that swap made gave setup +0.4 ps at SS (at
+``u_reply.bank[1].u_bank.ram_addr[0]``, a path inside the block), +224.5 ps at
+TT and +316.6 ps at FF, hold unchanged, and through the cell setup +38.1 ps at
+SS and hold +36.3 ps at FF and +124.8 ps at SS. The final stage's steps after
+the mend's second threshold repair (the listed swaps, the final report and the
+GDS) were run on s2's results in the recipe's order through ``make`` (both
+listed cells swapped, the first already SLVT), and the stage's stamp set to
+the committed recipe's key, so the stages before were not run again.
+
+s3-whole-1, ``signoff run signoff/hrq.toml --record`` on s3, was stopped
+after 852 s: its ``slack`` check passed every item of timing and failed only on
+the pending row ``hrq:slack:setup/*``, which then had nothing under it, so the
+run could only end SIGNOFF FAIL. The row was removed, and s3-whole, the same
+command run again whole (``runs/excerpts/s3_whole_signoff.txt``), ends
+**SIGNOFF PASS** hrq with 28 checks: setup +0.4 ps at SS (at
+``u_reply.bank[1].u_bank.ram_addr[0]``, as the probe gave), +224.5 ps at TT
+and +316.6 ps at FF in ``func``, ``shift`` +468.7 ps at SS; hold +8.9, +8.1 and
++3.2 ps; ``clk`` skew 92.9 ps; port registers 33.7 ps; clock-pin slew 39.4 ps
+at TT; IR 2.52% (VSS, 15.9 mV; VDD 2.48%); 157.4 mW; ``drc`` and ``routing``
+pass with no router marker. The setup margin at SS is 0.4 ps, on a path inside
+the block that no swap touched.
+
+s3-scripts, beside the runs: ``make report-clock`` fails on 13, 5 and 3 clock
+network pins over 60 ps at SS, TT and FF (worst 70.4 ps at
+``clkbuf_split_6/A``; pending ``clock_slew``), ``clk`` skew 92.9 ps at SS, and
+at FF 9 of the 24 macro clock pins in the 30 to 40 ps early window (10 less
+early, 5 more); ``make handoff`` writes 11 views; ``make read-views`` passes at
+SS, TT and FF (0 of 890 input and 0 of 488 output figures over 10 ps); ``make
+scan-shift`` passes 17 of 17 chains; ``make report-final`` gives 54.7% final
+utilization (50.4% at the floorplan) and 1.6% SLVT (2,084 of 131,097). The bad
+cases fail as they must: ``make scan-shift-broken`` (chain 3 cut: 16 of 17),
+``make scan-shift-bad`` (chain 3's list swapped: rejected on its order),
+``make report-final-bad`` (33.3% SLVT), ``make reset-data-check-bad`` (the APB
+completer's ``apb_pslverr`` takes the reset into D) and ``make eco-count-bad``
+(3.05% moved).
+
+The ECO on s3 (eco-s3)
+----------------------
+
+``make eco`` on s3 with the edit and final sessions reading the constraints
+after the wires (14570c1). An edit session with the constraints read first ran
+before that change and was not kept: it added 642 cells and saw the ``xs_*``
+inputs at -34.1 ps at SS, where the session with the wires first sees them at
+-49.7 ps and the posting outputs 15.6 ps better. From ``eco_edit.log``,
+``eco_route.log``, ``eco_route_vt.log`` and ``eco_final.log``:
+
+* Edit: 337 posting pins moved by -113.856 um (east end at 154.200 um, the
+  quarter ending at 154.278 um), 323 posting ports buffered at their pins (14
+  outputs held by tie cells left as they are), 318 repeaters halfway along the
+  posting output wires; with the 500 ps links, setup -89.2 ps at SS (TNS
+  -12,727.7 ps) before repair and +0.4 ps after it; 641 cells added, 4
+  resized, none moved; wires taken off 61 of 1,025 nets.
+* Detailed route of 1,276 nets on ten threads in 2,756 s, without a DRT-1231
+  stop, ending with no router marker (2,572 after its first pass, 141 after
+  the second, 50 after the third, none after the fourth), peak 45.4 GB.
+* Threshold repair (without its clock step): setup +0.4 to +16.1 ps and hold
+  -7.4 to +1.0 ps on its own timing, 110 swaps (106 for setup, 6 for hold).
+* Final timing on the ECO's extraction: setup +16.1 ps at SS, hold +11.2 ps at
+  SS and +3.2 ps at FF.
+
+eco-s3-scripts, beside the runs: ``make eco-count``: 641 added (0.49%) and 195
+resized (0.15%), together 0.64% against 4%, none moved, of the base's 131,121
+instances; ``make handoff REVISION=hrq_eco``: 11 views; ``make read-views
+REVISION=hrq_eco``: passes at SS, TT and FF (0 of 890 input and 0 of 488
+output figures over 10 ps), so the ``views`` miss of eco-m1 is gone;
+``scripts/scan_shift`` on the ECO's netlist with the base's chain list: 17 of
+17 chains.
+
+eco-s3-whole, ``signoff run signoff/hrq_eco.toml --record`` whole on eco-s3
+(``runs/excerpts/eco_s3_whole_signoff.txt``), ends **SIGNOFF PASS** hrq_eco
+with 29 checks: setup +16.1, +191.7 and +256.6 ps at SS, TT and FF in
+``func``, ``shift`` +468.7 ps at SS; hold +11.2, +9.3 and +3.2 ps; ``clk``
+skew 92.9 ps; port registers 33.7 ps; clock-pin slew 39.4 ps at TT; IR 2.52%;
+157.5 mW; ``drc`` and ``routing`` pass. Both revisions of the mended RTL are
+signed off.
